@@ -1,0 +1,199 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. They worked concrete cases
+through it, recomputed its budgets and reported the faults they could show.
+The plan was then fixed. A second review covered the later changes to BIST
+control and resets (S1 and S2).
+
+Bench runs are named by their ``+test`` argument. Runs of the flow and of our
+scripts that have not been made yet are marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Two ports stream requests to one bank every cycle and a third port
+       asks the same bank. Its replay comes back every 6 cycles, and a
+       pointer that rotates past the winner, or by cycle, is back on the
+       same port at each replay, so the third port loses about a hundred
+       times in a row.
+     - serious
+     - Requests carry ``rq_replay``. The arbiter ages replayed requests and
+       serves the oldest first, ties to the lowest port. The specification
+       states the retry bound (8 presentations integer, 4 FP) and proves it.
+     - ``+test=conflicts``, with the phase-locked case and the bound
+       asserted
+   * - O2
+     - With counters and BIST status on ``hclk``, a one-cycle core event is
+       missed about 44% of the time, seven losers in one cycle count once,
+       a counter synchronized bit by bit reads torn (0x0000FFFF to
+       0x00010000 read as 0x0001FFFF), and a status read right after a new
+       start returns the previous run's pass.
+     - serious
+     - Counters and flags run on the core clock and count every event of a
+       cycle. A read is answered from a holding register through a request
+       and acknowledge, with ``HREADYOUT`` low until it arrives. A start
+       clears done and sets busy on the AHB side, and only a done with the
+       new run number sets done again.
+     - ``+test=conflicts`` (counters against the model under heavy
+       conflicts), and ``+test=bist`` (back-to-back runs, the second
+       failing)
+   * - O3
+     - The credit loop left out the scheduler's reservation lead of 6 cycles
+       or more. A 4-entry FP queue then sustains only 0.36 results a cycle,
+       below the 0.5 per FP bank of the first mix, and a 12-entry integer
+       queue at a 9-cycle lead only 0.8.
+     - serious
+     - The lead is an interface figure of at least 6 cycles, giving loops of
+       12 (integer) and 11 (FP) cycles. The mix is 7.5 integer and 0.5 FP
+       results a cycle, which 4 FP entries and 12 or more integer entries
+       carry. The bench's scheduler honours credits with the lead.
+     - ``+test=throughput`` and ``+test=lead9``
+   * - O4
+     - FP banks wrote their queue a cycle before the integer banks, so a
+       request in the cycle before a result read the new FP value but the
+       old integer value.
+     - minor
+     - FP banks take the integer timing. For both classes a request in
+       r-1 reads the old value and one in r the new value.
+     - ``+test=hazards``
+   * - L1
+     - With ``hresetn`` synchronized, the master starts a transfer in the
+       first cycle after reset while the slave is still held in reset. A
+       write is lost and answered OKAY.
+     - serious
+     - ``hresetn`` resets the AHB-domain flops directly and synchronously.
+       Only its copy into the core domain is synchronized.
+     - ``+test=ahb_tap`` (transfer in the first ``hclk`` cycle after
+       reset), and ``+test=resets``
+   * - L2
+     - After a core reset nothing told the scheduler when the block takes
+       results and requests. Results in the first cycles were dropped
+       without a count, a bank stayed short of credits for good, and
+       requests got no answer.
+     - serious
+     - ``cr_ready`` output, high from cycle E0+8. The scheduler's credits
+       restart at ``WQ_DEPTH`` (4 for FP) when it rises.
+     - ``+test=resets`` (core reset in mid-traffic, result and request in
+       the first ``cr_ready`` cycle)
+   * - L3
+     - AHB and TAP reach core-domain registers while the core domain is in
+       reset. A BIST start is lost with OKAY and software polls forever, and
+       a counter read returns an undefined value.
+     - serious
+     - A core-in-reset flag is passed to AHB and the TAP. Core-domain
+       registers and BIST starts answer ERROR on AHB, and the TAP reports
+       not started. Every handshake returns to idle when either side is
+       reset.
+     - ``+test=ahb_tap`` (AHB and TAP accesses during core reset, AHB
+       reset during a pending counter snapshot)
+   * - L4
+     - A BIST run under traffic ignored the results already reserved. They
+       never drained, returned no credit, and after 16 results bank 0 had
+       no credits left.
+     - serious
+     - A start lowers ``cr_ready``. Reserved results are still queued,
+       draining pauses while the engines own the macros and resumes after
+       the run, and requests get ``op_retry``. The engines' busy registers
+       switch the macros, so a run can start in func mode.
+     - ``+test=bist`` (run under full traffic, traffic in the first cycle
+       after it, credits balanced at the end)
+   * - L5
+     - With ``scan_en`` on the divider's own clock gates every phase passes
+       every 1 GHz pulse, and a burst that starts on any phase but 0 shifts
+       an upstream segment first at one boundary, doubling a bit on load
+       and losing one on unload.
+     - serious
+     - The divider's gates have their test enable tied low. Its ring is
+       non-scan and held in the state that passes the next pulse to
+       ``shift_clk0`` whenever ``test_mode & scan_en`` is low.
+     - scan shift simulation from an unknown ring state with two loads back
+       to back (script after scan insertion, not yet run)
+   * - L6
+     - Queue occupancy cannot show a scheduler that over-issues, because its
+       credits are also held by results in flight and by pulses on their
+       way back.
+     - minor
+     - A shadow credit count at each bank's write select. A result beyond
+       it is dropped, highest-numbered bus first, counted, flagged, and
+       returns no credit.
+     - ``+test=errors`` (over-issue)
+   * - L7
+     - An FP tag with bit 8 set had no defined outcome and could write
+       register 5 of bank 8.
+     - minor
+     - Such a result is dropped and such a request answered with
+       ``op_retry``. Both are counted in ``CNT_MALFORMED`` and flagged.
+     - ``+test=errors`` (malformed result and request)
+   * - L8
+     - Switching the plain clock muxes while ``hclk`` runs can put a runt
+       pulse on the AHB clock tree.
+     - minor
+     - As a chip test rule, ``core_clk`` and ``hclk`` are held low while
+       ``scan_en`` changes, and ``hclk`` is stopped in shift.
+     - The specification states it for the tester, and the scan shift
+       simulation follows it (not yet run).
+   * - L9
+     - The macros read and write in shift from randomly shifted enables,
+       against their 0.1 mW shift figure.
+     - minor
+     - The macro enables are held low while ``scan_en`` is high.
+     - power and IR analysis of the shift workload (flow IR stage, not yet
+       run)
+   * - B1
+     - Taken against an ideal clock at the south root, the 30 ps least input
+       delay with 130 to 290 ps of insertion delay at the fast corner needs
+       142 to 376 um2 of hold buffers on the west inputs, against about
+       175 um2 allowed.
+     - serious as reported
+     - Port budgets count from the mean clock arrival at the port
+       registers, so insertion delay does not enter them. The bank-group
+       budgets use the same reference, with least delays from the nearest
+       instance.
+     - placed hold at the port registers in the flow's timing reports, and
+       the hold-buffer area script (not yet run)
+   * - B2
+     - M7 is vertical, so it adds no east-west capacity over the bank
+       groups.
+     - minor
+     - The crossing capacity is the reserved M6 bands alone, 1,176 tracks a
+       side for 732 west and 803 east signals. M7 there carries the power
+       drops.
+     - global-route overflow map of the top over the bank groups (flow
+       global route stage, not yet run)
+   * - S1
+     - The hand-over of the macros between BIST and the write queues was
+       never timed. The busy register drives the macro input muxes while the
+       core clock runs, but case analysis held it at 0 in func and at 1 in
+       mbist, so STA never saw it switch.
+     - serious
+     - No case analysis on the busy registers in any mode. The mbist mode is
+       set by ``test_mode`` and ``scan_en`` alone, so the paths from the busy
+       registers to the muxes, macro enables and drain control are timed
+       at 1.111 ns in func, capture and mbist.
+     - timing runs of both levels in all four modes (flow timing stages
+       and sign-off, not yet run)
+   * - S2
+     - A core reset that falls between two ``tck`` edges is never seen by
+       the TAP, and after the reset the core side takes the TAP's old
+       request line as a new BIST start.
+     - serious
+     - The core domain holds a core-reset flag toward each other domain
+       until that domain acknowledges it. The other domain drops a start it
+       holds when it sees the flag, and after a reset the core side takes a
+       start only after it has seen the request line low.
+     - ``+test=bist`` (core reset with ``tck`` stopped)
+
+The review also checked and found sound the pipeline timing at SS with the
+typical-only macro derated, the 350 um spine crossings, the bank-group outline
+at 46%, the pin counts against the pitches, the scan phase order and its
+margins, the IR split, and the cell total.

@@ -1,0 +1,709 @@
+=====================
+Squilla-WBX interface
+=====================
+
+This document gives what is seen at the ports of ``squilla_wbx`` and
+``wbx_bank_group``, at the AHB-Lite registers and at the TAP. The testbench
+checks against it. Wherever two requests can meet on one register, bank,
+address or resource, it gives the outcome, or says that the order is free.
+
+Conventions
+===========
+
+* Core-clock cycles are numbered. An input is presented in cycle c when it is
+  at the pin for the rising edge that ends cycle c. An output is in cycle c
+  when it is at the pin for that edge. Edge E starts cycle E.
+* F0 is the first rising edge of ``core_clk`` that samples ``core_rst_n``
+  low, and E0 the first one that samples it high again.
+* Integer tag ``{bank[2:0], index[5:0]}``, FP tag
+  ``{1'b0, bank_sel, index[6:0]}``. Bank 8 has ``bank_sel`` 0 and bank 9 has
+  ``bank_sel`` 1. An FP tag with bit 8 set is malformed. Integer bank b sits in
+  bank group b/2 as its bank b%2.
+* D is the queue depth of a bank, ``WQ_DEPTH`` for banks 0 to 7 (16 unless
+  the default is changed) and 4 for banks 8 and 9.
+* The scheduler reserves a writeback slot when it issues the producer, at
+  least 6 cycles before the result is presented, and replays a request
+  answered with ``op_retry`` exactly 6 cycles after it presented it.
+
+Top ports
+=========
+
+.. list-table:: ``squilla_wbx``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - edge
+     - clock
+     - meaning
+   * - ``wb_valid[7:0]``
+     - in
+     - west
+     - ``core_clk``
+     - bus i carries a result
+   * - ``wb_class[7:0]``
+     - in
+     - west
+     - ``core_clk``
+     - class of bus i, 0 integer, 1 FP
+   * - ``wb_tag[71:0]``
+     - in
+     - west
+     - ``core_clk``
+     - tag of bus i in ``wb_tag[9*i+:9]``
+   * - ``wb_data[511:0]``
+     - in
+     - west
+     - ``core_clk``
+     - data of bus i in ``wb_data[64*i+:64]``
+   * - ``rq_valid[11:0]``
+     - in
+     - west
+     - ``core_clk``
+     - port p presents a request (ports 0 to 7 integer, 8 to 11 FP)
+   * - ``rq_replay[11:0]``
+     - in
+     - west
+     - ``core_clk``
+     - the request replays one that port p presented 6 cycles earlier
+   * - ``rq_tag[107:0]``
+     - in
+     - west
+     - ``core_clk``
+     - tag of port p in ``rq_tag[9*p+:9]``
+   * - ``op_valid[11:0]``
+     - out
+     - east
+     - ``core_clk``
+     - port p answers with data
+   * - ``op_retry[11:0]``
+     - out
+     - east
+     - ``core_clk``
+     - port p answers with a retry
+   * - ``op_data[767:0]``
+     - out
+     - east
+     - ``core_clk``
+     - data of port p in ``op_data[64*p+:64]``, zero while ``op_valid[p]``
+       is low
+   * - ``cr_free[9:0]``
+     - out
+     - east
+     - ``core_clk``
+     - one-cycle pulse per queue entry of bank b that drained
+   * - ``cr_ready``
+     - out
+     - east
+     - ``core_clk``
+     - the block takes results and requests
+   * - ``core_clk``
+     - in
+     - south
+     -
+     - core clock, 1.111 ns
+   * - ``core_rst_n``
+     - in
+     - south
+     - ``core_clk``
+     - core-domain reset, active low, synchronized inside
+   * - ``hclk``
+     - in
+     - south
+     -
+     - AHB-Lite clock, 2.0 ns, asynchronous to ``core_clk``
+   * - ``hresetn``
+     - in
+     - south
+     - ``hclk``
+     - AHB-domain reset, active low, released in step with ``hclk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     - south
+     - ``hclk``
+     - AHB-Lite slave inputs, of which ``hsize``, ``hburst``, ``hprot``
+       and ``haddr[1:0]`` are ignored
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - south
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_clk``
+     - in
+     - south
+     -
+     - 1 GHz shift clock, used only in shift mode
+   * - ``test_mode``, ``scan_en``
+     - in
+     - south
+     - static within a mode
+     - mode select, both 0 in func and mbist
+   * - ``scan_in[15:0]``
+     - in
+     - south
+     - ``shift_clk4``
+     - chain inputs, to the top's segment
+   * - ``scan_out[15:0]``
+     - out
+     - south
+     - ``shift_clk0``
+     - chain outputs, from bank group 0's segment
+   * - ``tck``
+     - in
+     - south
+     -
+     - TAP clock, 20 ns, asynchronous
+   * - ``trst_n``
+     - in
+     - south
+     - asynchronous
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - south
+     - ``tck`` rising
+     - TAP inputs
+   * - ``tdo``
+     - out
+     - south
+     - ``tck`` falling
+     - TAP output, defined only in Shift-IR and Shift-DR
+
+Bank-group ports
+================
+
+Every pin of ``wbx_bank_group`` is on its spine edge. Cycles are those of
+the result (r), request (t), drain (d) and BIST start (s) at the top.
+
+.. list-table:: ``wbx_bank_group``
+   :header-rows: 1
+
+   * - port
+     - dir
+     - cycle
+     - meaning
+   * - ``clk``
+     - in
+     -
+     - ``core_clk`` in func, capture and mbist, ``shift_clk{g}`` in shift
+   * - ``rst_n``
+     - in
+     -
+     - synchronous reset, the top's registered copy of its synchronized
+       ``core_rst_n``, which releases the group at E0+3
+   * - ``group_id[1:0]``
+     - in
+     - static
+     - tied to g at the top, for banks 2g and 2g+1
+   * - ``wb_valid[7:0]``, ``wb_class[7:0]``, ``wb_tag[71:0]``,
+       ``wb_data[511:0]``
+     - in
+     - r+1
+     - the top's registered copy of the result buses, valid only for
+       results presented while the top took them
+   * - ``rd_en[1:0]``
+     - in
+     - t+2
+     - bank k of the group reads, sampled by the macro at the end of t+2
+   * - ``rd_index[11:0]``
+     - in
+     - t+2
+     - index for bank k in ``rd_index[6*k+:6]``
+   * - ``rd_data[127:0]``
+     - out
+     - t+4
+     - bank k's read register in ``rd_data[64*k+:64]``, free in a cycle
+       that follows no read
+   * - ``cr_free[1:0]``
+     - out
+     - d+1
+     - one-cycle pulse per drained entry of bank k
+   * - ``err_drop[1:0]``
+     - out
+     - r+3
+     - one-cycle pulse when bank k dropped one or more results presented
+       in cycle r
+   * - ``bist_start``
+     - in
+     - s+2
+     - one-cycle pulse that starts the group's engine
+   * - ``bist_busy``
+     - out
+     - s+3 on
+     - high until the run ends, while it switches the macros to the engine
+       and pauses draining
+   * - ``bist_done``
+     - out
+     -
+     - one-cycle pulse in the first cycle with ``bist_busy`` low again
+   * - ``bist_fail[1:0]``
+     - out
+     -
+     - bit k set when bank k's macro failed, valid from ``bist_done``
+       until the next ``bist_start``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - static, or shift
+     - as at the top, and ``scan_en`` high holds the macro enables low
+   * - ``scan_in[15:0]``
+     - in
+     - shift
+     - chain inputs from bank group g+1, or from the top for group 3
+   * - ``scan_out[15:0]``
+     - out
+     - shift
+     - chain outputs to bank group g-1, or to ``scan_out`` for group 0
+
+In the RTL ``scan_in`` is unread and ``scan_out`` is tied to zero. The chains
+are stitched after synthesis. The parameter ``WQ_DEPTH`` of
+``wbx_bank_group`` is never overridden at instantiation.
+
+Results
+=======
+
+A result is taken when it is presented in a cycle with ``cr_ready`` high or
+in a BIST window. A taken result on bus i is a candidate for bank b when
+``wb_valid[i]`` is high and either
+
+* b < 8, ``wb_class[i]`` is 0 and ``wb_tag[9*i+6 +: 3]`` is b, or
+* b = 8 + s, ``wb_class[i]`` is 1, ``wb_tag[9*i+8]`` is 0 and
+  ``wb_tag[9*i+7]`` is s.
+
+Acceptance. The candidates for bank b in cycle c are counted in bus order from
+0. Candidate k is accepted when
+
+* k < 2, and
+* A(c) + k < D + F(c).
+
+A(c) is the number of results for b accepted in earlier cycles since
+``cr_ready`` last rose after a core reset. F(c) is the number of
+``cr_free[b]`` pulses at the port since then, in cycles up to c+2 for integer
+banks and up to c+1 for FP banks. Every other candidate is dropped. So the
+highest-numbered bus is dropped first, and a scheduler that honours its
+credits with a lead of 6 cycles or more never sees a drop.
+
+Value. A request for register R presented in cycle t and answered with data
+returns the data of the last accepted result for R presented in a cycle up to
+and including t. Among results for R accepted in one cycle the
+highest-numbered bus is the last. The distance from write to read is thus 0
+cycles at the pins, for both classes.
+
+A register's value is undefined in three cases:
+
+* It was never written since power-up.
+* The ``cr_free`` pulse of its last accepted result had not come by F0 of a
+  later core reset. A core reset loses the queues' contents, while the macros
+  keep theirs.
+* Its last accepted result was presented before cycle s of a later BIST
+  window, since the run destroys the macro contents. Results presented from s
+  on are kept.
+
+Requests
+========
+
+A request is taken when ``rq_valid[p]`` is high in a cycle with ``cr_ready``
+high or in a BIST window. A request taken in cycle t is answered in cycle t+5
+on port p by exactly one of ``op_valid[p]``, with ``op_data``, and
+``op_retry[p]``. With no request taken in t, both are low in t+5.
+
+* In a BIST window every request is answered with ``op_retry``, without
+  arbitration.
+* A malformed request (port 8 to 11, tag bit 8 set) is answered with
+  ``op_retry``, without arbitration.
+* Every other request is a candidate for its bank, which is bank
+  ``rq_tag[9*p+6 +: 3]`` for an integer port and bank 8 + ``rq_tag[9*p+7]``
+  for an FP port.
+
+Age. A request presented with ``rq_replay[p]`` low has age 0. A request
+presented with ``rq_replay[p]`` high in cycle c has the age of the request
+that port p presented in cycle c-6, plus 1 if that one was answered with
+``op_retry``, at most 7. If port p presented nothing in c-6 the age is 0.
+The tag need not match, and the age is then only a priority.
+
+Arbitration. In each bank and cycle the candidate with the highest age wins,
+and ties go to the lowest port. Every candidate with the winner's tag is
+answered with data from one bank read. Every other candidate is answered with
+``op_retry``. The retry bound that follows is stated and proved in the
+specification, section "Ready and replay".
+
+Credits
+=======
+
+Every accepted result returns exactly one ``cr_free[b]`` pulse. A dropped or
+ignored result returns none. Outside BIST windows the timing is exact.
+
+* The accepted results of a bank drain one a cycle in the order in which they
+  were accepted (cycle, then bus number).
+* The k-th drains in cycle d(k) = max(r(k) + 3, d(k-1) + 1), where r(k) is
+  the cycle in which it was presented.
+* Its pulse is at the port in d(k) + 2 for integer banks and d(k) + 1 for FP
+  banks. A result presented in r to an empty queue returns its credit in r+5
+  (integer) or r+4 (FP).
+
+A BIST run pauses draining while its engines own the macros. The timing of
+pulses during a window and up to the drain of the queued entries after it is
+free, but the order and the count keep the rules above. When the block is
+idle, every credit has returned.
+
+Ready and reset windows
+=======================
+
+Core reset
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - outcome
+   * - requests presented in F0-9 to F0+1 (the 8 cycles before
+       ``core_rst_n`` is presented low, and the synchronizer's delay)
+     - answer undefined, and it may be missing
+   * - results presented in F0-9 to F0+1
+     - may or may not be written, and no credit is owed
+   * - from F0+2 to E0+7
+     - results and requests are ignored, with no write, credit, answer or
+       count
+   * - from F0+3 until ``cr_ready`` rises, at the latest
+     - ``cr_ready``, ``op_valid``, ``op_retry`` and ``cr_free`` are low
+   * - E0+8
+     - ``cr_ready`` is high, and stays high until the next core reset or
+       BIST window. A result and a request presented in this cycle are
+       taken.
+   * - from E0+8
+     - the scheduler's credits restart at D, with A and F counted from here
+
+The counters and ``ERR_FLAGS`` read 0 after a core reset. The macros keep
+their contents.
+
+AHB reset
+---------
+
+* While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY and no
+  transfer is taken.
+* The AHB-domain registers take their reset values (below). A pending
+  transfer is abandoned, and the handshakes of both sides return to idle.
+* A transfer whose address phase is in the first ``hclk`` cycle after
+  ``hresetn`` rises is taken.
+* The core domain is not affected. Traffic, counters and flags go on. A BIST
+  run that AHB started goes on to its end, but AHB does not show its result.
+
+TAP reset
+---------
+
+* ``trst_n`` low puts the TAP in Test-Logic-Reset at once and loads IDCODE.
+  The TAP's BIST status reads 0, and its start request is dropped.
+* After ``trst_n`` rises the TAP follows ``tms`` from the next rising edge of
+  ``tck``.
+* The core domain is not affected. A BIST run that the TAP started goes on to
+  its end, but the TAP does not show its result.
+
+Core reset seen from AHB and the TAP
+------------------------------------
+
+The core domain sends a core-in-reset flag to each of the two domains. The
+flag is set while the core domain is in reset and falls only once the core
+domain is ready again and the receiving domain has seen it set. AHB shows it
+as ``STATUS`` bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - flag seen set
+     - flag seen cleared
+   * - AHB
+     - at most 3 ``hclk`` cycles after edge F0+2
+     - at most 6 ``hclk`` cycles after ``cr_ready`` rises
+   * - TAP
+     - at most 3 ``tck`` cycles after the later of edge F0+2 and ``tck``
+       running again
+     - at most 6 ``tck`` cycles after the later of ``cr_ready`` rising and
+       ``tck`` running again
+
+While a domain sees the flag set, accesses from it behave as follows. Between
+the bounds above, either outcome may occur.
+
+* An AHB access to ``ERR_FLAGS`` or a counter gets ERROR, and a write is
+  ignored.
+* An AHB write of 1 to ``BIST_CTRL`` bit 0 gets ERROR, and no run starts.
+* A TAP Update-DR with a start starts no run, and the next Capture-DR shows
+  busy 0 and done 0.
+* A start that the domain still holds is dropped, and it never starts a run
+  after the reset.
+
+BIST window
+===========
+
+Let s be the first cycle in which ``cr_ready`` is low because of a BIST
+start, and e the first cycle in which it is high again.
+
+* Requests presented from s to e-1 are answered with ``op_retry`` five
+  cycles later and counted in ``CNT_RETRY``, not in ``CNT_CONFLICT``.
+* Requests presented in s-1 or earlier, and from e on, are answered as
+  usual.
+* Results presented in the window are accepted under the acceptance rule
+  above, and their credits return after the run.
+* The engines take the macros from s+3 and give them back before e.
+
+A start reaches the core domain a few cycles after the AHB write or the TAP
+Update-DR that makes it. The length of a run is free.
+
+AHB-Lite registers
+==================
+
+Every register is 32 bits wide and word aligned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - reset
+     - content
+   * - 0x000
+     - ``ID``
+     - AHB
+     - RO
+     - 0x5742_0001
+     - constant
+   * - 0x004
+     - ``STATUS``
+     - AHB
+     - RO
+     - bit 0 as the flag, others 0
+     - bit 0 core in reset, bit 1 busy, bit 2 done, bit 3 pass (done and no
+       fail bit), of the last AHB start
+   * - 0x008
+     - ``BIST_CTRL``
+     - AHB
+     - WO, reads 0
+     -
+     - writing 1 to bit 0 starts a run
+   * - 0x00C
+     - ``BIST_FAIL``
+     - AHB
+     - RO
+     - 0
+     - bit b set when bank b's macro failed in the last completed run that
+       AHB started
+   * - 0x010
+     - ``ERR_FLAGS``
+     - core
+     - read, write 1 to clear
+     - 0
+     - sticky, bit 0 drop, bit 1 malformed result, bit 2 malformed request
+   * - 0x020
+     - ``CNT_CONFLICT``
+     - core
+     - RO
+     - 0
+     - requests answered with ``op_retry`` because another register of the
+       same bank won
+   * - 0x024
+     - ``CNT_RETRY``
+     - core
+     - RO
+     - 0
+     - every ``op_retry`` answer, for conflicts, malformed requests and
+       BIST windows
+   * - 0x028
+     - ``CNT_DROP``
+     - core
+     - RO
+     - 0
+     - bank-cycles in which a bank dropped at least one well-formed result
+   * - 0x02C
+     - ``CNT_MALFORMED``
+     - core
+     - RO
+     - 0
+     - malformed results plus malformed requests
+   * - 0x030
+     - ``CNT_COPY``
+     - core
+     - RO
+     - 0
+     - for each bank read that serves k ports with data, k-1
+
+Every other address reads 0 and ignores writes, with OKAY and no wait state.
+Unused bits read 0. The counters are 32 bits, count every event of a cycle
+(seven losers in one cycle add 7), wrap modulo 2^32 and are cleared only by
+core reset. A count belongs to the cycle in which the answer or the drop is
+decided.
+
+Transfers
+---------
+
+* A transfer starts in an address phase with ``hsel``, ``hready`` and
+  ``htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY get OKAY with no wait
+  state.
+* AHB-domain registers and unused addresses answer with no wait state and
+  OKAY. A write to a read-only register is ignored.
+* ``ERR_FLAGS`` and the counters are in the core domain. While the AHB side
+  sees the core-in-reset flag clear, the access is passed to the core clock
+  and ``hreadyout`` stays low until the acknowledge arrives, for at most 16
+  ``hclk`` cycles. The response is OKAY. A read returns the value that the
+  core side copied into the holding register for this access. A write to a
+  counter is ignored.
+* While the AHB side sees the flag set, an access to these registers gets the
+  two-cycle ERROR response and a write is ignored.
+* If the core domain enters reset while such an access waits, the access ends
+  with ERROR.
+
+BIST control from AHB
+---------------------
+
+A write of 1 to ``BIST_CTRL`` bit 0 gets ERROR and starts nothing while the
+AHB side sees the core-in-reset flag. While ``STATUS`` busy is set it is
+ignored, with OKAY. Otherwise it sets busy and clears done and pass at once,
+with OKAY, and sends the start to the core domain with a new run number.
+Busy then falls in one of three ways.
+
+* When the run that this start began ends, done is set, ``BIST_FAIL`` is
+  loaded, and pass is set if no fail bit is.
+* When the core domain ignores the start because it is busy with a run that
+  the TAP started, done and pass stay 0 and ``BIST_FAIL`` keeps its value.
+* When the core domain is reset, done and pass stay 0 and ``BIST_FAIL``
+  keeps its value.
+
+Only a done that carries the run number of the last start sets done.
+
+TAP
+===
+
+The TAP follows IEEE 1149.1. ``tdi`` and ``tms`` are sampled on the rising
+edge of ``tck`` and ``tdo`` changes on the falling edge. Registers shift least
+significant bit first. The instruction register has 4 bits and captures
+4'b0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - data register
+     - Capture-DR
+     - Update-DR
+   * - IDCODE
+     - 4'b0001
+     - 32 bits
+     - 32'h1A57_E001
+     - none
+   * - BIST
+     - 4'b1000
+     - 12 bits
+     - bit 0 busy, bit 1 done, bit 2+b set when bank b's macro failed, of
+       the last run that the TAP started
+     - bit 0 set starts a run, other bits are ignored
+   * - BYPASS
+     - 4'b1111 and every other code
+     - 1 bit
+     - 0
+     - none
+
+An Update-DR start is taken when the TAP is not busy and does not see the
+core-in-reset flag. It then sets busy and clears done and the fail bits.
+Busy falls when that run ends (done set, fail bits loaded), when the core
+domain ignores the start because of a run that AHB started (done stays 0), or
+when the flag is seen (done stays 0). An Update-DR start while busy is
+ignored.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - two results for one bank in one cycle
+     - Both are accepted if the credits allow, and the lower-numbered bus is
+       the older write. With one credit left, the lower-numbered bus is
+       accepted and the other is dropped.
+   * - more than two results for one bank in one cycle
+     - The two lowest-numbered candidates are accepted, credits allowing,
+       and the rest are dropped. ``err_drop`` pulses once, ``CNT_DROP`` adds
+       1 and ``ERR_FLAGS`` bit 0 is set.
+   * - two accepted results for one register in one cycle
+     - Requests from that cycle on read the higher-numbered bus's value.
+   * - result in cycle r and request for the same register in r-1
+     - The request reads the old value, for both classes.
+   * - result in cycle r and request for the same register in r
+     - The request reads the new value, for both classes.
+   * - register written in r1 and again in r2 while the first value is
+       still queued
+     - Requests from r1 to r2-1 read the first value and requests from r2
+       on the second. Both drain in order, and the macro ends with the
+       second.
+   * - queue entry drained on the edge at which a read is sampled
+     - The read returns the drained value, and nothing of it shows at the
+       port.
+   * - duplicate requests (one register, several ports, one cycle)
+     - If their register wins, one bank read answers them all with data and
+       ``CNT_COPY`` adds k-1. If another register of the bank wins, all of
+       them get ``op_retry``.
+   * - conflicting requests (different registers, one bank, one cycle)
+     - The highest age wins, and ties go to the lowest port. Each other
+       request gets ``op_retry`` and adds 1 to ``CNT_CONFLICT`` and to
+       ``CNT_RETRY``.
+   * - replay against new requests
+     - A replay has age 1 or more and wins over every new request of its
+       bank. The retry bound of the specification holds.
+   * - ``rq_replay`` set without a retry 6 cycles earlier
+     - The age rule applies as written, and the retry bound does not hold
+       for such a request.
+   * - ``rq_replay`` set with ``rq_valid`` low
+     - Ignored.
+   * - over-issue
+     - The acceptance rule decides, and dropped results return no credit.
+   * - ``cr_free`` pulse of a bank near results for it
+     - A pulse in cycle p counts for results presented from p-2 on (integer)
+       or from p-1 on (FP).
+   * - malformed result (class 1, tag bit 8 set)
+     - Dropped with no credit. ``CNT_MALFORMED`` adds 1 and ``ERR_FLAGS``
+       bit 1 is set. ``CNT_DROP`` does not count it.
+   * - malformed request (port 8 to 11, tag bit 8 set)
+     - Answered with ``op_retry`` without arbitration. ``CNT_MALFORMED`` and
+       ``CNT_RETRY`` add 1 and ``ERR_FLAGS`` bit 2 is set.
+   * - malformed request or result in a BIST window
+     - As outside the window. A request gets one ``op_retry`` and adds 1 to
+       ``CNT_RETRY``.
+   * - result or request while ``cr_ready`` is low after a core reset
+     - Ignored and not counted.
+   * - request or result in the BIST window
+     - See BIST window.
+   * - core reset during a BIST run
+     - The run is abandoned. Both sides show busy 0 and done 0, and the
+       macro contents are undefined.
+   * - AHB access to a core-domain register during core reset
+     - ERROR, and a write is ignored.
+   * - AHB access in the first ``hclk`` cycle after ``hresetn`` rises
+     - Taken and answered as usual.
+   * - AHB reset during a pending counter read
+     - The read is abandoned. The next counter read after the reset returns
+       a value that the core side copied for that read.
+   * - core reset during a pending counter read
+     - ERROR.
+   * - counter read during traffic
+     - The value is never torn. It lies between the count before the
+       address phase and the count after the data phase, and the exact
+       cycle is free.
+   * - ``ERR_FLAGS`` clear and a new event of that flag in one core cycle
+     - The flag stays set.
+   * - AHB start while AHB is busy, or TAP start while the TAP is busy
+     - Ignored, with OKAY on AHB.
+   * - BIST start while a run that the other side started is busy
+     - Ignored. The side that made it sees busy fall with done 0.
+   * - AHB and TAP starts together
+     - The first one seen in the core domain starts the run, and only its
+       side sees done and the fail bits. If both are seen in the same core
+       cycle, one run serves both and both sides see done.
+   * - core reset between ``tck`` edges, or while ``tck`` is stopped
+     - The TAP sees the flag when ``tck`` runs and drops a start it holds.
+       An old start never begins a run after the reset.

@@ -1,0 +1,70 @@
+include = "signoff/wbx_bank_group.limits.toml"
+design = "designs/wbx_bank_group.json"
+
+[files]
+synth = "build/bank_group/synth.v"
+odb = "build/bank_group/final.odb"
+gds = "build/bank_group/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/wbx_bank_group.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/wbx_bank_group.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/wbx_bank_group.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/wbx_bank_group.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/wbx_macro_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
+
+# BANK GROUP PORT BUDGETS
+[[timing.port]]
+name = ["wb_*", "rd_en*", "rd_index*", "bist_start", "rst_n", "group_id*", "test_mode", "scan_en"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.030, 0.550]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rd_data*", "cr_free*", "err_drop*", "bist_busy", "bist_done", "bist_fail*"]
+modes = ["func", "capture", "mbist"]
+output_ns = [0.0, 0.650]
+load_ff = 10
+
+# Phase order puts this segment 1 ns ahead of its upstream neighbour and 1 ns behind its downstream one
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [1.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [1.0, 1.0]
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis"

@@ -1,6 +1,6 @@
 // Bank group partition: two integer banks and their March BIST engine.
 module wbx_bank_group #(
-  parameter int WQ_DEPTH = 16
+  parameter int WQ_DEPTH = 21
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -32,6 +32,7 @@ module wbx_bank_group #(
   output logic [15:0]  scan_out
 );
 
+  logic [1:0]   group_id_q;
   logic [7:0]   result_valid;
   logic [7:0]   result_class;
   logic [71:0]  result_tag;
@@ -43,6 +44,13 @@ module wbx_bank_group #(
   logic [63:0]  mem_write_data;
 
   assign scan_out = '0;
+
+  // GROUP NUMBER
+  // The top ties group_id, but it is timed as an ordinary input, so it is registered
+  // before the bank compare rather than adding its input delay to the write select.
+  always_ff @(posedge clk) begin
+    group_id_q <= group_id;
+  end
 
   // RESULT INPUT REGISTERS
   always_ff @(posedge clk) begin
@@ -85,7 +93,7 @@ module wbx_bank_group #(
     ) u_bank (
       .clk             (clk),
       .rst_n           (rst_n),
-      .bank_id         ({group_id, k[0]}),
+      .bank_id         ({group_id_q, k[0]}),
       .wb_valid        (result_valid),
       .wb_class        (result_class),
       .wb_tag          (result_tag),

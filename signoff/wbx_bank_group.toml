@@ -30,6 +30,10 @@ model = ["models/wbx_macro_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
 
 # BANK GROUP PORT BUDGETS
 [[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = ["wb_*", "rd_en*", "rd_index*", "bist_start", "rst_n", "group_id*", "test_mode", "scan_en"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.030, 0.550]

@@ -138,12 +138,14 @@ module wbx_read_arbiter (
   end
 
   // AGE LINE
-  // A replay 6 cycles later finds the age of this request, one older if it was retried.
+  // A replay 6 cycles later finds the age of this request, one older if it lost arbitration.
+  // A retry in a BIST window keeps the age, because every waiting request would otherwise
+  // reach age 7 in a long window and fall back to port order, which breaks the retry bound.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       if (!rst_n || !request_valid[p]) begin
         age_line[p][0] <= 3'd0;
-      end else if (retry[p] && age[p] != 3'd7) begin
+      end else if (retry[p] && !request_hold[p] && age[p] != 3'd7) begin
         age_line[p][0] <= age[p] + 3'd1;
       end else begin
         age_line[p][0] <= age[p];

@@ -1,6 +1,6 @@
 // Bank group partition: two integer banks and their March BIST engine.
 module wbx_bank_group #(
-  parameter int WQ_DEPTH = 21
+  parameter int WQ_DEPTH = 20
 ) (
   input  logic         clk,
   input  logic         rst_n,

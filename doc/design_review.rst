@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. They worked concrete cases
 through it, recomputed its budgets and reported the faults they could show.
 The plan was then fixed. A second review covered the later changes to BIST
-control and resets (S1 and S2).
+control and resets (S1 and S2). S3 to S6 were found after these reviews,
+while the RTL was written, synthesized and model-checked, and have had no
+separate review.
 
 Bench runs are named by their ``+test`` argument. Runs of the flow and of our
 scripts that have not been made yet are marked as such.
@@ -42,11 +44,14 @@ scripts that have not been made yet are marked as such.
      - Counters and flags run on the core clock and count every event of a
        cycle. A read is answered from a holding register through a request
        and acknowledge, with ``HREADYOUT`` low until it arrives. A start
-       clears done and sets busy on the AHB side, and only a done with the
-       new run number sets done again.
+       clears done and sets busy on the AHB side at once. Its request stays
+       raised until the core returns the done of a run that began after it,
+       and a new request waits until that done has fallen, so no earlier
+       done sets done again.
      - ``+test=conflicts`` (counters against the model under heavy
        conflicts), and ``+test=bist`` (back-to-back runs, the second
-       failing)
+       failing). A ``STATUS`` read in the data phase of the start is not
+       yet in the bench.
    * - O3
      - The credit loop left out the scheduler's reservation lead of 6 cycles
        or more. A 4-entry FP queue then sustains only 0.36 results a cycle,
@@ -114,8 +119,9 @@ scripts that have not been made yet are marked as such.
        and losing one on unload.
      - serious
      - The divider's gates have their test enable tied low. Its ring is
-       non-scan and held in the state that passes the next pulse to
-       ``shift_clk0`` whenever ``test_mode & scan_en`` is low.
+       non-scan and parked in the state that passes the next pulse to
+       ``shift_clk0`` on every falling edge of ``scan_clk`` with
+       ``test_mode & scan_en`` low (see S5).
      - scan shift simulation from an unknown ring state with two loads back
        to back (script after scan insertion, not yet run)
    * - L6
@@ -192,6 +198,49 @@ scripts that have not been made yet are marked as such.
        holds when it sees the flag, and after a reset the core side takes a
        start only after it has seen the request line low.
      - ``+test=bist`` (core reset with ``tck`` stopped)
+   * - S3
+     - Software starts BIST runs over AHB back to back while the tester
+       starts one through the TAP. A start that met the other side's run
+       was ignored, so the TAP's busy fell with done 0 every time and the
+       tester never got a run.
+     - minor
+     - A start that arrives during the other side's run waits, and the next
+       run begins in the cycle after the current one ends. Each side reads
+       a run that began after its start.
+     - ``+test=bist`` with a TAP start during an AHB run (not yet in the
+       bench)
+   * - S4
+     - ``group_id`` is tied at the top, but the bank group is signed off
+       alone and times it as an input arriving 0.55 ns into the cycle. The
+       bank compare then sits in series with it, and the synthesized bank
+       group missed setup by 148 ps on every queue entry.
+     - serious
+     - The bank group registers ``group_id`` before the compare, and the
+       compare starts from that register.
+     - bank-group timing after placement (``make bg-place``), no path from
+       ``group_id`` among the worst
+   * - S5
+     - The divider's ring has no reset and moves only on ``scan_clk``, so
+       it cannot be held without an edge. After power-up the first load
+       starts on whatever phase the ring holds, which is the L5 failure.
+     - serious
+     - After power-up the tester gives one ``scan_clk`` pulse with
+       ``test_mode & scan_en`` low, which parks the ring, and every load is
+       a multiple of five pulses, which leaves it parked.
+     - scan shift simulation from an unknown ring state with the parking
+       pulse (script after scan insertion, not yet run)
+   * - S6
+     - Every ``op_retry`` added 1 to the age, also in a BIST window. A run
+       lasts far more than 7 rounds, so every waiting request left it at age
+       7 and the order fell back to port number. With 3 ports, port 2 loses
+       two rounds, a window follows, and port 0 beats it again after the
+       window, so port 2 gets a third conflict retry. A request that met a
+       window had no bound.
+     - serious
+     - A retry in a BIST window keeps the age, and the retry bound counts
+       only retries given while ``cr_ready`` is high.
+     - ``make model`` (retry bound across windows, 3 and 4 ports), and the
+       directed test of the protocol models document (not yet in the bench)
 
 The review also checked and found sound the pipeline timing at SS with the
 typical-only macro derated, the 350 um spine crossings, the bank-group outline

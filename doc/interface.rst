@@ -19,7 +19,7 @@ Conventions
   ``{1'b0, bank_sel, index[6:0]}``. Bank 8 has ``bank_sel`` 0 and bank 9 has
   ``bank_sel`` 1. An FP tag with bit 8 set is malformed. Integer bank b sits in
   bank group b/2 as its bank b%2.
-* D is the queue depth of a bank, ``WQ_DEPTH`` for banks 0 to 7 (16 unless
+* D is the queue depth of a bank, ``WQ_DEPTH`` for banks 0 to 7 (20 unless
   the default is changed) and 4 for banks 8 and 9.
 * The scheduler reserves a writeback slot when it issues the producer, at
   least 6 cycles before the result is presented, and replays a request
@@ -106,7 +106,8 @@ Top ports
      - in
      - south
      - ``core_clk``
-     - core-domain reset, active low, synchronized inside
+     - core-domain reset, active low, synchronized inside, held low for at
+       least 2 cycles
    * - ``hclk``
      - in
      - south
@@ -134,7 +135,8 @@ Top ports
      - in
      - south
      -
-     - 1 GHz shift clock, used only in shift mode
+     - 1 GHz shift clock, used only in shift mode and for the parking pulse
+       (see Scan shift)
    * - ``test_mode``, ``scan_en``
      - in
      - south
@@ -169,7 +171,7 @@ Top ports
      - out
      - south
      - ``tck`` falling
-     - TAP output, defined only in Shift-IR and Shift-DR
+     - TAP output, 0 outside Shift-IR and Shift-DR
 
 Bank-group ports
 ================
@@ -196,7 +198,8 @@ the result (r), request (t), drain (d) and BIST start (s) at the top.
    * - ``group_id[1:0]``
      - in
      - static
-     - tied to g at the top, for banks 2g and 2g+1
+     - tied to g at the top, for banks 2g and 2g+1. The group registers it
+       before the bank compare, so it is timed as an ordinary input.
    * - ``wb_valid[7:0]``, ``wb_class[7:0]``, ``wb_tag[71:0]``,
        ``wb_data[511:0]``
      - in
@@ -231,12 +234,12 @@ the result (r), request (t), drain (d) and BIST start (s) at the top.
      - one-cycle pulse that starts the group's engine
    * - ``bist_busy``
      - out
-     - s+3 on
-     - high until the run ends, while it switches the macros to the engine
-       and pauses draining
+     - s+3 to s+1284
+     - high for 20 x 64 + 2 = 1,282 cycles, while it switches the macros to
+       the engine and pauses draining
    * - ``bist_done``
      - out
-     -
+     - s+1285
      - one-cycle pulse in the first cycle with ``bist_busy`` low again
    * - ``bist_fail[1:0]``
      - out
@@ -318,9 +321,12 @@ on port p by exactly one of ``op_valid[p]``, with ``op_data``, and
 
 Age. A request presented with ``rq_replay[p]`` low has age 0. A request
 presented with ``rq_replay[p]`` high in cycle c has the age of the request
-that port p presented in cycle c-6, plus 1 if that one was answered with
-``op_retry``, at most 7. If port p presented nothing in c-6 the age is 0.
-The tag need not match, and the age is then only a priority.
+that port p presented in cycle c-6, plus 1 if that one was presented with
+``cr_ready`` high and answered with ``op_retry`` (a conflict or a malformed
+tag), at most 7. A request answered with ``op_retry`` because it was
+presented in a BIST window passes its age on unchanged. If port p presented
+nothing in c-6 the age is 0. The tag need not match, and the age is then only
+a priority.
 
 Arbitration. In each bank and cycle the candidate with the highest age wins,
 and ties go to the lowest port. Every candidate with the winner's tag is
@@ -347,11 +353,20 @@ pulses during a window and up to the drain of the queued entries after it is
 free, but the order and the count keep the rules above. When the block is
 idle, every credit has returned.
 
+The scheduler counts every ``cr_free`` pulse, also while ``cr_ready`` is low
+in a BIST window and after it rises again. It restarts its credits at D only
+when ``cr_ready`` rises after a core reset. A scheduler that restarted them
+at the end of a window would count the pulses of the results queued through
+the run twice.
+
 Ready and reset windows
 =======================
 
 Core reset
 ----------
+
+``core_rst_n`` is held low for at least 2 cycles. A shorter pulse can be lost
+in its synchronizer.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +381,7 @@ Core reset
    * - from F0+2 to E0+7
      - results and requests are ignored, with no write, credit, answer or
        count
-   * - from F0+3 until ``cr_ready`` rises, at the latest
+   * - from F0+2 until ``cr_ready`` rises
      - ``cr_ready``, ``op_valid``, ``op_retry`` and ``cr_free`` are low
    * - E0+8
      - ``cr_ready`` is high, and stays high until the next core reset or
@@ -386,27 +401,36 @@ AHB reset
 * The AHB-domain registers take their reset values (below). A pending
   transfer is abandoned, and the handshakes of both sides return to idle.
 * A transfer whose address phase is in the first ``hclk`` cycle after
-  ``hresetn`` rises is taken.
+  ``hresetn`` rises is taken. An access to ``ERR_FLAGS`` or a counter then
+  waits until the link to the core domain is up again (see Transfers).
 * The core domain is not affected. Traffic, counters and flags go on. A BIST
   run that AHB started goes on to its end, but AHB does not show its result.
+  A start that AHB had waiting for the next run is withdrawn.
 
 TAP reset
 ---------
 
 * ``trst_n`` low puts the TAP in Test-Logic-Reset at once and loads IDCODE.
-  The TAP's BIST status reads 0, and its start request is dropped.
+* In Test-Logic-Reset, entered by ``trst_n`` or by ``tms``, the TAP's BIST
+  status reads 0 (busy, done and every fail bit), its start request is
+  dropped, and its link to the core domain is down.
 * After ``trst_n`` rises the TAP follows ``tms`` from the next rising edge of
-  ``tck``.
+  ``tck``. After the TAP leaves Test-Logic-Reset its link comes up within a
+  few ``tck`` cycles, and a start taken before that waits for it.
 * The core domain is not affected. A BIST run that the TAP started goes on to
-  its end, but the TAP does not show its result.
+  its end, but the TAP does not show its result. A start that the TAP had
+  waiting for the next run is withdrawn.
 
 Core reset seen from AHB and the TAP
 ------------------------------------
 
-The core domain sends a core-in-reset flag to each of the two domains. The
-flag is set while the core domain is in reset and falls only once the core
-domain is ready again and the receiving domain has seen it set. AHB shows it
-as ``STATUS`` bit 0.
+The core domain sends a core-reset flag to each of the two domains. The flag
+is set from edge F0+2, and the core domain clears it only after it has left
+reset and the receiving domain has acknowledged the flag by taking its link
+down. The flag thus stays set a few cycles past the reset, and a reset of any
+length is seen. AHB shows the flag as ``STATUS`` bit 0. Once a domain sees the
+flag clear, its link to the core domain comes up again within a few cycles of
+both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -423,16 +447,21 @@ as ``STATUS`` bit 0.
      - at most 6 ``tck`` cycles after the later of ``cr_ready`` rising and
        ``tck`` running again
 
+A domain whose link is already down when the core reset comes may see the
+flag for only a cycle or two. A TAP in Test-Logic-Reset may not see it at
+all, and it holds no start then.
+
 While a domain sees the flag set, accesses from it behave as follows. Between
 the bounds above, either outcome may occur.
 
-* An AHB access to ``ERR_FLAGS`` or a counter gets ERROR, and a write is
-  ignored.
-* An AHB write of 1 to ``BIST_CTRL`` bit 0 gets ERROR, and no run starts.
-* A TAP Update-DR with a start starts no run, and the next Capture-DR shows
-  busy 0 and done 0.
-* A start that the domain still holds is dropped, and it never starts a run
-  after the reset.
+* An AHB read or write of ``ERR_FLAGS`` or a counter gets ERROR, and a write
+  is ignored.
+* Every AHB write to ``BIST_CTRL`` gets ERROR, whatever its data, and no run
+  starts.
+* A TAP Update-DR with a start starts no run but clears done and the fail
+  bits, so the next Capture-DR shows busy 0, done 0 and no fail bit.
+* A start that the domain still holds, waiting or running, is dropped with
+  busy 0 and done 0, and it never starts a run after the reset.
 
 BIST window
 ===========
@@ -445,11 +474,35 @@ start, and e the first cycle in which it is high again.
 * Requests presented in s-1 or earlier, and from e on, are answered as
   usual.
 * Results presented in the window are accepted under the acceptance rule
-  above, and their credits return after the run.
-* The engines take the macros from s+3 and give them back before e.
+  above, and their credits return once the engines have given the macros
+  back.
+
+Without a core reset, a run takes fixed cycles. Each engine is busy for
+20 x 2^A + 2 cycles, where A is the macro's address width (6 for the
+integer banks, 7 for the FP banks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - s+2
+     - ``bist_start`` to all five engines
+   * - s+3
+     - every engine takes its macros, and draining stops
+   * - s+1285
+     - the bank-group engines are done and give their macros back, and the
+       integer banks drain again
+   * - s+2565
+     - the FP engine is done and gives its macros back
+   * - e = s+2566
+     - ``cr_ready`` is high
 
 A start reaches the core domain a few cycles after the AHB write or the TAP
-Update-DR that makes it. The length of a run is free.
+Update-DR that makes it. A start that reaches it during a run waits for the
+next run, which begins as soon as the current one ends. ``cr_ready`` is then
+high for exactly one cycle, e, the next window begins in e+1, and results and
+requests presented in e are taken as usual.
 
 AHB-Lite registers
 ==================
@@ -476,8 +529,9 @@ Every register is 32 bits wide and word aligned.
      - AHB
      - RO
      - bit 0 as the flag, others 0
-     - bit 0 core in reset, bit 1 busy, bit 2 done, bit 3 pass (done and no
-       fail bit), of the last AHB start
+     - bit 0 core-reset flag as the AHB side sees it (see Core reset seen
+       from AHB and the TAP), bit 1 busy, bit 2 done, bit 3 pass (done and
+       no fail bit), of the last AHB start
    * - 0x008
      - ``BIST_CTRL``
      - AHB
@@ -545,33 +599,72 @@ Transfers
 * AHB-domain registers and unused addresses answer with no wait state and
   OKAY. A write to a read-only register is ignored.
 * ``ERR_FLAGS`` and the counters are in the core domain. While the AHB side
-  sees the core-in-reset flag clear, the access is passed to the core clock
-  and ``hreadyout`` stays low until the acknowledge arrives, for at most 16
-  ``hclk`` cycles. The response is OKAY. A read returns the value that the
-  core side copied into the holding register for this access. A write to a
-  counter is ignored.
-* While the AHB side sees the flag set, an access to these registers gets the
-  two-cycle ERROR response and a write is ignored.
+  sees the core-reset flag clear, a read of either and a write of
+  ``ERR_FLAGS`` are passed to the core clock, and ``hreadyout`` stays low
+  until the acknowledge arrives. The response is OKAY. A read returns the
+  value that the core side copied into the holding register for this access.
+* A write to a counter answers OKAY with no wait state and has no effect.
+* While the AHB side sees the flag set, every access to these registers gets
+  the two-cycle ERROR response and a write is ignored.
 * If the core domain enters reset while such an access waits, the access ends
   with ERROR.
+
+There is no time-out. An access to the core domain waits for the
+acknowledge, so it needs a running core clock. It also waits while the link
+to the core domain comes up, in the first cycles after ``hresetn`` and just
+after ``STATUS`` bit 0 falls, and while the acknowledge of the previous core
+access falls. The table gives the wait states with the clocks of this
+document. In simulation every synchronizer takes exactly two edges of its
+clock. In the chip a synchronizer can take one edge more.
+
+.. list-table:: Wait states of an access to ``ERR_FLAGS`` or a counter
+   :header-rows: 1
+
+   * - case
+     - in simulation
+     - at most, in the chip
+   * - link up, previous core access completed 4 or more ``hclk`` cycles
+       before the address phase
+     - 5
+     - 7
+   * - address phase in the data phase of another core access
+     - 7
+     - 11
+   * - address phase in the first cycle after ``hresetn`` rises
+     - 8 (reset of 4 cycles or more) to 11 (reset of 1 cycle)
+     - 17
+   * - address phase right after ``STATUS`` bit 0 has read 0 following a
+       core reset
+     - up to 7
+     - 11
+
+No access waits more than 11 cycles in simulation or more than 17 in the
+chip.
 
 BIST control from AHB
 ---------------------
 
-A write of 1 to ``BIST_CTRL`` bit 0 gets ERROR and starts nothing while the
-AHB side sees the core-in-reset flag. While ``STATUS`` busy is set it is
-ignored, with OKAY. Otherwise it sets busy and clears done and pass at once,
-with OKAY, and sends the start to the core domain with a new run number.
-Busy then falls in one of three ways.
+While the AHB side sees the core-reset flag, every write to ``BIST_CTRL``
+gets ERROR and starts nothing. Otherwise a write with bit 0 clear does
+nothing, and a write of 1 to bit 0 while ``STATUS`` busy is set is ignored,
+both with OKAY. Any other write of 1 to bit 0 is a start. It answers OKAY
+with no wait state and sets busy and clears done and pass at once, so a
+``STATUS`` read whose address phase follows it, even one in the write's data
+phase, shows busy 1, done 0 and pass 0. ``BIST_FAIL`` keeps its value.
 
-* When the run that this start began ends, done is set, ``BIST_FAIL`` is
-  loaded, and pass is set if no fail bit is.
-* When the core domain ignores the start because it is busy with a run that
-  the TAP started, done and pass stay 0 and ``BIST_FAIL`` keeps its value.
-* When the core domain is reset, done and pass stay 0 and ``BIST_FAIL``
-  keeps its value.
+The start goes to the core domain once the link is up. If the core domain is
+busy with a run that the TAP started, the start waits for the next run. Busy
+then falls in one of two ways.
 
-Only a done that carries the run number of the last start sets done.
+* When a run that began after the core domain took the start ends, done is
+  set, ``BIST_FAIL`` is loaded, and pass is set if no fail bit is.
+* When the AHB side sees the core-reset flag, done and pass stay 0 and
+  ``BIST_FAIL`` keeps its value.
+
+The start stays raised until the core domain returns the done of its run,
+and the core domain holds that done until it sees the start fall. A new start
+is sent only after the previous done has fallen, so a done never counts for
+a later start.
 
 TAP
 ===
@@ -606,12 +699,40 @@ significant bit first. The instruction register has 4 bits and captures
      - 0
      - none
 
-An Update-DR start is taken when the TAP is not busy and does not see the
-core-in-reset flag. It then sets busy and clears done and the fail bits.
-Busy falls when that run ends (done set, fail bits loaded), when the core
-domain ignores the start because of a run that AHB started (done stays 0), or
-when the flag is seen (done stays 0). An Update-DR start while busy is
-ignored.
+An Update-DR of the BIST register with bit 0 set, while the TAP is not busy,
+clears done and the fail bits. Unless the TAP sees the core-reset flag it is
+also a start and sets busy. An Update-DR start while busy is ignored. The
+start goes to the core domain once the link is up, and if the core domain is
+busy with a run that AHB started it waits for the next run. Busy falls in one
+of three ways.
+
+* When a run that began after the core domain took the start ends, done is
+  set and the fail bits are loaded.
+* When the TAP sees the core-reset flag, done stays 0.
+* When the TAP enters Test-Logic-Reset, busy, done and the fail bits clear.
+
+Scan shift
+==========
+
+Shift mode has ``test_mode`` and ``scan_en`` high. The divider that makes the
+five shift phases from ``scan_clk`` moves on the falling edge of
+``scan_clk``. On every falling edge with ``test_mode & scan_en`` low it parks,
+so that the next pulse goes to ``shift_clk0``. The tester follows these
+rules.
+
+* After power-up, and before the first load, it gives one ``scan_clk`` pulse
+  with ``test_mode & scan_en`` low. The divider has no reset, and only that
+  edge parks it.
+* Every load and unload is a multiple of five ``scan_clk`` pulses. Each round
+  of five passes one pulse to each phase, from ``shift_clk0`` (bank group 0)
+  to ``shift_clk4`` (the top), and moves every chain by one bit. A burst of
+  another length leaves the divider off phase 0 until the next parking
+  pulse.
+* ``test_mode`` and ``scan_en`` change only while ``scan_clk`` is low, and
+  ``core_clk`` and ``hclk`` are held low while ``scan_en`` changes. ``hclk``
+  is stopped during shift.
+
+While ``scan_en`` is high the macros' read and write enables are held low.
 
 Where requests meet
 ===================
@@ -653,8 +774,12 @@ Where requests meet
        request gets ``op_retry`` and adds 1 to ``CNT_CONFLICT`` and to
        ``CNT_RETRY``.
    * - replay against new requests
-     - A replay has age 1 or more and wins over every new request of its
-       bank. The retry bound of the specification holds.
+     - A replay of a request that lost arbitration has age 1 or more and
+       wins over every new request of its bank. The retry bound of the
+       specification holds.
+   * - replay of a request retried in a BIST window
+     - It has the age of that request, unchanged by the window. A request
+       that was new there keeps age 0 and ranks with new requests by port.
    * - ``rq_replay`` set without a retry 6 cycles earlier
      - The age rule applies as written, and the retry bound does not hold
        for such a request.
@@ -684,7 +809,13 @@ Where requests meet
    * - AHB access to a core-domain register during core reset
      - ERROR, and a write is ignored.
    * - AHB access in the first ``hclk`` cycle after ``hresetn`` rises
-     - Taken and answered as usual.
+     - Taken. An access to ``ERR_FLAGS`` or a counter waits until the link
+       is up, and then as usual (see Transfers).
+   * - ``STATUS`` read in the data phase of a ``BIST_CTRL`` start
+     - Busy 1, done 0 and pass 0.
+   * - write to a counter
+     - OKAY with no wait state and no effect, or ERROR while the AHB side
+       sees the core-reset flag.
    * - AHB reset during a pending counter read
      - The read is abandoned. The next counter read after the reset returns
        a value that the core side copied for that read.
@@ -699,11 +830,15 @@ Where requests meet
    * - AHB start while AHB is busy, or TAP start while the TAP is busy
      - Ignored, with OKAY on AHB.
    * - BIST start while a run that the other side started is busy
-     - Ignored. The side that made it sees busy fall with done 0.
+     - The start waits, and a second run begins in the cycle after the first
+       ends. Each side sees done and the fail bits of its own run.
    * - AHB and TAP starts together
-     - The first one seen in the core domain starts the run, and only its
-       side sees done and the fail bits. If both are seen in the same core
-       cycle, one run serves both and both sides see done.
+     - Starts that the core domain holds in the cycle a run begins share
+       that run, and both sides see its done and fail bits. A start that
+       reaches it one cycle later waits for the next run.
+   * - Test-Logic-Reset during a run that the TAP started
+     - The TAP's busy, done and fail bits clear at once. The run goes on to
+       its end, and AHB sees it only if it shares it.
    * - core reset between ``tck`` edges, or while ``tck`` is stopped
      - The TAP sees the flag when ``tck`` runs and drops a start it holds.
        An old start never begins a run after the reset.

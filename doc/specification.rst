@@ -297,6 +297,11 @@ of the two. A longer lead adds its excess to the loop.
      - 1.00
      - 16/15 = 1.07
      - 1.00
+   * - integer, ``WQ_DEPTH`` 20 (used)
+     - 20/12 = 1.67
+     - 1.00
+     - 20/15 = 1.33
+     - 1.00
    * - integer, ``WQ_DEPTH`` 24
      - 24/12 = 2.00
      - 1.00
@@ -312,7 +317,14 @@ The throughput mix below puts 0.94 results a cycle on each integer bank and
 0.25 on each FP bank. Every row meets it at a 6-cycle lead. At 12 entries the
 margin is 0.75 of a credit, which a queue that briefly holds two entries uses
 up, so 12 is the smallest depth we accept. At a 9-cycle lead 16 entries still
-carry the mix and 12 do not.
+carry the mix and 12 do not. A bank keeps its full rate up to a lead of
+``WQ_DEPTH`` minus 6 cycles, 14 cycles at the 20 entries we use.
+
+The scheduler counts every ``cr_free`` pulse, also those that arrive during a
+BIST window and after it. It restarts its credits at ``WQ_DEPTH`` (4 for FP)
+only when ``cr_ready`` rises after a core reset. Restarting them at the end of
+a window would count the pulses of the results queued through the run twice
+and overrun the queues.
 
 Throughput workload
 -------------------
@@ -343,10 +355,13 @@ document.
 
 Arbitration. Every request carries a 3-bit age. A new request has age 0. A
 request presented with ``rq_replay`` set takes the age of the request that its
-port presented 6 cycles earlier, plus 1 if that one was answered with
-``op_retry``, and saturates at 7. The arbiter keeps a 6-deep age pipeline per
-port for this. In each bank the candidate with the highest age wins, and ties
-go to the lowest port. Every candidate naming the winner's register is served
+port presented 6 cycles earlier, plus 1 if that one was presented with
+``cr_ready`` high and answered with ``op_retry``, and saturates at 7. A retry
+in a BIST window passes the age on unchanged. A run lasts far more than 7
+rounds, so otherwise every waiting request would leave the window at age 7
+and fall back to port order. The arbiter keeps a 6-deep age pipeline per port
+for this. In each bank the candidate with the highest age wins, and ties go
+to the lowest port. Every candidate naming the winner's register is served
 from the same bank read. Every other candidate is answered with ``op_retry``.
 
 A rotating pointer alone is not enough. Losers come back exactly 6 cycles
@@ -356,10 +371,12 @@ same bank. Ages remove that case.
 
 Retry bound. We assume the scheduler replays every loser exactly 6 cycles
 after it was presented, and sets ``rq_replay`` only for such a replay. Then,
-outside BIST windows and core resets, a well-formed integer request is
-answered with data at its 8th presentation at the latest (at most 7 retries,
-47 cycles from first presentation to data) and an FP request at its 4th (at
-most 3 retries, 23 cycles).
+without a core reset, a well-formed integer request is answered with data
+after at most 7 ``op_retry`` answers to presentations made with ``cr_ready``
+high, and an FP request after at most 3. Retries in BIST windows do not
+count. Without a
+window that is the 8th presentation at the latest, 47 cycles from first
+presentation to data, and the 4th for FP, 23 cycles.
 
 Proof sketch. A request R and its replays meet only requests presented in
 cycles 6 apart, so we follow one bank in one phase of the 6-cycle distance,
@@ -375,9 +392,12 @@ round by round.
   most 7 other integer ports can hold seniors, so R wins or is copied from the
   winner's read by its 8th presentation. The FP banks have 4 ports, hence at
   most 3 seniors.
+* Rounds in a BIST window serve nobody and change no age, so they change no
+  rank either. The argument runs over the rounds with ``cr_ready`` high only,
+  from R's first such round.
 
-A BIST window or a malformed tag answers with ``op_retry`` outside this rule,
-so the bound does not cover them.
+A malformed request is answered with ``op_retry`` every time, so the bound
+does not cover it. The protocol models check the bound across windows.
 
 Resets
 ======
@@ -390,12 +410,16 @@ ASAP7 scan flop has an asynchronous reset. The one exception is the TAP, which
   core-domain flops, and each bank group's ``rst_n`` is the top's registered
   copy of that signal. Top flops thus leave reset 2 edges after the first edge
   that samples ``core_rst_n`` high, and bank groups 3 edges after it. A short
-  count in ``wbx_bist_control`` then raises ``cr_ready``.
+  count in ``wbx_bist_control`` then raises ``cr_ready``. A pulse on
+  ``core_rst_n`` must last 2 cycles to pass the synchronizer for certain.
 * ``hresetn`` is released in step with ``hclk``, as AHB-Lite requires, so it
   resets the AHB-domain flops directly. A synchronizer on ``hresetn`` would
-  hold the slave in reset while the master starts its first transfer. Only
-  its copy into the core domain is synchronized.
-* ``trst_n`` resets the TAP state machine, its instruction and its BIST status.
+  hold the slave in reset while the master starts its first transfer. The
+  core domain sees it only as the AHB side's link-down level, through a
+  synchronizer.
+* ``trst_n`` resets the TAP state machine, its instruction and its BIST
+  status. Test-Logic-Reset, entered by ``tms``, also clears the BIST status
+  and drops the TAP's start.
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -418,23 +442,43 @@ ASAP7 scan flop has an asynchronous reset. The one exception is the TAP, which
        AHB handshakes
      - all traffic, counters, flags, a BIST run in progress, the TAP
      - A pending transfer is abandoned. The first transfer after release is
-       taken. A run in progress ends normally, but AHB no longer shows it.
+       taken, and an access to a core-domain register waits until the link
+       is up again. A run in progress ends normally, but AHB no longer shows
+       it. An AHB start still waiting for its run is withdrawn.
    * - ``trst_n``
      - the TAP, its instruction (IDCODE after reset), its BIST status and its
        start request
      - all traffic, the AHB domain, a BIST run in progress
-     - A run in progress ends normally, but the TAP no longer shows it.
+     - A run in progress ends normally, but the TAP no longer shows it. A
+       TAP start still waiting for its run is withdrawn.
 
-Core-reset flags. The core domain raises a core-in-reset flag toward the AHB
-domain and another toward the TAP domain. Each flag is set while the core
-domain is in reset and stays set until the core domain is ready again and the
-other domain has acknowledged it through its synchronizers. A reset shorter
-than a ``tck`` period, or one that comes while ``tck`` is stopped, is thus
-still seen. While the flag is set in a domain, that domain refuses BIST starts
-and accesses to core-domain registers, and it drops a start request that it
-still holds. After a core reset the core side takes a start from a domain
-only after it has seen that domain's request line low, so a request made
-before the reset never starts a run after it.
+Links. The core domain keeps one link to the AHB domain and one to the TAP
+domain, each made of three levels: a core-reset flag and a link-ready level
+from the core side, and a link-down level from the other side. Each crosses
+in a ``wbx_sync``.
+
+* A core reset sets the flag and drops link ready. The core side clears the
+  flag once it has left reset and sees link down high, and raises link ready
+  once the flag is clear and it sees link down low. It drops link ready
+  whenever it sees link down high.
+* The other side raises link down on its own reset (for the TAP also in
+  Test-Logic-Reset) and while it sees the flag, and lowers it once it sees
+  the flag clear and link ready low. It sends a BIST start or a register
+  access only while it sees link ready high, the flag clear and its own link
+  down low.
+* A side that loses the link withdraws what it has sent. A start already
+  sent ends with busy 0 and done 0, and an access waits for the link again
+  or, when the flag is seen, ends with ERROR. The core side drops every
+  request of a side whose link is down.
+* Once the link is up the core side takes a start or an access only after it
+  has seen that request line low, so a request made before a reset never
+  acts after it.
+
+The flag thus stays set until the other domain has acknowledged it, a few
+cycles past the reset, and a reset shorter than a ``tck`` period, or one that
+comes while ``tck`` is stopped, is still seen. While a domain sees the flag
+it refuses BIST starts and accesses to core-domain registers, with ERROR on
+AHB. A start or an access made while the link comes up waits for it.
 
 Errors
 ======
@@ -469,7 +513,12 @@ Errors
      - none
      - none
    * - BIST start during core reset
-     - ERROR response on AHB, not started on the TAP
+     - ERROR response on AHB for every write to ``BIST_CTRL``; on the TAP
+       not started, with done and the fail bits cleared
+     - none
+     - none
+   * - AHB write to a counter
+     - OKAY, no effect
      - none
      - none
    * - macro fault found by BIST
@@ -487,18 +536,26 @@ Each engine runs March C- at speed on the core clock, once with a solid
 background and once with a checkerboard (``64'h5555...`` on even addresses,
 ``64'hAAAA...`` on odd ones). March C- makes 10 operations per address. Each
 bank group's engine tests its two macros in parallel, and the top's engine
-tests the FP pair. The FP engine sets the run length, at 2 x 10 x 128 = 2,560
-operations. A run destroys the macro contents.
+tests the FP pair. An engine with address width A is busy for
+20 x 2^A + 2 cycles, one operation a cycle and two more to compare the last
+read. The FP engine sets the run length, at 2 x 10 x 128 + 2 = 2,562 cycles.
+A run destroys the macro contents.
 
 AHB and the TAP can start a run, and each reads the result of the runs it
-started. The first start seen in the core domain starts a run. A start that
-arrives while a run is busy is ignored, and the side that made it sees its
-request end without a run. If both starts are seen in the same core cycle,
-one run serves both, and both sides see its result. An AHB start clears the
-done flag and sets busy on the AHB side at once, and the start travels to the
-core domain with a run number. Only a done carrying that number sets done and
-the fail bits again, so a status read right after a start never returns the
-previous run's pass.
+started. A run begins as soon as the core domain holds a start and no run is
+busy, and every start that it holds then shares the run. A start that arrives
+during a run waits for the next run, which begins in the cycle after the
+current one ends. Each side thus always reads a run that began after its
+start, and neither side can keep the other from getting one. A start from a
+side that is already busy is ignored on that side.
+
+An AHB start clears the done flag and sets busy on the AHB side at once, so a
+status read right after a start never returns the previous run's pass. The
+start request stays raised until the core domain returns the done of a run
+that began after it took the request, and the core domain holds that done
+until it sees the request fall. A new request is raised only after the
+previous done has fallen, so no done counts for a later start. The TAP side
+works the same way.
 
 The BIST window, in core cycles, with s the cycle in which the core domain
 takes the start:
@@ -519,9 +576,15 @@ takes the start:
    * - s+3
      - Engines busy. Each engine's busy register switches its macros' input
        muxes to the engine and pauses the queues' draining.
-   * - e
+   * - s+1285
+     - The bank-group engines are done, and the integer banks drain again.
+   * - s+2565
+     - The FP engine is done.
+   * - e = s+2566
      - All five engines have reported done and left busy, and draining has
-       resumed. The window closes and ``cr_ready`` rises.
+       resumed. The window closes and ``cr_ready`` rises. When another start
+       is waiting, ``cr_ready`` is high for this cycle only, and the next
+       window opens in e+1.
 
 Results reserved before the window keep arriving for at least 6 cycles after
 s. They are queued against the shadow credits, wait while the engines own the
@@ -618,8 +681,10 @@ Crossings between ``core_clk``, ``hclk`` and ``tck`` pass only through
 ``wbx_sync`` flops and request and acknowledge handshakes. Counters and
 flags live on the core clock. An AHB access to them is passed to the core
 clock and answered from a holding register that the core side loads, with
-``HREADYOUT`` low until the acknowledge arrives. Every handshake returns to
-idle when either side is reset.
+``HREADYOUT`` low until the acknowledge arrives. There is no time-out, so the
+access needs a running core clock. With the link up it has 5 wait states in
+simulation, and the interface document gives the other cases, up to 17 wait
+states. Every handshake returns to idle when either side is reset.
 
 Scan
 ====
@@ -666,12 +731,22 @@ lockup latch is needed.
      - tester
 
 Divider. ``wbx_shift_clocks`` holds a one-hot ring of five non-scan flops on
-``scan_clk``. Phase k's clock gate passes a ``scan_clk`` pulse while the ring
-is in state k. Whenever ``test_mode & scan_en`` is low, the ring is held in
-the state that passes the next pulse to ``shift_clk0``, so every load starts
-on the right phase whatever state the ring powered up in. The divider's own
-gates have their test enable tied low, because a gate forced on by
-``scan_en`` would pass every pulse to every phase and break the order above.
+the falling edge of ``scan_clk``, so each gate enable is steady while
+``scan_clk`` is high and has half a period of setup to its gate. Phase k's
+clock gate passes a ``scan_clk`` pulse while the ring is in state k. On every
+falling edge with ``test_mode & scan_en`` low the ring is parked in the state
+that passes the next pulse to ``shift_clk0``. The ring has no reset, so only
+such an edge parks it. Bit 0 is refilled only when bits 0 to 3 are empty, so
+a ring that powers up with no token or several tokens holds one after five
+pulses. The divider's own gates have their test enable tied low, because a
+gate forced on by ``scan_en`` would pass every pulse to every phase and break
+the order above.
+
+The tester therefore follows two rules, which the interface document gives
+in full. After power-up it gives one ``scan_clk`` pulse with
+``test_mode & scan_en`` low before the first load. Every load is a multiple of
+five pulses, which returns the ring to the parked state, so every load starts
+on ``shift_clk0``.
 
 Every other clock gate takes ``scan_en`` on its test enable. The macros' read
 and write enables are held low while ``scan_en`` is high, so the macros stay
@@ -683,18 +758,20 @@ Floorplan
 Bank group
 ----------
 
-We size the bank group from its estimated cell area. The 19,000 cells of the
-estimate, at about 0.13 um2 a cell, take about 2,440 um2. The two
-``fakeregfile_64x64`` macros add 2 x 8.36 x 28.0 = 468 um2. At 46% starting
-utilization this needs 2,910 / 0.46 = 6,330 um2, which as a 1:2 portrait is
-56.3 x 112.5 um. We take 56 x 113 um, to be set again from the first
-synthesis.
+The floorplan sizes the bank group from its synthesized cell area. The core
+holds the cells and the two ``fakeregfile_64x64`` macros (2 x 8.36 x 28.0 =
+468 um2) at 46% starting utilization, as a 1:2 portrait a whole number of rows
+wide, and the die adds a margin of two rows (0.54 um) around it. At
+``WQ_DEPTH`` 20 the synthesized cells take 2,871 um2, so the core needs
+3,339 / 0.46 = 7,258 um2. That gives a core of 59.94 x 120.96 um and a die of
+61.02 x 122.04 um. Every new synthesis sets the outline again.
 
-* All 789 pins are on the east edge (in R0), which faces the spine. Over
-  113 um that is one pin per 143 nm, or one per three M4 tracks at 48 nm, so
-  the pins go on M4.
-* The result-bus pins span the edge. Each bank's read, credit and drop pins
-  sit in front of its half, and ``clk`` is in the middle.
+* All 789 pins are on the east edge (in R0), which faces the spine.
+* The 600 result-bus pins span the edge on M4, one per about 200 nm, or one
+  per four M4 tracks at 48 nm, with the same bit of the eight buses together.
+* Each bank's 73 read, credit and drop pins sit on M6 in front of its half,
+  and ``clk`` and the control and scan pins on M6 in the middle, all outside
+  the reserved bands.
 * The macros sit along the west edge, bank 0 in the south half and bank 1 in
   the north half. Their pins are on M4 at the west edge of their own view, so
   they are mirrored (MY) to face east, with room at the pins for hold
@@ -702,19 +779,20 @@ synthesis.
 * Each bank's write select, queue and read stage sit between its macro and
   the pin edge.
 * The bank group routes on M1 to M6. A third of its M6 tracks are kept free of
-  wires and straps, in horizontal bands that its abstract shows open. With
-  M6 at 64 nm pitch the block has 113 / 0.064 = 1,765 tracks, of which 588
-  are reserved.
+  wires and straps, in four horizontal bands that its abstract shows open.
+  With M6 at 64 nm pitch the block has 122.04 / 0.064 = 1,906 tracks, of
+  which 4 x 159 = 636 are reserved.
 
 Top
 ---
 
-The top is a 2:1 landscape. Its height is two bank groups, a 5 um channel
-between them and 2 um margins at the south and north edges, 2 x 113 + 5 + 4 =
-235 um, so it is 470 x 235 um. Bank groups 0 (south-west) and 1 (north-west)
-are placed R0, and 2 (south-east) and 3 (north-east) are mirrored (MY), so
-that every pin edge faces the spine. With 2 um margins at the west and east
-edges the spine is 470 - 2 x 56 - 4 = 354 um wide between the pin edges.
+The top is a 2:1 landscape. Its height is two bank groups, a 4.32 um channel
+(16 rows) between them and 2.16 um margins at the south and north edges,
+2 x 122.04 + 4.32 + 4.32 = 252.72 um, so it is 505.44 x 252.72 um. Bank
+groups 0 (south-west) and 1 (north-west) are placed R0, and 2 (south-east)
+and 3 (north-east) are mirrored (MY), so that every pin edge faces the spine.
+With 2.16 um margins at the west and east edges the spine is
+505.44 - 2 x 61.02 - 4.32 = 379.08 um wide between the pin edges.
 
 .. list-table:: The spine
    :header-rows: 1
@@ -735,9 +813,9 @@ edges the spine is 470 - 2 x 56 - 4 = 354 um wide between the pin edges.
 Results and requests enter on the west edge, operands and credits leave on
 the east edge, and AHB, test, clocks and resets are on the south edge. The
 spine's width follows from the bank groups and the aspect ratio, not from its
-logic. The top's own cells (about 2,210 um2) and the FP macros (562 um2) fill
-about 3% of its 83,200 um2, so we keep that logic in the strips, along the
-data flow, rather than spreading it.
+logic. The top's own cells (about 3,700 um2 at its first placement) and the FP
+macros (562 um2) fill under 5% of its 94,000 um2, so we keep that logic in the
+strips, along the data flow, rather than spreading it.
 
 Crossing the bank groups
 ------------------------
@@ -759,22 +837,22 @@ are on M6 and line up with the bands.
    * - west (over bank groups 0 and 1)
      - ``wb_*`` 8 x 75, ``rq_*`` 12 x 11
      - 732
-     - 2 x 588 = 1,176
-     - 62%
+     - 2 x 636 = 1,272
+     - 58%
    * - east (over bank groups 2 and 3)
      - ``op_*`` 12 x 66, ``cr_*`` 11
      - 803
-     - 2 x 588 = 1,176
-     - 68%
+     - 2 x 636 = 1,272
+     - 63%
 
-The 5 um channel between the two bank groups of a side adds 78 free M6 tracks,
+The channel between the two bank groups of a side adds 67 free M6 tracks,
 which we keep as margin.
 
 Power grid and IR drop
 ======================
 
-VDD and VSS bumps sit over the top at 50 um pitch per rail, about 110,450 /
-2,500 = 44 per rail. An M9 and M8 mesh runs under them and reaches the M5 and
+VDD and VSS bumps sit over the top at 50 um pitch per rail, about 127,700 /
+2,500 = 51 per rail. An M9 and M8 mesh runs under them and reaches the M5 and
 M6 straps and the M1 and M2 rails through M7. The bank group's own grid has M1
 and M2 rails and M5 and M6 straps, and its supply pins are on M6 outside the
 reserved bands, where the top's M7 drops land on them.
@@ -834,7 +912,8 @@ insertion delay therefore does not enter them. Inputs are driven by
    * - ports
      - outside the block
      - left inside
-   * - ``wb_*``, ``rd_en``, ``rd_index``, ``rst_n``, ``bist_start``
+   * - ``wb_*``, ``rd_en``, ``rd_index``, ``rst_n``, ``bist_start``,
+       ``group_id``
      - arrive 0.55 ns into the cycle
      - 528 ps, and for ``rd_*`` to the macro read port 473 ps after its
        55 ps derated setup (estimate)
@@ -853,7 +932,11 @@ Least delays at the bank-group ports come from the nearest instance, the west
 groups for inputs from the west strip and the east groups for outputs to the
 east strip. The top's side of these paths is the rest of the cycle. The
 result broadcast to the east groups and the read data from the west ones each
-cross about 350 um of spine in it.
+cross about 380 um of spine in it.
+
+``group_id`` is tied at the top, but the bank group is signed off alone, so
+it is timed like the other inputs. It ends in a register inside the group,
+and the bank compare starts from that register with a full cycle.
 
 Every timing exception has a comment in the SDC. Crossings keep a maximum
 delay bound and lose only their hold check.
@@ -865,51 +948,75 @@ Size
    :header-rows: 1
 
    * - level
-     - cells
+     - cells at synthesis
      - macros
-   * - bank group, ``WQ_DEPTH`` 16
-     - about 19,000 each, 76,000 for four
+   * - bank group, ``WQ_DEPTH`` 20
+     - 19,197 each, 76,788 for four (plan about 19,000 each)
      - two 64x64
    * - top's own
-     - about 17,000
+     - 18,727 (plan about 17,000)
      - two 128x64
    * - total
-     - about 93,000
+     - about 95,500 (plan about 93,000)
      - ten
 
 SLVT cells are at most 32% of the cells, and hold buffers take under 8% of
 the cell area.
 
-The write-queue depth moves the size most. One entry of one bank costs about
-210 cells (71 flops for data, index and valid, the two-port write select and
-its share of the forwarding select), so about 420 cells per step of
-``WQ_DEPTH`` in a bank group (estimate).
+The write-queue depth moves the size most. One entry of one bank holds 71
+flops for data, index and valid, so each step of ``WQ_DEPTH`` adds 142 flops
+to a bank group, with their share of the write select and the forwarding
+select. The first synthesis ran every depth below on the same RTL. The
+current RTL adds only the two flops of the registered group number, yet
+gives 19,197 cells at 20 and 22,182 at 21, so the count moves by up to 3,300
+cells between runs of the mapper, and the cost of a step is known only
+roughly, about 650 cells.
 
 .. list-table:: ``WQ_DEPTH``
    :header-rows: 1
 
    * - ``WQ_DEPTH``
-     - bank-group cells
-     - outline at 46%
-     - sustained rate, 6-cycle lead
+     - bank-group cells, first synthesis
+     - bank-group cells, current RTL
+     - credit bound, 6-cycle lead
+     - longest lead at full rate
    * - 12
-     - about 17,300
-     - about 54 x 108 um
+     - not synthesized
+     -
      - 1.00
+     - 6 cycles
    * - 16 (planned)
-     - about 19,000
-     - about 56 x 113 um
-     - 1.00, with 4.75 credits of margin
+     - 15,433
+     -
+     - 1.33
+     - 10 cycles
+   * - 20 (used)
+     - 18,703
+     - 19,197
+     - 1.67
+     - 14 cycles
+   * - 21
+     - 18,923
+     - 22,182
+     - 1.75
+     - 15 cycles
+   * - 22
+     - 19,455
+     -
+     - 1.83
+     - 16 cycles
    * - 24
-     - about 22,400
-     - about 60 x 121 um
-     - 1.00, full rate up to an 18-cycle lead
+     - 20,691
+     -
+     - 2.00
+     - 18 cycles
 
 We accept 12 to 24. Below 12 the credits hold an integer bank under its drain
-rate at a 6-cycle lead. Above 24 the area grows by about 2% per entry for a
-lead that the scheduler does not need. ``WQ_DEPTH`` is a parameter of
-``wbx_bank_group`` with default 16, never overridden at instantiation, and is
-changed only as that default.
+rate at a 6-cycle lead. Above 24 the area grows by about 3% per entry for a
+lead that the scheduler does not need. We use 20, which keeps the full rate
+up to a 14-cycle lead and stays within 1% of the plan's cell estimate.
+``WQ_DEPTH`` is a parameter of ``wbx_bank_group`` with default 20, never
+overridden at instantiation, and is changed only as that default.
 
 Protocol models
 ===============

@@ -102,10 +102,12 @@ module wbx_ahb_regs (
     endcase
   end
 
+  // A STATUS read may sit in the data phase of the write that starts a run, so the start of this
+  // cycle is folded in and the read never shows the previous run's pass.
   always_comb begin
     case (address)
       12'h000: read_value = ID_VALUE;
-      12'h004: read_value = {28'd0, pass, done, busy, flag_synced};
+      12'h004: read_value = {28'd0, pass & ~start, done & ~start, busy | start, flag_synced};
       12'h00C: read_value = {22'd0, fail};
       default: read_value = '0;
     endcase

@@ -151,7 +151,7 @@ Sizes
      - message model
      - write-queue model
    * - queue depth
-     - 3 and 16 (integer), 4 (FP)
+     - 3 and 20 (integer), 4 (FP)
      - 3
    * - credit delay after drain
      - 2 (integer), 1 (FP)
@@ -235,11 +235,11 @@ Decisions
 Results
 =======
 
-Rumur 2025.02.02 and GCC 12.4 on four threads. ``make model`` takes about
-four minutes of wall time from a clean build folder, generation and
-compilation included (4 min 11 s on the last run), of which the message
-model's verifiers take 3 min 15 s. The times below are the verifiers' own
-and vary by about a tenth between runs.
+Rumur 2025.02.02 and GCC 12.4 on four threads. ``make model`` took 2 min
+38 s of wall time on the last run, generation and compilation included, with
+the arbiter keeping a request's age on a BIST-window retry and the integer
+queue at the design's depth of 20. The times below are the verifiers' own and
+vary by about a tenth between runs.
 
 .. list-table::
    :header-rows: 1
@@ -256,11 +256,11 @@ and vary by about a tenth between runs.
      - 50,519
      - 0.7 s
      - pass
-   * - ``protocol_integer_results_16``
-     - results only, depth 16 (``WQ_DEPTH``), credit delay 2
-     - 549,032
-     - 4,544,818
-     - 68 s
+   * - ``protocol_integer_results_20``
+     - results only, depth 20 (``WQ_DEPTH``), credit delay 2
+     - 663,094
+     - 5,544,783
+     - 103 s
      - pass
    * - ``protocol_fp_results``
      - results only, depth 4, credit delay 1
@@ -270,21 +270,21 @@ and vary by about a tenth between runs.
      - pass
    * - ``protocol_requests_3``
      - requests only, 3 ports, 3 registers
-     - 102,290
-     - 161,850
-     - 2.2 s
+     - 11,814
+     - 20,847
+     - 0.3 s
      - pass
    * - ``protocol_requests_4``
      - requests only, 4 ports, 4 registers
-     - 3,270,010
-     - 5,040,039
-     - 95 s
+     - 345,470
+     - 580,121
+     - 9 s
      - pass
    * - ``protocol_joint_2``
      - results and requests, depth 3, 2 ports
-     - 770,534
-     - 3,650,395
-     - 47 s
+     - 206,126
+     - 987,635
+     - 13 s
      - pass
    * - ``write_queue``
      - depth 3, 2 registers

@@ -7,9 +7,9 @@ MODEL_CFLAGS := -std=c11 -O2 -mcx16 -pthread
 MODEL_TIME_LIMIT := 300
 
 # protocol model runs, as settings of its constants
-PROTOCOL_RUNS := integer_results integer_results_16 fp_results requests_3 requests_4 joint_2
+PROTOCOL_RUNS := integer_results integer_results_20 fp_results requests_3 requests_4 joint_2
 protocol_integer_results := RESULT_TRAFFIC=true REQUEST_TRAFFIC=false
-protocol_integer_results_16 := RESULT_TRAFFIC=true REQUEST_TRAFFIC=false DEPTH=16
+protocol_integer_results_20 := RESULT_TRAFFIC=true REQUEST_TRAFFIC=false DEPTH=20
 protocol_fp_results := RESULT_TRAFFIC=true REQUEST_TRAFFIC=false DEPTH=4 CREDIT_DELAY=1
 protocol_requests_3 := RESULT_TRAFFIC=false REQUEST_TRAFFIC=true PORTS=3 REGISTERS=3
 protocol_requests_4 := RESULT_TRAFFIC=false REQUEST_TRAFFIC=true PORTS=4 REGISTERS=4

@@ -1,0 +1,73 @@
+source [file dirname [info script]]/load.tcl
+
+read_db $build/2_1_floorplan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M8 and M9 run under the bumps, each rail's straps 50 um apart and the two rails interleaved, so
+# that every bump lands on a crossing of its own rail. M7 joins them to the M5 and M6 straps and,
+# over the bank groups, to the groups' M6 supply pins. The M9 straps are the block's supply pins,
+# where the bumps land.
+set bump_pitch 50.0
+set mesh_width 1.6
+set mesh_offset [expr {$bump_pitch / 4}]
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
+  -pitch $bump_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
+  -pitch $bump_pitch -offset $mesh_offset
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M6 and M7, and between M8 and M9, break the spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# BANK GROUPS
+# Their supply pins are M6 straps outside the reserved bands, reached from the top's M7
+define_pdn_grid -name bank_groups -voltage_domains CORE -macro -cells wbx_bank_group -grid_over_boundary
+add_pdn_stripe -grid bank_groups -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid bank_groups -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank_groups -layers {M7 M8}
+
+# FP REGISTER FILES
+# Their supply pins are M4 bars across the macro, reached from the core's M5 straps
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid register_files -layers {M4 M5}
+
+# The bank groups' views leave M6 open in the reserved bands, where the core's straps would land.
+# Blockages over the groups keep the M5 and M6 straps out while the grid is built, and go again,
+# so that the bands stay free for the top's buses.
+set block [ord::get_db_block]
+set blockages {}
+foreach instance [$block getInsts] {
+  if {[[$instance getMaster] getName] ne "wbx_bank_group"} continue
+  set box [$instance getBBox]
+  foreach layer {M5 M6} {
+    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+pdngen
+
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage 2_2_grid

@@ -189,7 +189,6 @@ module squilla_wbx_tb;
   bit reset_released;
   int reset_assert_cycle;
   int reset_release_cycle;
-  int ready_cycle;
   bit bist_window;
   int window_open_cycle;
   int window_close_cycle;
@@ -207,7 +206,6 @@ module squilla_wbx_tb;
   int age_phase_start;
   int age_probes [8];
   bit [11:0] quiet_ports;
-  int first_cycle_traffic_cycle;
 
   // SCHEDULER
   typedef enum int {
@@ -225,7 +223,6 @@ module squilla_wbx_tb;
   bit credits_valid;
   int ignore_credit_bank;
   int fill_next [BANKS];
-  int fill_done_cycle;
   int rename_bank;
   int fp_turn;
   int stalls;
@@ -239,6 +236,7 @@ module squilla_wbx_tb;
   int duplicate_percent;
   bit requests_in_window;
   int starve_next;
+  int fixed_stream_start;
   int starve_probes [$];
 
   int plan_cycle [PLAN];
@@ -374,8 +372,7 @@ module squilla_wbx_tb;
       if (!reset_released || x < expected_ready)
         fail("cr_ready high before E0+8");
       in_core_reset = 0;
-      ready_cycle = x;
-      model.ready_after_reset(x);
+      model.ready_after_reset();
       scheduler_start();
       if (ready_hook)
         first_cycle_traffic(x);
@@ -507,7 +504,7 @@ module squilla_wbx_tb;
           end
           continue;
         end
-        if (!chain_exempt[p][phase] && chain_count[p][phase] >= bound && chain_last_ready(p, phase, t))
+        if (!chain_exempt[p][phase] && chain_count[p][phase] >= bound && presented_ready[t & (PLAN - 1)])
           fail($sformatf("port %0d: request first presented in cycle %0d retried at its presentation %0d with cr_ready high, beyond the bound of %0d",
                          p, chain_first[p][phase], chain_count[p][phase], bound));
         replay_cycle[p][phase] = x + 1;
@@ -533,10 +530,6 @@ module squilla_wbx_tb;
   endfunction
 
   bit presented_ready [PLAN];
-
-  function automatic bit chain_last_ready(int port, int phase, int t);
-    return presented_ready[t & (PLAN - 1)];
-  endfunction
 
   function automatic void scheduler_reset();
     credits_valid = 0;
@@ -728,7 +721,6 @@ module squilla_wbx_tb;
     end
     if (!remaining) begin
       workload = workload_after_fill;
-      fill_done_cycle = y;
     end
   endfunction
 
@@ -828,7 +820,8 @@ module squilla_wbx_tb;
     return random_index(bank);
   endfunction
 
-  // Ports 0 to 7 name eight different integer banks; ports 8 and 9 share a register of bank 8, 10 and 11 one of bank 9
+  // Ports 0 to 7 name eight different integer banks. Ports 8 and 9 share a register of bank 8, and 10
+  // and 11 one of bank 9.
   function automatic void request_throughput(int x);
     int order [RESULT_BUSES];
     bit [8:0] tag;
@@ -871,8 +864,16 @@ module squilla_wbx_tb;
     end
   endfunction
 
-  // Ports 0 and 1 stream requests to bank 3 every cycle; port 2 asks another bank-3 register
+  // Ports 0 and 1 stream requests to bank 3 every cycle, and port 2 asks another bank-3 register.
+  // From fixed_stream_start on they name registers 9'h0C0 and 9'h0C1 only, and port 2 is directed.
   function automatic void request_starve(int x);
+    if (fixed_stream_start >= 0) begin
+      if (x >= fixed_stream_start)
+        for (int p = 0; p < 2; p++)
+          if (!now_rq_valid[p])
+            add_request(p, make_tag(3, p), -1, 0);
+      return;
+    end
     for (int p = 0; p < 2; p++)
       if (!now_rq_valid[p]) begin
         add_request(p, make_tag(3, starve_next % 48), -1, 0);
@@ -1031,7 +1032,6 @@ module squilla_wbx_tb;
     bit written [BANKS];
     int probe;
     banks = '{0, 1, 2, 3, 4, 5, 8, 9};
-    first_cycle_traffic_cycle = x;
     ready_hook = 0;
     for (int i = 0; i < RESULT_BUSES; i++) begin
       int b;
@@ -1470,7 +1470,7 @@ module squilla_wbx_tb;
     tap_shift_dr(32'd1, BIST_REGISTER_LENGTH, unused);
   endtask
 
-  // RESETS
+  // RESET PULSES
   task automatic core_reset_pulse(int cycles);
     core_reset_request = 1;
     wait_cycles(1);
@@ -1681,6 +1681,24 @@ module squilla_wbx_tb;
     if (presentations > INTEGER_PRESENTATION_BOUND)
       fail("starvation case: retry bound exceeded");
 
+    // the same with fixed registers: port 2 is retried in t0+5 and t0+11 and served in t0+17
+    begin
+      int t0;
+      int probe;
+      t0 = last_step + 2;
+      fixed_stream_start = t0;
+      workload = WORKLOAD_STARVE;
+      probe = plan_request(t0, 2, make_tag(3, 2));
+      expect_data(probe, model.value[3 * 64 + 2], "port 2 against two streams of fixed registers");
+      check_expectations();
+      if (probe_answer_cycle[probe] != t0 + 17 || probe_presentations[probe] != 3)
+        fail($sformatf("port 2 against two streams of fixed registers: data in cycle %0d at presentation %0d, cycle %0d and 3 expected",
+                       probe_answer_cycle[probe], probe_presentations[probe], t0 + 17));
+      workload = WORKLOAD_NONE;
+      fixed_stream_start = -1;
+      wait_idle();
+    end
+
     // heavy random conflicts with counter reads under traffic
     random_results = 5;
     random_fp_percent = 15;
@@ -1836,9 +1854,7 @@ module squilla_wbx_tb;
   // RESETS
   task automatic test_resets();
     logic [31:0] data;
-    logic [31:0] status;
     logic [11:0] tap_status;
-    int release_cycle;
     bit [63:0] kept_value;
     bit kept_known;
     power_up();
@@ -1892,7 +1908,6 @@ module squilla_wbx_tb;
     void'(plan_result(last_step + 1, 2, 0, make_tag(7, 40), ~kept_value, 0));
     void'(plan_request(last_step + 1, 7, make_tag(7, 40)));
     wait_ready();
-    release_cycle = cycle;
     if (kept_known)
       read_expect(last_step + 2, 6, 7, 40, kept_value, "register after a result presented while cr_ready was low");
     check_expectations();
@@ -1963,7 +1978,6 @@ module squilla_wbx_tb;
   // AHB AND TAP
   task automatic test_ahb_tap();
     logic [31:0] data;
-    logic [3:0] captured;
     logic [11:0] tap_status;
     power_up();
     ahb_random_attributes = 1;
@@ -2258,7 +2272,7 @@ module squilla_wbx_tb;
       wait_idle();
     end
 
-    // the TAP starts a run and tck stops; a core reset must not let its old start run again
+    // the TAP starts a run and tck stops, and a core reset must not let its old start run again
     quiet_random();
     workload = WORKLOAD_RANDOM;
     begin
@@ -2414,7 +2428,6 @@ module squilla_wbx_tb;
     reset_released = 0;
     reset_assert_cycle = 0;
     reset_release_cycle = 0;
-    ready_cycle = -1;
     bist_window = 0;
     window_open_cycle = -1000;
     window_close_cycle = -1000;
@@ -2432,12 +2445,10 @@ module squilla_wbx_tb;
     age_hook = 0;
     age_phase_start = 0;
     quiet_ports = 0;
-    first_cycle_traffic_cycle = -1;
     workload = WORKLOAD_NONE;
     workload_after_fill = WORKLOAD_NONE;
     credits_valid = 0;
     ignore_credit_bank = -1;
-    fill_done_cycle = -1;
     rename_bank = 0;
     fp_turn = 0;
     stalls = 0;
@@ -2451,6 +2462,7 @@ module squilla_wbx_tb;
     duplicate_percent = 0;
     requests_in_window = 0;
     starve_next = 0;
+    fixed_stream_start = -1;
     deferred_requests = 0;
     probe_next = 0;
     measure_start = -1;

@@ -189,8 +189,6 @@ package wbx_reference_model;
 
     // WINDOWS
     bit in_reset;
-    int reset_cycle;
-    int ready_cycle;
     bit in_bist;
     int bist_open_cycle;
     int bist_close_cycle;
@@ -253,8 +251,6 @@ package wbx_reference_model;
       unchecked_values = 0;
       in_bist = 0;
       in_reset = 1;
-      reset_cycle = 0;
-      ready_cycle = -1;
       bist_open_cycle = -1000;
       bist_close_cycle = -1000;
       clear_banks();
@@ -320,14 +316,12 @@ package wbx_reference_model;
       flags = 0;
       in_reset = 1;
       in_bist = 0;
-      reset_cycle = cycle;
       bist_open_cycle = -1000;
     endfunction
 
-    function void ready_after_reset(int cycle);
+    function void ready_after_reset();
       clear_banks();
       in_reset = 0;
-      ready_cycle = cycle;
     endfunction
 
     function void bist_opened(int cycle);
@@ -374,7 +368,7 @@ package wbx_reference_model;
         end
       end
 
-      // requests and their ages; a retry in a BIST window passes the age on unchanged
+      // requests and their ages, which a retry in a BIST window passes on unchanged
       request_cycle[s] = cycle;
       request_window[s] = window;
       for (int p = 0; p < READ_PORTS; p++) begin
@@ -696,10 +690,6 @@ package wbx_reference_model;
           return "";
         end
       endcase
-    endfunction
-
-    function int request_register_of(int cycle, int port);
-      return request_register_id[slot(cycle)][port];
     endfunction
 
     // BALANCE

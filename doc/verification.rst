@@ -1,0 +1,208 @@
+=========================
+Squilla-WBX verification
+=========================
+
+Top-level testbench
+===================
+
+``squilla_wbx_tb`` drives ``squilla_wbx`` at its pins and checks every answer,
+credit and register against a transaction-level reference model, the package
+``wbx_reference_model``. We wrote both from the documents "Squilla-WBX
+interface" and "Squilla-WBX specification" without reading the RTL, and they
+follow the interface document wherever it gives a rule.
+
+Structure
+---------
+
+* Clocks. ``core_clk`` takes its period from ``+period_ns``, ``hclk`` runs at
+  2.0 ns with a 0.37 ns offset so that it drifts against the core clock, and
+  ``tck`` at 20 ns. We hold ``scan_clk``, ``test_mode``, ``scan_en`` and
+  ``scan_in`` at 0, because scan is simulated on the netlists.
+* Timing. All inputs are driven, and all outputs sampled, on the falling edge
+  of their own clock, so the same bench runs on zero-delay netlists.
+* Scheduler model. It reserves a writeback slot ``lead`` cycles (6, or 9 in
+  one run) before the result, only with a credit and only while ``cr_ready``
+  is high. Credits start at ``WQ_DEPTH`` (4 for FP) when ``cr_ready`` rises
+  after a core reset, and each ``cr_free`` pulse returns one from the next
+  cycle on, also during and after BIST windows. A bank never gets more than
+  two results a cycle, except in the cases that test drops. It replays every
+  ``op_retry`` exactly 6 cycles later with ``rq_replay``, drops everything in
+  flight at a core reset, and gives up on malformed requests.
+* Reference model. It applies the acceptance rule with A(c) and F(c) to the
+  pulses seen at the port. It keeps the drain order of every bank and
+  predicts each ``cr_free`` pulse to the cycle. It keeps the value of each
+  register with the cycle and bus that wrote it, arbitrates with ages
+  (window retries keep the age, ties go to the lowest port) and copies, and
+  counts the five counters and three flags. It opens and closes the ready and
+  BIST windows from what it sees on ``cr_ready``.
+* Scoreboard. In every cycle after reset has acted it checks:
+
+  * every taken request is answered in t+5 by exactly one of ``op_valid`` and
+    ``op_retry``, with nothing in cycles without a request
+  * ``op_data`` is zero while ``op_valid`` is low
+  * the data is the value of the last accepted result up to t, wherever the
+    value is defined
+  * every ``cr_free`` pulse falls in the predicted cycle, and inside a BIST
+    window it comes in order and count, with no pulse for a drain while the
+    engines own the macros
+  * ``cr_ready`` timing, E0+8 after a reset, 2566-cycle windows, and a start
+    held during a run beginning its run in the cycle after the current one
+  * the outputs are low from F0+2 during a core reset
+  * the retry bound, 7 retries given with ``cr_ready`` high for integer
+    requests and 3 for FP requests
+  * a credit balance at idle
+  * the counters and ``ERR_FLAGS`` read over AHB against the model
+* Masters. The AHB master makes single transfers with random ``hsize``,
+  ``hburst`` and ``hprot`` where the run asks for it. It checks the two-cycle
+  ERROR response and the wait states of each register's domain (none for the
+  AHB domain and for counter writes, 1 to 11 for core-domain accesses). The
+  TAP master walks the IEEE 1149.1 states and checks that ``tdo`` is 0
+  outside the shift states.
+* Every run seeds ``$urandom`` from its name, ends with ``BENCH PASS`` or
+  ``BENCH FAIL``, and stops on a watchdog at 40 us. ``+trace=N`` prints the
+  pins of the first N cycles.
+
+Runs
+----
+
+The eight runs take about 3 s together on Verilator, after a build of about a
+minute.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 15 15
+
+   * - run
+     - what it covers
+     - review findings
+     - cycles
+   * - ``throughput``
+     - Fills every register, then eight results a cycle (7.5 integer in
+       rename order, 0.5 FP alternating between banks 8 and 9) and twelve
+       requests naming ten distinct registers. Measures a 2,500-cycle window
+       and fails on any credit stall or drop in it. Prints
+       ``FIGURE results_per_cycle``, ``reads_per_cycle``,
+       ``read_latency_cycles`` (a lone request) and ``write_to_read_cycles``
+       (the least distance from a result to a read that returned it). Gives
+       the activity for power.
+     - O3
+     - 3,100
+   * - ``lead9``
+     - The same mix with a 9-cycle lead. No drop, no queue beyond its depth,
+       credits balanced.
+     - O3
+     - 1,700
+   * - ``conflicts``
+     - Duplicates on eight and four ports, two-register conflicts with a
+       replay against a new request, the retry bound at full size (port p
+       served at its presentation p+1), the phase-locked case (ports 0 and 1
+       stream bank 3, port 2 asks another bank-3 register), the same with
+       fixed registers and port 2 served in exactly t0+17, and random heavy
+       conflicts with counter reads checked against the model under traffic.
+     - O1, O2
+     - 2,200
+   * - ``hazards``
+     - A result in r with requests in r-1, r and r+1, a register written
+       twice behind a queue backlog, two results for one register in one
+       cycle, reads around the drain edge into an empty queue, and three and
+       four results for one bank in a cycle (one drop counted per
+       bank-cycle). All in both classes, then mixed traffic.
+     - O4
+     - 1,600
+   * - ``resets``
+     - Core reset in mid-traffic with a counter read waiting. STATUS bit 0,
+       ERROR on counters, ``ERR_FLAGS`` and every ``BIST_CTRL`` write, ID
+       still answering, and a TAP start during the reset that starts nothing.
+       A result and a request in E0+7 are ignored, E0+8 is checked, and a
+       result and requests in the first ``cr_ready`` cycle are taken. AHB
+       reset in mid-traffic with a read and a write in the first ``hclk``
+       cycle after it, and TAP reset in the middle of a scan with IDCODE
+       from the first ``tck`` edge after it.
+     - L1, L2, L3
+     - 3,200
+   * - ``ahb_tap``
+     - Every register's reset value, writes to read-only and unused
+       addresses, IDLE and BUSY transfers, the three flags with write 1 to
+       clear, counter reads with ``HREADYOUT`` low under traffic, and AHB
+       reset during a pending counter read with a read in the first cycle
+       after it. TAP Capture-IR, IDCODE, BYPASS and an unused code. A TAP
+       run with an AHB start during it that waits for the next run, traffic
+       in the single ready cycle between them, and Test-Logic-Reset during a
+       TAP run.
+     - L1, L3, S3
+     - 13,100
+   * - ``bist``
+     - Run A from AHB under full traffic, with a ``STATUS`` read in the data
+       phase of the start, requests in the window, and traffic in the first
+       cycle after it. Ages kept through a window. Run B back to back with
+       every 64x64 macro stuck at 1 in bit 0 of entry 63, failing all eight
+       integer banks. A TAP start during run B that begins run C in the cycle
+       after it. An AHB run abandoned by a core reset. The directed case
+       "bound across a window" of the document "Protocol models". A TAP run
+       with ``tck`` stopped and a 10-cycle core reset, after which no run
+       may start.
+     - O2, L4, S2, S3, S6
+     - 14,300
+   * - ``errors``
+     - A scheduler that ignores the credits of bank 3, then of bank 9. Drops
+       exactly as the acceptance rule gives, ``CNT_DROP`` per bank-cycle, no
+       credit for a dropped result, and every register of bank 3 read back.
+       Malformed FP results (no write to either FP bank) and malformed
+       requests beside well-formed ones of the same index.
+     - L6, L7
+     - 1,200
+
+The directed tests of the document "Protocol models" run as follows. "Bound
+across a window", "rotating pointer" and "retry bound at full size" are run
+with their exact cycles. "Drained entry not kept" and "oldest entry
+forwarded, youngest drained" are the drain-edge and two-results cases of
+``hazards``. "Queue smaller than the credits" is the over-issue of ``errors``
+at the depth we use. "Credits restarted after a run", "engine waits for an
+empty queue" and "engine takes the macro early" are covered by the general
+checks of run A in ``bist``, which has requests in s-1 and s and results in
+s+5, but not by their own stimulus.
+
+The bench was seen to fail on the RTL before the documents were brought to
+it: on ``WQ_DEPTH`` 21 against 16 (over-issue drops and credits), on a start
+made during the other side's run, on wait states for counter writes, and on
+the ages of window retries. It also passes from random and all-ones initial
+states of the design and of its own variables.
+
+Known weaknesses
+----------------
+
+* The model and the bench share one reading of the interface document. A
+  misreading common to both goes unseen.
+* ``WQ_DEPTH`` is a constant of the model, since the bench may not look at
+  parameters. It must be changed by hand with the RTL's default.
+* Values that the interface leaves undefined are not checked until the
+  register is written again. These are registers never written, registers
+  whose last credit had not come back by F0 of a core reset, and registers
+  written before a BIST window. After each fill this leaves few, but the BIST
+  run leaves about a sixth of its reads unchecked.
+* Within a BIST window and until the queue is empty after it, ``cr_free`` is
+  checked for order, count and the engines' ownership, not for its cycle.
+* Counter reads under traffic are checked against bounds. Exact values are
+  compared only after traffic has drained.
+* The AHB master makes no pipelined transfers other than a ``STATUS`` read in
+  the data phase of a start, and no SEQ bursts. ``HREADY`` is the slave's
+  own ``HREADYOUT``. Wait states of core-domain accesses are checked against
+  the maximum of 11, not against each case of the interface's table.
+* Where the interface allows either outcome, the bench accepts either: a
+  counter read as the core enters reset, and the flag's bounds on AHB and
+  the TAP.
+* Not run: AHB and TAP starts in the same core cycle, an AHB reset while its
+  start waits for the next run, a start that reaches the core in the same
+  cycle as the end of a run, Pause-IR and Pause-DR, and faults in the FP
+  macros.
+* Scan, shift and capture modes, the clock muxes and ``scan_clk`` are not
+  exercised.
+* Each run uses one seed, and the random phases last a few hundred to a few
+  thousand cycles. The coverage lines that runs print are the bench's own
+  counts, not functional coverage.
+* The figures come from one 2,500-cycle window. ``write_to_read_cycles`` is
+  the least distance observed, so it rests on the workload reading registers
+  in the cycle of their result, which the run asserts happens.
+* The directed case "bound across a window" depends on the start reaching
+  the core 9 cycles after the AHB write, as measured in run A. It fails as a
+  bench error if the window misses its round.

@@ -35,9 +35,9 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "wbx_bank_group"
-lef = "build/bank_group/views/wbx_bank_group.lef"
+lef = "build/top/views/wbx_bank_group.lef"
 gds = "build/bank_group/final.gds"
-lib = { slow = "build/bank_group/views/wbx_bank_group_slow.lib", fast = "build/bank_group/views/wbx_bank_group_fast.lib", typical = "build/bank_group/views/wbx_bank_group_typical.lib" }
+lib = { slow = "build/top/views/wbx_bank_group_slow.lib", fast = "build/top/views/wbx_bank_group_fast.lib", typical = "build/top/views/wbx_bank_group_typical.lib" }
 
 # SCAN
 [[inserted]]

@@ -72,3 +72,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
+
+# POWER
+# The bank group is tested where it stands, so its activity comes from the top's throughput run on
+# bank group 0. Supplies are fed over the block's M6 pins.
+[power]
+mode = "func"
+workload = "test=throughput"

@@ -24,6 +24,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setSoft
 }
 
+# PORT BUFFERS
+# Every switching port meets a buffer, so that the block's pins see one known load and driver
+buffer_ports
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

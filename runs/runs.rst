@@ -1,0 +1,101 @@
+====
+Runs
+====
+
+One row per run that decided something. Timing is at SS for setup and FF for
+hold, in the flow's merged mode, with 5% OCV and 3% setup uncertainty.
+Placement figures use ideal clocks. "RTL" names the commit whose RTL the run
+built. Figures on the register-file macros rest on their typical-only Liberty
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R1
+     - bank group
+     - 9e82ec2
+     - synthesis
+     - -148.1 ps (netlist)
+     - -273,636 ps
+     - not run
+     - not run
+     - not run
+     - 2,795 um2, 15,433 cells
+     - bank_group_placement.rst
+   * - R3
+     - bank group
+     - 9e82ec2
+     - global placement, stopped
+     - -353 ps
+     - -613,832 ps
+     - not run
+     - not run
+     - not run
+     - not reached
+     - bank_group_placement.rst
+   * - R7
+     - bank group
+     - ef96676
+     - placement
+     - +42.9 ps
+     - 0
+     - +9.7 ps
+     - not run
+     - not run
+     - 51.5% of 7,847 um2 core, 24,857 cells
+     - bank_group_placement.rst
+   * - R8
+     - bank group
+     - 281053e
+     - placement
+     - +30.7 ps
+     - 0
+     - +8.6 ps
+     - not run
+     - not run
+     - 52.8%, 22,749 cells
+     - bank_group_placement.rst
+   * - T1
+     - top
+     - edad73c
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 18,727 cells of its own
+     - top_placement.rst
+   * - T2
+     - top
+     - edad73c
+     - placement, constraint faults
+     - -135.5 ps
+     - -2,331 ps
+     - -496 ps
+     - 13.8% tiles at global placement
+     - not run
+     - not reached
+     - top_placement.rst
+   * - T3
+     - top
+     - edad73c
+     - placement
+     - +24.7 ps
+     - 0
+     - -8.4 ps
+     - not run
+     - not run
+     - 3,097 um2 cells, 23,422 cells
+     - top_placement.rst

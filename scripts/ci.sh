@@ -28,8 +28,8 @@ flow_pid=$!
 
 # FUNCTION
 step lock signoff lock
-step top_function signoff run signoff/squilla_wbx.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
-step bank_group_function signoff run signoff/wbx_bank_group.toml --only lock,design,bench --out build/signoff/ci_bank_group_function
+step top_function signoff run signoff/squilla_wbx.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_top_function
+step bank_group_function signoff run signoff/wbx_bank_group.toml --only lock,design,bench -j 4 --out build/signoff/ci_bank_group_function
 
 # FLOW RESULTS
 wait $flow_pid
@@ -38,8 +38,8 @@ if [ "$(cat build/ci/flow.rc)" -ne 0 ]; then
   tail -n 40 build/ci/flow.log
 fi
 step floorplan_check make bg-check
-step bank_group_early signoff run signoff/wbx_bank_group.toml --early build/bank_group/3_place.odb
-step top_early signoff run signoff/squilla_wbx.toml --early build/top/synth.v
+step bank_group_early signoff run signoff/wbx_bank_group.toml --early build/bank_group/3_place.odb -j 4
+step top_early signoff run signoff/squilla_wbx.toml --early build/top/synth.v -j 4
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

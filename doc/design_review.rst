@@ -50,8 +50,7 @@ scripts that have not been made yet are marked as such.
        done sets done again.
      - ``+test=conflicts`` (counters against the model under heavy
        conflicts), and ``+test=bist`` (back-to-back runs, the second
-       failing). A ``STATUS`` read in the data phase of the start is not
-       yet in the bench.
+       failing, and a ``STATUS`` read in the data phase of the start).
    * - O3
      - The credit loop left out the scheduler's reservation lead of 6 cycles
        or more. A 4-entry FP queue then sustains only 0.36 results a cycle,
@@ -99,8 +98,8 @@ scripts that have not been made yet are marked as such.
        registers and BIST starts answer ERROR on AHB, and the TAP reports
        not started. Every handshake returns to idle when either side is
        reset.
-     - ``+test=ahb_tap`` (AHB and TAP accesses during core reset, AHB
-       reset during a pending counter snapshot)
+     - ``+test=resets`` (AHB and TAP accesses during core reset) and
+       ``+test=ahb_tap`` (AHB reset during a pending counter snapshot)
    * - L4
      - A BIST run under traffic ignored the results already reserved. They
        never drained, returned no credit, and after 16 results bank 0 had
@@ -207,8 +206,8 @@ scripts that have not been made yet are marked as such.
      - A start that arrives during the other side's run waits, and the next
        run begins in the cycle after the current one ends. Each side reads
        a run that began after its start.
-     - ``+test=bist`` with a TAP start during an AHB run (not yet in the
-       bench)
+     - ``+test=bist`` and ``+test=ahb_tap``, each with a TAP start during
+       an AHB run
    * - S4
      - ``group_id`` is tied at the top, but the bank group is signed off
        alone and times it as an input arriving 0.55 ns into the cycle. The
@@ -239,8 +238,8 @@ scripts that have not been made yet are marked as such.
      - serious
      - A retry in a BIST window keeps the age, and the retry bound counts
        only retries given while ``cr_ready`` is high.
-     - ``make model`` (retry bound across windows, 3 and 4 ports), and the
-       directed test of the protocol models document (not yet in the bench)
+     - ``make model`` (retry bound across windows, 3 and 4 ports), and
+       ``+test=bist`` with the directed test of the protocol models document
 
 The review also checked and found sound the pipeline timing at SS with the
 typical-only macro derated, the 350 um spine crossings, the bank-group outline

@@ -28,6 +28,11 @@ sdc = ["sdc/wbx_bank_group.sdc"]
 name = "fakeregfile_64x64"
 model = ["models/wbx_macro_fault_pkg.sv", "models/fakeregfile_64x64.sv"]
 
+# The bank group is tested where it stands, so the top's FP register files run in its bench too
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 # BANK GROUP PORT BUDGETS
 [[timing.port]]
 name = ["clk"]

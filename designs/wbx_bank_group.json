@@ -42,7 +42,8 @@
       "+test=resets",
       "+test=ahb_tap",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=queues"
     ]
   },
   "spec": "doc/specification.rst",

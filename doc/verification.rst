@@ -52,12 +52,25 @@ Structure
     requests and 3 for FP requests
   * a credit balance at idle
   * the counters and ``ERR_FLAGS`` read over AHB against the model
+* Queue coverage. The model counts, for each bank, the reads forwarded from
+  each queue position and the cycles in which two results met a shadow count
+  of 1. ``queues`` fails unless every bank reached its deepest draining
+  occupancy, was read from every position below it, took a pair on one
+  credit, and held its full depth in a BIST window.
 * Masters. The AHB master makes single transfers with random ``hsize``,
   ``hburst`` and ``hprot`` where the run asks for it. It checks the two-cycle
   ERROR response and the wait states of each register's domain (none for the
   AHB domain and for counter writes, 1 to 11 for core-domain accesses). The
   TAP master walks the IEEE 1149.1 states and checks that ``tdo`` is 0
   outside the shift states.
+* Core-reset flag. Around a core reset ``resets`` reads ``STATUS`` back to
+  back, one read an ``hclk`` cycle. Bit 0 must be clear before edge F0+2, set
+  in the first read whose address phase is 3 ``hclk`` cycles after F0+2 or
+  later, set in every read up to E0+2, and clear from 6 ``hclk`` cycles after
+  ``cr_ready`` rises. It must be seen set in one run of at least three
+  reads. The core clears the flag only after the AHB side's link down has
+  crossed two core edges, and the clear takes two ``hclk`` edges back, so a
+  2-cycle reset still shows it that long.
 * Every run seeds ``$urandom`` from its name, ends with ``BENCH PASS`` or
   ``BENCH FAIL``, and stops on a watchdog at 40 us. ``+trace=N`` prints the
   pins of the first N cycles.
@@ -65,7 +78,7 @@ Structure
 Runs
 ----
 
-The eight runs take about 3 s together on Verilator, after a build of about a
+The nine runs take about 3.5 s together on Verilator, after a build of about a
 minute.
 
 .. list-table::
@@ -117,9 +130,11 @@ minute.
        result and requests in the first ``cr_ready`` cycle are taken. AHB
        reset in mid-traffic with a read and a write in the first ``hclk``
        cycle after it, and TAP reset in the middle of a scan with IDCODE
-       from the first ``tck`` edge after it.
+       from the first ``tck`` edge after it. Core resets of 2 and 12 cycles
+       in mid-traffic with ``STATUS`` read in every ``hclk`` cycle (see
+       below).
      - L1, L2, L3
-     - 3,200
+     - 3,500
    * - ``ahb_tap``
      - Every register's reset value, writes to read-only and unused
        addresses, IDLE and BUSY transfers, the three flags with write 1 to
@@ -151,6 +166,20 @@ minute.
        requests beside well-formed ones of the same index.
      - L6, L7
      - 1,200
+   * - ``queues``
+     - Every bank, four at a time, takes a pair of results every cycle
+       beyond its credits, so its queue runs as deep as draining allows
+       (18 integer, 3 FP entries) and the last pairs meet a shadow count of
+       exactly 1. Three passes read each bank once a cycle: every queued
+       register before it drains, the deepest queued entry, and the entry
+       draining on the edge the read is sampled. Every register is read
+       again after the drain. Then three BIST windows fill every queue while
+       draining pauses: pairs to the full depth, one and then pairs with the
+       last pair on one credit, and singles to D-1 with one more result in
+       the cycle in which draining resumes. Every register written in a
+       window is read after it.
+     - L4, L6
+     - 9,700
 
 The directed tests of the document "Protocol models" run as follows. "Bound
 across a window", "rotating pointer" and "retry bound at full size" are run
@@ -167,6 +196,38 @@ it: on ``WQ_DEPTH`` 21 against 16 (over-issue drops and credits), on a start
 made during the other side's run, on wait states for counter writes, and on
 the ages of window retries. It also passes from random and all-ones initial
 states of the design and of its own variables.
+
+Mutants
+-------
+
+The mutant check of ``squilla_wbx`` catches 28 of the 30 mutants drawn over
+all modules and 19 of the 20 in control logic. ``queues`` catches the
+placement, shift and load mutants of single queue entries and the two-credit
+limit of a single bank, and the short core reset of ``resets`` catches a
+core-reset flag that clears before the AHB side has answered it. Three
+survive:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why it survives
+   * - ``test_mode & scan_en`` of the shift divider with ``scan_en``
+       inverted
+     - No run enters shift mode (see below). In func and capture mode the
+       divider's output is not selected.
+   * - reset of the FP banks' input valid register lost
+     - The register loads the top's input valid, which is reset on the same
+       edge, so it differs for one edge only. That result reaches the FP
+       write select while the FP banks are held in reset, and results of
+       those cycles may be dropped anyway.
+   * - control state ``ISSUE`` merged with ``RUN`` for the collected
+       engine done flags
+     - It differs only when an engine reports done in the cycle after a run
+       was granted. Engines report done once, at the end of their run, and
+       a run is granted only after all of them have, so no input sequence
+       reaches it.
 
 Known weaknesses
 ----------------
@@ -185,7 +246,8 @@ Known weaknesses
 * Counter reads under traffic are checked against bounds. Exact values are
   compared only after traffic has drained.
 * The AHB master makes no pipelined transfers other than a ``STATUS`` read in
-  the data phase of a start, and no SEQ bursts. ``HREADY`` is the slave's
+  the data phase of a start and the back-to-back ``STATUS`` reads around a
+  core reset, and no SEQ bursts. ``HREADY`` is the slave's
   own ``HREADYOUT``. Wait states of core-domain accesses are checked against
   the maximum of 11, not against each case of the interface's table.
 * Where the interface allows either outcome, the bench accepts either: a
@@ -195,8 +257,25 @@ Known weaknesses
   start waits for the next run, a start that reaches the core in the same
   cycle as the end of a run, Pause-IR and Pause-DR, and faults in the FP
   macros.
+* Queue positions above D-3 (integer positions 18 and 19, FP position 3)
+  fill only while a BIST run pauses draining, and requests are then answered
+  with ``op_retry``. Their entries are checked after they drain, not through
+  forwarding.
+* The result that ``queues`` presents for the first drain cycle after the
+  engines give the macros back rests on the window table of the interface.
+  If draining resumed a cycle later the checks would still hold, but the
+  case of a write beside a drain at D-1 entries would not be reached, and
+  nothing at the ports shows which.
 * Scan, shift and capture modes, the clock muxes and ``scan_clk`` are not
-  exercised.
+  exercised. The interface gives no outcome at the ports during shift that
+  holds both for the RTL, whose flops take their functional inputs on the
+  shift phases, and for the stitched netlist, which the gate-level runs drive
+  with the same bench and whose flops shift the chains. After a shift the
+  state is undefined until a core reset has acted, and the macros are not
+  promised to keep their contents through the first core edges. The shift
+  phases are therefore left to a scan shift simulation of the stitched
+  netlist, which does not exist yet. ``design.json`` gives ``scan_clk`` no
+  period, because no run toggles it.
 * Each run uses one seed, and the random phases last a few hundred to a few
   thousand cycles. The coverage lines that runs print are the bench's own
   counts, not functional coverage.

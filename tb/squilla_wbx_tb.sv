@@ -13,6 +13,11 @@ module squilla_wbx_tb;
   localparam int AHB_TIMEOUT = 64;
   localparam int MEASURED_CYCLES = 2500;
   localparam int STUCK_ENTRY = 63;
+  localparam int EDGE_HISTORY = 256;
+  localparam int STATUS_POLL_READS = 72;
+  localparam int FLAG_SET_HCLK_CYCLES = 3;
+  localparam int FLAG_CLEAR_HCLK_CYCLES = 6;
+  localparam int FLAG_LEAST_READS = 3;
 
   string test_name;
   real core_period;
@@ -138,6 +143,12 @@ module squilla_wbx_tb;
 
   always @(posedge core_clk)
     cycle <= cycle + 1;
+
+  // time of each core edge, by the number of the cycle it starts
+  realtime edge_time [EDGE_HISTORY];
+
+  always @(posedge core_clk)
+    edge_time[(cycle + 1) % EDGE_HISTORY] = $realtime;
 
   // REPORTING
   function automatic void fail(string message);
@@ -1394,6 +1405,95 @@ module squilla_wbx_tb;
     repeat (cycles) @(negedge hclk);
   endtask
 
+  // Back-to-back STATUS reads, one an hclk cycle, each with the time of the edge that takes its address
+  bit poll_flag [$];
+  realtime poll_address_time [$];
+
+  task automatic poll_status(int reads);
+    poll_flag.delete();
+    poll_address_time.delete();
+    @(negedge hclk);
+    ahb_address_phase(0, ADDRESS_STATUS, 2'b10);
+    poll_address_time.push_back($realtime + HCLK_HALF_PERIOD);
+    for (int i = 0; i < reads; i++) begin
+      @(negedge hclk);
+      if (!hreadyout || hresp)
+        fail("STATUS read with a wait state or ERROR");
+      poll_flag.push_back(hrdata[STATUS_CORE_IN_RESET]);
+      if (i < reads - 1) begin
+        ahb_address_phase(0, ADDRESS_STATUS, 2'b10);
+        poll_address_time.push_back($realtime + HCLK_HALF_PERIOD);
+      end
+      else
+        ahb_idle();
+    end
+  endtask
+
+  // STATUS bit 0 around a core reset in mid-traffic. The flag is set from F0+2 and seen within 3 hclk
+  // cycles. The core clears it only after it has left reset (E0+2) and after the AHB side's link down
+  // has crossed a synchronizer of two core edges, and the clear crosses back in two hclk edges, so
+  // the AHB side sees it in at least three successive cycles. It is seen clear within 6 hclk cycles
+  // of cr_ready rising, and not again.
+  task automatic status_around_core_reset(int low_cycles);
+    realtime set_time;
+    realtime left_time;
+    realtime ready_time;
+    int runs;
+    int longest;
+    int length;
+    bit first_due_seen;
+    fork
+      poll_status(STATUS_POLL_READS);
+      begin
+        repeat (6) @(negedge hclk);
+        core_reset_pulse(low_cycles);
+        wait_ready();
+      end
+    join
+    set_time = edge_time[(reset_assert_cycle + 3) % EDGE_HISTORY];
+    left_time = edge_time[(reset_release_cycle + 3) % EDGE_HISTORY];
+    ready_time = edge_time[(reset_release_cycle + 1 + READY_DELAY) % EDGE_HISTORY];
+    if (poll_address_time[poll_address_time.size() - 1] < ready_time + FLAG_CLEAR_HCLK_CYCLES * 2.0 * HCLK_HALF_PERIOD)
+      fail("bench: the STATUS reads ended before the flag's clear bound");
+    runs = 0;
+    longest = 0;
+    length = 0;
+    first_due_seen = 0;
+    foreach (poll_flag[i]) begin
+      realtime at;
+      bit flag;
+      at = poll_address_time[i];
+      flag = poll_flag[i];
+      if (flag && at < set_time)
+        fail($sformatf("STATUS bit 0 set %.3f ns before edge F0+2 of a %0d-cycle core reset", set_time - at, low_cycles + 1));
+      if (at >= set_time + FLAG_SET_HCLK_CYCLES * 2.0 * HCLK_HALF_PERIOD && !first_due_seen) begin
+        first_due_seen = 1;
+        if (!flag)
+          fail($sformatf("STATUS bit 0 not set %0d hclk cycles after edge F0+2 of a %0d-cycle core reset",
+                         FLAG_SET_HCLK_CYCLES, low_cycles + 1));
+      end
+      if (!flag && at >= set_time + FLAG_SET_HCLK_CYCLES * 2.0 * HCLK_HALF_PERIOD && at <= left_time)
+        fail($sformatf("STATUS bit 0 clear before the core left a %0d-cycle reset", low_cycles + 1));
+      if (flag && at >= ready_time + FLAG_CLEAR_HCLK_CYCLES * 2.0 * HCLK_HALF_PERIOD)
+        fail($sformatf("STATUS bit 0 still set %0d hclk cycles after cr_ready rose", FLAG_CLEAR_HCLK_CYCLES));
+      if (flag) begin
+        if (i == 0 || !poll_flag[i - 1])
+          runs++;
+        length++;
+        if (length > longest)
+          longest = length;
+      end
+      else
+        length = 0;
+    end
+    if (runs != 1)
+      fail($sformatf("STATUS bit 0 seen set %0d times around one %0d-cycle core reset", runs, low_cycles + 1));
+    if (longest < FLAG_LEAST_READS)
+      fail($sformatf("STATUS bit 0 seen set in %0d successive reads around a %0d-cycle core reset, at least %0d expected",
+                     longest, low_cycles + 1, FLAG_LEAST_READS));
+    $display("core reset of %0d cycles: STATUS bit 0 set in %0d successive reads", low_cycles + 1, longest);
+  endtask
+
   // TAP MASTER
   task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
     @(negedge tck);
@@ -1948,6 +2048,12 @@ module squilla_wbx_tb;
     ahb_expect(ADDRESS_STATUS, 32'h0, "STATUS after AHB reset");
     wait_cycles(100);
 
+    // STATUS bit 0 around core resets of the least length and of 12 cycles
+    status_around_core_reset(1);
+    wait_cycles(60);
+    status_around_core_reset(11);
+    wait_cycles(60);
+
     // TAP reset alone, in the middle of a scan, then IDCODE from the first tck edge after it
     begin
       bit unused;
@@ -2407,6 +2513,309 @@ module squilla_wbx_tb;
     report_coverage();
   endtask
 
+  // QUEUE DEPTH
+  typedef enum int {
+    READ_EVERY,
+    READ_DEEPEST,
+    READ_DRAIN_EDGE
+  } read_rule_e;
+
+  int fill_order [BANKS][128];
+  int entry_result [BANKS][64];
+  int entry_present [BANKS][64];
+  int entry_drain [BANKS][64];
+  int entry_count [BANKS];
+
+  function automatic int read_port(int bank);
+    if (bank < INTEGER_BANKS)
+      return bank;
+    return (bank == INTEGER_BANKS) ? INTEGER_PORTS : INTEGER_PORTS + 2;
+  endfunction
+
+  // Distinct registers in random order. Results 30 on of an integer bank reach the top of its queue,
+  // and they name odd registers so that index bit 0 is set there.
+  function automatic void choose_registers(int bank, int count);
+    int pool [128];
+    int size;
+    size = bank_size(bank);
+    for (int i = 0; i < size; i++)
+      pool[i] = i;
+    for (int i = size - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_below(i + 1);
+      swap = pool[i];
+      pool[i] = pool[j];
+      pool[j] = swap;
+    end
+    if (bank < INTEGER_BANKS)
+      for (int j = 30; j < count; j++)
+        for (int k = count; k < size && pool[j] % 2 == 0; k++)
+          if (pool[k] % 2 == 1) begin
+            int swap;
+            swap = pool[j];
+            pool[j] = pool[k];
+            pool[k] = swap;
+          end
+    for (int i = 0; i < count; i++)
+      fill_order[bank][i] = pool[i];
+  endfunction
+
+  // The acceptance rule and drain order for a pair of results every cycle from r0 into an empty queue.
+  // F(c) counts the drains up to c, whose pulses reach the port by c+2 (integer) or c+1 (FP).
+  function automatic void predict_pairs(int bank, int pairs, int r0);
+    int last_drain;
+    last_drain = -1000;
+    entry_count[bank] = 0;
+    for (int k = 0; k < pairs; k++) begin
+      int earlier;
+      int freed;
+      earlier = entry_count[bank];
+      freed = 0;
+      for (int e = 0; e < earlier; e++)
+        if (entry_drain[bank][e] <= r0 + k)
+          freed++;
+      for (int i = 0; i < 2; i++)
+        if (earlier + i < bank_depth(bank) + freed) begin
+          int e;
+          e = entry_count[bank];
+          entry_result[bank][e] = 2 * k + i;
+          entry_present[bank][e] = r0 + k;
+          entry_drain[bank][e] = (r0 + k + QUEUE_JOIN_DELAY > last_drain + 1) ? r0 + k + QUEUE_JOIN_DELAY : last_drain + 1;
+          last_drain = entry_drain[bank][e];
+          entry_count[bank]++;
+        end
+    end
+  endfunction
+
+  // One request a cycle for the bank, naming an entry that is queued at the compare in t+3 (or, for
+  // READ_DRAIN_EDGE, the entry that drains on the edge the read is sampled). Returns the entries read.
+  function automatic int plan_queue_reads(int bank, int r0, read_rule_e rule);
+    bit done [64];
+    int count;
+    count = 0;
+    for (int e = 0; e < entry_count[bank]; e++)
+      done[e] = 0;
+    for (int t = r0; t < r0 + 48; t++) begin
+      int pick;
+      int best;
+      int compare;
+      compare = t + QUEUE_JOIN_DELAY;
+      pick = -1;
+      best = -1;
+      for (int e = 0; e < entry_count[bank]; e++) begin
+        int position;
+        if (done[e] || entry_present[bank][e] > t)
+          continue;
+        if (rule == READ_DRAIN_EDGE) begin
+          if (entry_drain[bank][e] == t + 2)
+            pick = e;
+          continue;
+        end
+        if (entry_drain[bank][e] < compare)
+          continue;
+        position = 0;
+        for (int f = 0; f < e; f++)
+          if (entry_drain[bank][f] >= compare)
+            position++;
+        if (rule == READ_EVERY && (pick < 0 || entry_drain[bank][e] < entry_drain[bank][pick]))
+          pick = e;
+        if (rule == READ_DEEPEST && position > best) begin
+          pick = e;
+          best = position;
+        end
+      end
+      if (pick < 0)
+        continue;
+      done[pick] = 1;
+      count++;
+      void'(plan_request(t, read_port(bank), make_tag(bank, fill_order[bank][entry_result[bank][pick]])));
+    end
+    return count;
+  endfunction
+
+  // Banks first_bank on take a pair a cycle beyond their credits, on buses 2i and 2i+1, so the queue
+  // runs as deep as draining allows and the last pairs meet a shadow count of 1. Each register is
+  // read by the rule while queued, and again after the queue has drained.
+  task automatic queue_pairs(int first_bank, int banks, read_rule_e rule);
+    int r0;
+    int pairs [BANKS];
+    wait_idle();
+    r0 = last_step + lead;
+    for (int i = 0; i < banks; i++) begin
+      int b;
+      int read;
+      b = first_bank + i;
+      pairs[b] = (b < INTEGER_BANKS) ? WQ_DEPTH - 2 : 6;
+      choose_registers(b, 2 * pairs[b]);
+      predict_pairs(b, pairs[b], r0);
+      for (int k = 0; k < pairs[b]; k++)
+        for (int j = 0; j < 2; j++) begin
+          void'(plan_result(r0 + k, 2 * i + j, b >= INTEGER_BANKS, make_tag(b, fill_order[b][2 * k + j]), random_data(), 0));
+          credit[b]--;
+        end
+      read = plan_queue_reads(b, r0, rule);
+      if (rule == READ_EVERY && read != entry_count[b])
+        fail($sformatf("bench: %0d of %0d queued registers of bank %0d read while queued", read, entry_count[b], b));
+    end
+    wait_idle();
+    begin
+      int y;
+      y = last_step + 2;
+      for (int i = 0; i < banks; i++)
+        for (int k = 0; k < 2 * pairs[first_bank + i]; k++)
+          void'(plan_request(y + k, read_port(first_bank + i), make_tag(first_bank + i, fill_order[first_bank + i][k])));
+    end
+    wait_idle();
+  endtask
+
+  // Results to every bank while a BIST run pauses draining, in groups of one or two a cycle:
+  // pattern 0 fills by pairs to the full depth, pattern 1 takes one, then pairs to D-1, then a
+  // pair with one credit left, and pattern 2 takes singles to D-1 and one more result in the cycle
+  // in which draining resumes. Every register is read after the window.
+  task automatic pause_fill(int pattern);
+    int groups [BANKS][32];
+    int group_count [BANKS];
+    int next_group [BANKS];
+    int placed [BANKS];
+    int total [BANKS];
+    int single_before [BANKS];
+    int y;
+    bit remaining;
+    wait_idle();
+    for (int b = 0; b < BANKS; b++) begin
+      int depth;
+      depth = bank_depth(b);
+      group_count[b] = 0;
+      next_group[b] = 0;
+      placed[b] = 0;
+      model.peak_occupancy[b] = 0;
+      single_before[b] = model.single_credit_pairs[b];
+      if (pattern == 0)
+        for (int i = 0; i < depth / 2; i++)
+          groups[b][group_count[b]++] = 2;
+      else if (pattern == 1) begin
+        groups[b][group_count[b]++] = 1;
+        for (int i = 0; i < (depth - 2) / 2; i++)
+          groups[b][group_count[b]++] = 2;
+        groups[b][group_count[b]++] = 2;
+      end
+      else
+        for (int i = 0; i < depth - 1; i++)
+          groups[b][group_count[b]++] = 1;
+      total[b] = (pattern == 1) ? depth + 1 : depth;
+      choose_registers(b, total[b]);
+    end
+    ahb_start_bist();
+    wait_window_open();
+
+    // at most eight results a cycle, a bank's group on adjacent buses in order
+    y = last_step + 2;
+    do begin
+      int bus;
+      remaining = 0;
+      bus = 0;
+      for (int i = 0; i < BANKS; i++) begin
+        int b;
+        b = (y + i) % BANKS;
+        if (next_group[b] >= group_count[b])
+          continue;
+        remaining = 1;
+        if (bus + groups[b][next_group[b]] > RESULT_BUSES)
+          continue;
+        for (int j = 0; j < groups[b][next_group[b]]; j++) begin
+          void'(plan_result(y, bus, b >= INTEGER_BANKS, make_tag(b, fill_order[b][placed[b]]), random_data(), 0));
+          credit[b]--;
+          placed[b]++;
+          bus++;
+        end
+        next_group[b]++;
+      end
+      y++;
+    end while (remaining);
+
+    // the last result of pattern 2 meets the first drain after the engines give the macros back
+    if (pattern == 2)
+      for (int k = 0; k < 2; k++) begin
+        int resume;
+        resume = window_open_cycle + (k ? FP_BIST_RETURN_CYCLES : INTEGER_BIST_RETURN_CYCLES) - DECISION_DELAY;
+        while (last_step < resume - 20)
+          wait_cycles(1);
+        for (int b = (k ? INTEGER_BANKS : 0); b < (k ? BANKS : INTEGER_BANKS); b++) begin
+          void'(plan_result(resume, b % INTEGER_BANKS, b >= INTEGER_BANKS, make_tag(b, fill_order[b][placed[b]]), random_data(), 0));
+          credit[b]--;
+          placed[b]++;
+        end
+      end
+    wait_window_closed();
+
+    y = last_step + 2;
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 0; k < total[b]; k++)
+        void'(plan_request(y + k, read_port(b), make_tag(b, fill_order[b][k])));
+    wait_idle();
+    begin
+      logic [31:0] status;
+      wait_status(STATUS_BIST_DONE, 1, 4000, status);
+      if (status[3:1] != 3'b110)
+        fail($sformatf("STATUS after BIST window fill %0d: 0x%0h", pattern, status));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (model.peak_occupancy[b] < bank_depth(b) - (pattern == 2 ? 1 : 0))
+        fail($sformatf("pattern %0d: bank %0d held %0d entries in the BIST window", pattern, b, model.peak_occupancy[b]));
+      if (pattern == 1 && model.single_credit_pairs[b] == single_before[b])
+        fail($sformatf("pattern 1: bank %0d never took a pair with one credit left in the BIST window", b));
+    end
+    check_balance($sformatf("after BIST window fill %0d", pattern));
+  endtask
+
+  task automatic test_queues();
+    int drain_edge_before [2];
+    power_up();
+    start_fill(WORKLOAD_NONE);
+    wait_fill();
+    wait_idle();
+
+    // pairs beyond the credits with draining, in three read rules
+    drain_edge_before = model.drain_edge_reads;
+    for (int b = 0; b < BANKS; b++)
+      model.peak_occupancy[b] = 0;
+    for (int rule = READ_EVERY; rule <= READ_DRAIN_EDGE; rule++) begin
+      queue_pairs(0, 4, read_rule_e'(rule));
+      queue_pairs(4, 4, read_rule_e'(rule));
+      queue_pairs(8, 2, read_rule_e'(rule));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      int deepest;
+      deepest = bank_depth(b) - ((b < INTEGER_BANKS) ? 2 : 1);
+      if (model.peak_occupancy[b] < deepest)
+        fail($sformatf("bank %0d held %0d entries while draining, %0d expected", b, model.peak_occupancy[b], deepest));
+      if (model.single_credit_pairs[b] == 0)
+        fail($sformatf("bank %0d never took a pair with one credit left", b));
+      for (int position = 0; position < deepest; position++)
+        if (model.forward_position_reads[b][position] == 0)
+          fail($sformatf("bank %0d: no read was forwarded from queue position %0d", b, position));
+      begin
+        string counts;
+        counts = "";
+        for (int position = 0; position < deepest; position++)
+          counts = {counts, $sformatf(" %0d", model.forward_position_reads[b][position])};
+        $display("bank %0d: %0d entries at most while draining, %0d pairs with one credit left, reads by queue position:%s",
+                 b, model.peak_occupancy[b], model.single_credit_pairs[b], counts);
+      end
+    end
+    if (model.drain_edge_reads[0] - drain_edge_before[0] < 8 * (WQ_DEPTH - 3) || model.drain_edge_reads[1] == drain_edge_before[1])
+      fail("too few reads were sampled on the edge of their entry's drain");
+    check_balance("after the pairs beyond the credits");
+    compare_counters("after the pairs beyond the credits");
+
+    // the same queues filled while a BIST run pauses draining
+    for (int pattern = 0; pattern < 3; pattern++)
+      pause_fill(pattern);
+    compare_counters("after the BIST window fills");
+    report_coverage();
+  endtask
+
   // RUN SELECTION
   function automatic int unsigned seed_of(string name);
     int unsigned seed;
@@ -2528,6 +2937,7 @@ module squilla_wbx_tb;
           "ahb_tap": test_ahb_tap();
           "bist": test_bist();
           "errors": test_errors();
+          "queues": test_queues();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
     end

@@ -167,6 +167,8 @@ package wbx_reference_model;
     int dropped_results [BANKS];
     int returned_credits [BANKS];
     int peak_occupancy [BANKS];
+    int single_credit_pairs [BANKS];
+    int forward_position_reads [BANKS][QUEUE_SLOTS];
 
     // RESULTS BY PRESENTATION CYCLE
     int result_cycle [HISTORY];
@@ -234,8 +236,12 @@ package wbx_reference_model;
         drain_edge_reads[k] = 0;
         queued_reuse_reads[k] = 0;
       end
-      foreach (peak_occupancy[b])
+      foreach (peak_occupancy[b]) begin
         peak_occupancy[b] = 0;
+        single_credit_pairs[b] = 0;
+        for (int i = 0; i < QUEUE_SLOTS; i++)
+          forward_position_reads[b][i] = 0;
+      end
       foreach (counter[i])
         counter[i] = 0;
       for (int c = 0; c < 256; c++)
@@ -552,12 +558,15 @@ package wbx_reference_model;
         int accepted;
         int dropped;
         int credit_limit;
+        int candidates;
         accepted = 0;
         dropped = 0;
+        candidates = 0;
         credit_limit = bank_depth(b) + pulse_history[b][slot(cycle + credit_delay(b))];
         for (int bus = 0; bus < RESULT_BUSES; bus++) begin
           if (!result_valid[s][bus] || result_bank(result_class[s][bus], result_tag[s][bus]) != b)
             continue;
+          candidates++;
           if (accepted < 2 && accepted_total[b] + accepted < credit_limit) begin
             accepted++;
             accept(b, cycle, result_register(result_class[s][bus], result_tag[s][bus]), result_data[s][bus]);
@@ -565,6 +574,8 @@ package wbx_reference_model;
           else
             dropped++;
         end
+        if (candidates >= 2 && credit_limit - accepted_total[b] == 1)
+          single_credit_pairs[b]++;
         accepted_total[b] += accepted;
         accepted_results[b] += accepted;
         if (dropped > 0) begin
@@ -627,7 +638,24 @@ package wbx_reference_model;
           drain_edge_reads[k]++;
         if (queued_writes(r) >= 2)
           queued_reuse_reads[k]++;
+        if (exact[register_bank(r)] && queue_position(r, cycle + QUEUE_JOIN_DELAY) >= 0)
+          forward_position_reads[register_bank(r)][queue_position(r, cycle + QUEUE_JOIN_DELAY)]++;
       end
+    endfunction
+
+    // Entries ahead of the youngest queued write of a register at a read's compare, or -1
+    function int queue_position(int register_id, int compare_cycle);
+      int position;
+      int b;
+      position = -1;
+      b = register_bank(register_id);
+      for (int i = 0; i < queue_count[b]; i++) begin
+        int s;
+        s = (queue_head[b] + i) % QUEUE_SLOTS;
+        if (queue_register[b][s] == register_id && queue_join[b][s] <= compare_cycle)
+          position = i;
+      end
+      return position;
     endfunction
 
     function int queued_writes(int register_id);

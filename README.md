@@ -14,14 +14,16 @@ and the bank-group partition `wbx_bank_group`, placed four times.
 The design is **not signed off**. The table below gives what has been measured
 so far against the specification's targets.
 
-| target | specification | measured | run |
+| target | required | measured | run |
 |---|---|---|---|
 | core clock at SS, bank group placed | 1.111 ns, WNS >= -55 ps at placement | setup +30.7 ps, hold +8.6 ps (FF), ideal clock | R8, RTL 281053e |
 | core clock at SS, top placed | 1.111 ns, WNS >= -55 ps at placement | setup +24.7 ps, hold -8.4 ps (FF, before the clock tree), ideal clocks | T3, RTL edad73c |
-| results written per cycle | 8 | 8.0 | bench `+test=throughput` |
-| distinct registers read per cycle | 10 | 10.0 | bench `+test=throughput` |
-| request to operand without conflict | at most 5 cycles | 5 | bench `+test=throughput` |
-| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | bench `+test=throughput` |
+| results written per cycle | 8 | 8.0 | bench `+test=throughput`, commit 95ad850 |
+| distinct registers read per cycle | 10 | 10.0 | bench `+test=throughput`, commit 95ad850 |
+| request to operand without conflict | at most 5 cycles | 5 | bench `+test=throughput`, commit 95ad850 |
+| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | bench `+test=throughput`, commit 95ad850 |
+| mutants caught, all modules and control logic | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `signoff run --only mutants`, commit 95ad850 |
+| RTL lines and branches covered | 90% each | passed | `signoff run --only coverage`, commit 79aefdf |
 | bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,197 cells at WQ_DEPTH 20 (synthesis) | R1 |
 | top's own size | about 17,000 cells | 18,727 cells (synthesis) | T1 |
 | bank group starting utilization | 46% | 45.8% (52.8% after placement) | R7, R8 |
@@ -60,7 +62,7 @@ packages. Only the ASAP7 kit is used, read in place.
 | command | what it does |
 |---|---|
 | `make test` | the CI run: lock, design, bench and mutants at the top, the bench of the partition where it stands, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
-| `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (nine runs, 3.7 s of simulation) |
 | `make model` | the Murphi models (outside CI, about 2.5 minutes) |
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |
 | `make top-synth`, `make top-place` | top level through placement |

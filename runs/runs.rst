@@ -99,3 +99,14 @@ and are estimates.
      - not run
      - 3,097 um2 cells, 23,422 cells
      - top_placement.rst
+   * - T4
+     - top
+     - edad73c
+     - global route (analysis of T3)
+     - not run
+     - not run
+     - not run
+     - 1,031 (M6 128, M7 832)
+     - not run
+     - as T3
+     - top_placement.rst

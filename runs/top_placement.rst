@@ -100,3 +100,54 @@ Not run here: clock tree, routing and the full sign-off. The bank-group views
 in these runs are from its placement, at WQ_DEPTH 21. The bank group has
 since moved to WQ_DEPTH 20 and is smaller, so the top's outline shrinks at
 the next run.
+
+T4: global route of the T3 placement
+====================================
+
+A scratch session on the T3 database ran ``global_route -allow_congestion``
+to judge the bus crossings over the bank groups before any routing stage
+exists. With the stock layer adjustment of 0.25 on M2 to M7 it was still in
+extra iterations after 50 minutes. Five iterations (2 min 20 s) gave::
+
+    M4  15039  M6  3646  M2  2334  M7  1035   Total overflow 22110
+
+The overflow sat over the bank groups, two thirds of it in gcells of zero
+capacity, and at the spine's east edge, on ``op_data``, ``wb_data`` and
+``wb_tag``. Every west and east pin lies on a reserved band (1,535 of 1,535
+clear of the M6 obstructions), so the router had pushed the buses out of the
+bands. A band derated by a quarter leaves about 990 tracks a side for 732 west
+and 803 east signals, 74% and 81%. The bands carry only straight crossings, so
+M6 now has no adjustment and the other layers keep 0.25.
+
+.. list-table:: Global-route overflow of the T3 placement
+   :header-rows: 1
+
+   * - setting
+     - iterations
+     - M6
+     - M7
+     - total overflow
+     - runtime
+   * - adjustment 0.25
+     - 5
+     - 3,646
+     - 1,035
+     - 22,110
+     - 2 min 20 s
+   * - M6 at 0
+     - 5
+     - 268
+     - 1,281
+     - 5,952
+     - 2 min 20 s
+   * - M6 at 0
+     - 30
+     - 128
+     - 832
+     - 1,031
+     - 24 min 46 s
+
+What is left is mostly vertical jogs of ``op_data`` on M7 over the east bank
+groups, where the 5.4 um supply straps cut M7's capacity, and 24 crossings
+through the gap between the west groups, at most 2 a gcell. Detailed routing
+was not tried on it.

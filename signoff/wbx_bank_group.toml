@@ -39,13 +39,13 @@ name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["wb_*", "rd_en*", "rd_index*", "bist_start", "rst_n", "group_id*", "test_mode", "scan_en"]
+name = ["wb_*", "rd_en*", "rd_index*", "bist_start", "rst_n", "group_id*", "test_mode", "scan_en", "scan_in*"]
 modes = ["func", "capture", "mbist"]
 input_ns = [0.030, 0.550]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["rd_data*", "cr_free*", "err_drop*", "bist_busy", "bist_done", "bist_fail*"]
+name = ["rd_data*", "cr_free*", "err_drop*", "bist_busy", "bist_done", "bist_fail*", "scan_out*"]
 modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.650]
 load_ff = 10

@@ -55,8 +55,13 @@ puts [format "die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # REGISTER FILES
-# Bank 0 south, bank 1 north, pin edge facing east
+# Bank 0 south, bank 1 north, pin edge facing east. The macro's pins are 24 nm squares on the
+# M4 pitch, so a macro placed on the row grid alone leaves them between M4 tracks, and the detailed
+# router finds no way into some of them (DRT-0255). Its origin steps by 2.16 um, the least multiple
+# of the row height and the M4 pitch.
 set macro_halo 1.08
+set macro_step 2.16
+set m4_tracks [$block findTrackGrid [$tech findLayer M4]]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   if {![regexp {g_bank\\?\[(\d)} [$inst getName] -> bank]} {
@@ -64,8 +69,20 @@ foreach inst [$block getInsts] {
   }
   set macro_height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
   set centre [expr {$height * (2 * $bank + 1) / 4.0}]
-  set y [expr {$margin + $row_height * round(($centre - $macro_height / 2.0 - $margin) / $row_height)}]
+  set y [expr {$macro_step * round(($centre - $macro_height / 2.0) / $macro_step)}]
   place_macro -macro_name [$inst getName] -location [list $margin $y] -orientation MY -exact
+
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$iterm getBBox]
+    if {[lsearch -exact -integer [$m4_tracks getGridY] [expr {([$box yMin] + [$box yMax]) / 2}]] < 0} {
+      incr off_track
+    }
+  }
+  if {$off_track > 0} {
+    error "register file [$inst getName] has $off_track signal pins off the M4 tracks"
+  }
 }
 
 # HOLD BUFFER ROOM

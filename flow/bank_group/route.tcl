@@ -22,8 +22,6 @@ check_placement -verbose
 set_routing_layers -signal M2-M6 -clock M4-M6
 detailed_route \
   -output_drc $report_dir/5_route_drc.rpt \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M6 \
   -save_guide_updates \
   -verbose 1
 
@@ -34,39 +32,18 @@ check_antennas -report_file $report_dir/5_antenna.rpt
 write_db $build_dir/5_route.odb
 
 # RESERVED BANDS
+source [file dirname [info script]]/bands.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set m6 [$tech findLayer M6]
-set bands {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $m6} {
-    lappend bands [list [$box yMin] [$box yMax]]
-  }
+write_def $build_dir/5_route.def
+set half_width [expr {[[[ord::get_db_tech] findLayer M6] getWidth] / 2}]
+set intruders [band_wires $build_dir/5_route.def [m6_bands $block] $half_width]
+foreach intruder $intruders {
+  puts "band intruder: $intruder"
 }
-set intruders 0
-set shape [odb::dbShape]
-set shapes [odb::dbWireShapeItr]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia] || [$shape getTechLayer] ne $m6} continue
-    foreach band $bands {
-      lassign $band low high
-      if {[$shape yMin] < $high && [$shape yMax] > $low} {
-        incr intruders
-        puts "band intruder: [$net getName]"
-      }
-    }
-  }
+if {[llength $intruders] > 0} {
+  file rename -force $build_dir/5_route.odb $build_dir/5_route_failed.odb
+  error "route: [llength $intruders] signal wires in the reserved M6 bands"
 }
-if {$intruders > 0} {
-  error "route: $intruders signal wires in the reserved M6 bands"
-}
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
 
 # REPORTS
 # Extraction comes after the database is written, since it drops the router's patches
@@ -94,6 +71,6 @@ foreach scene {slow fast} {
   }
 }
 puts $summary [format "wire length     %.0f um" [expr {double($wire_length) / $dbu}]]
-puts $summary "M6 band wires   $intruders"
+puts $summary "M6 band wires   [llength $intruders]"
 close $summary
 puts [exec cat $report_dir/5_route_summary.rpt]

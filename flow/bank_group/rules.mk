@@ -35,7 +35,7 @@ BANK_GROUP_ENV := env \
 
 BANK_GROUP_OPENROAD := $(BANK_GROUP_ENV) openroad -no_init -no_splash -threads $(BANK_GROUP_THREADS) -exit
 
-.PHONY: bg-synth bg-floorplan bg-scan bg-place bg-check bg-stitch bg-cts bg-grt bg-route bg-gds bg-views bg-image
+.PHONY: bg-synth bg-floorplan bg-scan bg-place bg-check bg-stitch bg-cts bg-grt bg-route bg-eco bg-gds bg-views bg-image
 
 bg-synth: $(BANK_GROUP_BUILD)/synth.v
 bg-floorplan: $(BANK_GROUP_BUILD)/2_floorplan.odb
@@ -44,7 +44,8 @@ bg-place: $(BANK_GROUP_BUILD)/3_place.odb
 bg-stitch: $(BANK_GROUP_BUILD)/3_stitch.odb
 bg-cts: $(BANK_GROUP_BUILD)/4_cts.odb
 bg-grt: $(BANK_GROUP_BUILD)/5_1_global_route.odb
-bg-route: $(BANK_GROUP_BUILD)/final.odb
+bg-route: $(BANK_GROUP_BUILD)/5_route.odb
+bg-eco: $(BANK_GROUP_BUILD)/final.odb
 bg-gds: $(BANK_GROUP_BUILD)/final.gds
 bg-views: $(BANK_GROUP_VIEWS)/wbx_bank_group.lef \
   $(foreach corner,slow typical fast,$(BANK_GROUP_VIEWS)/wbx_bank_group_$(corner).lib)
@@ -93,9 +94,15 @@ $(BANK_GROUP_BUILD)/4_cts.odb: $(BANK_GROUP_BUILD)/3_stitch.odb $(BANK_GROUP_FLO
 $(BANK_GROUP_BUILD)/5_1_global_route.odb: $(BANK_GROUP_BUILD)/4_cts.odb $(BANK_GROUP_FLOW)/global_route.tcl
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/5_1_global_route.log $(BANK_GROUP_FLOW)/global_route.tcl
 
-$(BANK_GROUP_BUILD)/final.odb: $(BANK_GROUP_BUILD)/5_1_global_route.odb $(BANK_GROUP_FLOW)/route.tcl
+$(BANK_GROUP_BUILD)/5_route.odb: $(BANK_GROUP_BUILD)/5_1_global_route.odb $(BANK_GROUP_FLOW)/route.tcl
 	$(BANK_GROUP_ENV) openroad -no_init -no_splash -threads $(BANK_GROUP_ROUTE_THREADS) -exit \
 	  -log $(BANK_GROUP_BUILD)/logs/5_route.log $(BANK_GROUP_FLOW)/route.tcl
+
+# ECO
+# The last timing repair runs on the routed database and routes only what it changed
+$(BANK_GROUP_BUILD)/final.odb: $(BANK_GROUP_BUILD)/5_route.odb $(BANK_GROUP_FLOW)/eco.tcl $(BANK_GROUP_SDC)
+	$(BANK_GROUP_ENV) openroad -no_init -no_splash -threads $(BANK_GROUP_ROUTE_THREADS) -exit \
+	  -log $(BANK_GROUP_BUILD)/logs/6_eco.log $(BANK_GROUP_FLOW)/eco.tcl
 
 $(BANK_GROUP_BUILD)/final.def: $(BANK_GROUP_BUILD)/final.odb
 

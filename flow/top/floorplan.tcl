@@ -58,9 +58,6 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
 
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
-
 puts "floorplan: die $die_width x $die_height um, bank group $group_width x $group_height um, gap $gap um, margin $margin um"
 
 # BANK GROUPS

@@ -53,6 +53,15 @@ proc read_constraints {} {
   set_dont_use $excluded_cells
 }
 
+proc set_routing_resources {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+
+  # The reserved M6 bands over the bank groups carry only straight crossings, and at a quarter
+  # less capacity the router pushed the buses out of them
+  set_global_routing_layer_adjustment M6 0
+}
+
 proc write_stage {name} {
   global build
 

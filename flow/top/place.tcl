@@ -4,8 +4,7 @@ source $platform/liberty_suppressions.tcl
 read_timing_views
 read_db $build/2_2_grid.odb
 read_constraints
-set_global_routing_layer_adjustment M2-M7 0.25
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_resources
 
 # Setup is worst at the slow corner and hold at the fast one
 set start [clock seconds]

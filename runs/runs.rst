@@ -66,6 +66,39 @@ and are estimates.
      - not run
      - 52.8%, 22,749 cells
      - bank_group_placement.rst
+   * - R11
+     - bank group
+     - 281053e
+     - clock tree
+     - +7.8 ps
+     - 0
+     - +8.0 ps
+     - not run
+     - not run
+     - 3,527 um2, 22,336 cells
+     - bank_group_backend.rst
+   * - R13
+     - bank group
+     - 281053e
+     - detailed route, stopped on macro pins
+     - +12.1 ps at global route
+     - 0
+     - +11.7 ps
+     - 0
+     - not reached
+     - as R11
+     - bank_group_backend.rst
+   * - R14
+     - bank group
+     - 281053e
+     - global route
+     - +12.5 ps
+     - 0
+     - +12.0 ps
+     - 0
+     - not run
+     - 3,520 um2, 22,298 cells
+     - bank_group_backend.rst
    * - T1
      - top
      - edad73c

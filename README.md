@@ -17,6 +17,7 @@ so far against the specification's targets.
 | target | required | measured | run |
 |---|---|---|---|
 | core clock at SS, bank group placed | 1.111 ns, WNS >= -55 ps at placement | setup +30.7 ps, hold +8.6 ps (FF), ideal clock | R8, RTL 281053e |
+| core clock at SS, bank group at global route | 1.111 ns, no negative slack | setup +12.5 ps, hold +12.0 ps (FF), propagated clock, no overflow | R14, RTL 281053e |
 | core clock at SS, top placed | 1.111 ns, WNS >= -55 ps at placement | setup +24.7 ps, hold -8.4 ps (FF, before the clock tree), ideal clocks | T3, RTL edad73c |
 | results written per cycle | 8 | 8.0 | bench `+test=throughput`, commit 95ad850 |
 | distinct registers read per cycle | 10 | 10.0 | bench `+test=throughput`, commit 95ad850 |
@@ -28,7 +29,7 @@ so far against the specification's targets.
 | top's own size | about 17,000 cells | 18,727 cells (synthesis) | T1 |
 | bank group starting utilization | 46% | 45.8% (52.8% after placement) | R7, R8 |
 | SLVT share | at most 32% of cells | bank group 0%, top 21.8% (synthesis) | R7, T1 |
-| hold buffers | under 8% of cell area | not measured yet | |
+| hold buffers | under 8% of cell area | bank group 4.95% after the clock tree; top not measured yet | R14 |
 | static IR, bank group share | 0.8% | 0.36% VDD, 0.33% VSS (estimate, placed) | R6 |
 | static IR, top share | 1.6% | not measured yet | |
 | sign-off, both levels, four modes | SIGNOFF PASS | not run yet | |

@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all test ci lock bench bench-bank-group early model signoff clean
+.PHONY: all test ci lock bench bench-bank-group clean
 
 all: test
 

@@ -139,7 +139,14 @@ R14: rebuild with the macros on the track grid
      - +12.0 ps
      - no overflow, 38.3% usage, no guide in a band
 
-Detailed routing of R14 was running when this record was written. Not run yet:
+Detailed routing of R14 on 8 threads was still in its first iteration after
+40 minutes, at 90% of it with 10,482 violations and 8.4 GB, when this record
+was written::
+
+    Completing 80% with 10482 violations.
+    elapsed time = 00:30:21, memory = 8366.61 (MB).
+    Completing 90% with 10482 violations.
+    elapsed time = 00:39:12, memory = 8395.71 (MB). Not run yet:
 detailed routing to the end, GDS, the views for the top and the full sign-off
 run. Timing here rests on placement or global-route parasitics and on the
 macros' typical-only Liberty, so it is an estimate.

@@ -146,7 +146,8 @@ was written::
     Completing 80% with 10482 violations.
     elapsed time = 00:30:21, memory = 8366.61 (MB).
     Completing 90% with 10482 violations.
-    elapsed time = 00:39:12, memory = 8395.71 (MB). Not run yet:
-detailed routing to the end, GDS, the views for the top and the full sign-off
+    elapsed time = 00:39:12, memory = 8395.71 (MB).
+
+Not run yet: detailed routing to the end, GDS, the views for the top and the full sign-off
 run. Timing here rests on placement or global-route parasitics and on the
 macros' typical-only Liberty, so it is an estimate.

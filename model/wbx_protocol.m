@@ -67,7 +67,7 @@ var
   request: array[port_t] of request_t;
   arbiter_port: array[port_t] of arbiter_port_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function cr_ready(): boolean;
 begin

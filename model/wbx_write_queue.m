@@ -46,7 +46,7 @@ var
 
   reference: array[register_t] of data_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function bist_window(): boolean;
 begin

@@ -92,7 +92,7 @@ module wbx_bank_fp_tb;
     $display("ERROR cycle %0d: %s", cycle_count, message);
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic put_result(int bus, logic [8:0] tag, logic [63:0] data);
     wb_valid[bus] = 1'b1;
     wb_class[bus] = 1'b1;

@@ -72,7 +72,7 @@ module wbx_bank_group_tb;
     $display("ERROR cycle %0d: %s", cycle_count, message);
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic put_result(int bus, int bank, int index, logic [63:0] data);
     wb_valid[bus] = 1'b1;
     wb_class[bus] = 1'b0;

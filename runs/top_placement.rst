@@ -151,3 +151,18 @@ What is left is mostly vertical jogs of ``op_data`` on M7 over the east bank
 groups, where the 5.4 um supply straps cut M7's capacity, and 24 crossings
 through the gap between the west groups, at most 2 a gcell. Detailed routing
 was not tried on it.
+
+T5 and T6: placement on the bank group's clock-tree views
+=========================================================
+
+With views taken from the bank group's clock-tree database, every arc of the
+view carries the group's own 199 ps of tree (SS), which placement read as
+skew (-194 ps). Until the top's tree exists, placement credits the groups'
+clock pins with that insertion delay, read from the bank group's database; the
+SDC is unchanged and sign-off reads the built tree. The die is now
+505.44 x 252.72 um with 1,264 reserved M6 tracks a side. A clean rerun (T6,
+21.2 min) gave setup +24.8 ps at SS with TNS 0 and hold -7.8 ps at FF before
+the clock tree (the FP register files' write data against their 50 ps hold),
+23,518 cells with 6,605 buffers and 15.2% SLVT. ``signoff run --early`` on the
+placed database passed lock, taps, exceptions, constrained (33 of 33) and sdc
+(41 of 41), now with paths through the bank groups' views judged.

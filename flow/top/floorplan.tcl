@@ -43,7 +43,8 @@ set fp_width [microns [$fp_master getWidth]]
 set fp_height [microns [$fp_master getHeight]]
 
 # Rows keep this distance from every macro, which leaves room for the top's wires to reach the
-# macro pins. The gap between two bank groups is exactly two such halos, so no row is left in it.
+# macro pins. The gap between two bank groups is exactly two such halos, so no row is left in it,
+# and the groups stand one halo in from the die edge, outside the core.
 set halo [expr {8 * $row_height}]
 set gap [expr {2 * $halo}]
 set margin $halo
@@ -91,7 +92,6 @@ foreach instance [concat $bank_groups $fp_macros] {
 # RESERVED M6 BANDS
 # The bank group's view leaves M6 open only in the bands kept for top buses and over its M6 supply
 # pins, so the bands are the open spans of the outline that hold no supply pin.
-set m6 [$tech findLayer M6]
 set covered {}
 foreach obstruction [$group_master getObstructions] {
   if {[[$obstruction getTechLayer] getName] ne "M6"} continue
@@ -137,17 +137,18 @@ foreach span $open {
 }
 
 # Top tracks that lie inside a band of either bank group of a side, a half pitch clear of its edges
-set m6_pitch 0.064
-set m6_offset 0.016
+set m6 [$tech findLayer M6]
+set m6_pitch [microns [$m6 getPitch]]
+set m6_tracks [lmap y [[$block findTrackGrid $m6] getGridY] { microns $y }]
 set crossing_tracks {}
-set group_rows [lmap instance [lrange $bank_groups 0 1] { microns [[$instance getBBox] yMin] }]
-foreach group_y $group_rows {
+foreach instance [lrange $bank_groups 0 1] {
+  set group_y [microns [[$instance getBBox] yMin]]
   foreach band $bands {
     lassign $band low high
-    set first [expr {int(ceil(($group_y + $low + $m6_pitch / 2 - $m6_offset) / $m6_pitch))}]
-    set last [expr {int(floor(($group_y + $high - $m6_pitch / 2 - $m6_offset) / $m6_pitch))}]
-    for {set track $first} {$track <= $last} {incr track} {
-      lappend crossing_tracks [expr {$m6_offset + $track * $m6_pitch}]
+    foreach y $m6_tracks {
+      if {$y >= $group_y + $low + $m6_pitch / 2 && $y <= $group_y + $high - $m6_pitch / 2} {
+        lappend crossing_tracks $y
+      }
     }
   }
 }
@@ -185,7 +186,7 @@ proc place_edge {pins x tracks} {
   }
 }
 
-# West: results and requests, requests in the middle where the arbiter sits
+# West: results and requests, requests in the middle, nearest the arbiter in the centre
 set result_low {}
 set result_high {}
 for {set bus 0} {$bus < 8} {incr bus} {
@@ -234,15 +235,16 @@ place_edge [concat $operands_low [bus_bits {cr_free cr_ready}] $operands_high] $
 # Clocks stand in the middle, below the clock roots.
 set south [bus_bits {scan_out test_mode scan_en hresetn hsel htrans hwrite hsize hburst hprot haddr hwdata hready
   hrdata hreadyout hresp hclk core_clk scan_clk core_rst_n tck trst_n tms tdi tdo scan_in}]
-set m5_pitch 0.048
-set m5_offset 0.012
-set south_pitch [expr {8 * $m5_pitch}]
-set south_x [expr {$die_width / 2 - [lsearch $south core_clk] * $south_pitch}]
-set south_track [expr {round(($south_x - $m5_offset) / $m5_pitch)}]
+set m5_tracks [lmap x [[$block findTrackGrid [$tech findLayer M5]] getGridX] { microns $x }]
+set centre 0
+while {[lindex $m5_tracks $centre] < $die_width / 2} {
+  incr centre
+}
+set track [expr {$centre - 8 * [lsearch $south core_clk]}]
 foreach pin $south {
-  place_pin -pin_name $pin -layer M5 -location [list [expr {$m5_offset + $south_track * $m5_pitch}] 0] \
-    -pin_size {0.024 0.256} -force_to_die_boundary
-  incr south_track 8
+  place_pin -pin_name $pin -layer M5 -location [list [lindex $m5_tracks $track] 0] -pin_size {0.024 0.256} \
+    -force_to_die_boundary
+  incr track 8
 }
 
 set unplaced [lmap bterm [$block getBTerms] {

@@ -6,6 +6,17 @@ read_db $build/2_2_grid.odb
 read_constraints
 set_routing_resources
 
+# BANK GROUP CLOCK PINS
+# The bank group's views count its own clock tree into every arc, and the top's tree will balance
+# the group's registers, not its clock pins, against the top's own registers. Until that tree
+# exists, the pins are credited with the group's mean insertion delay at the slow corner. This is
+# a wish for placement and repair only; the sign-off timing reads the built tree.
+set file [open $views/wbx_bank_group_slow.insertion]
+set insertion [string trim [read $file]]
+close $file
+set_clock_latency [expr {-$insertion}] [get_pins u_bank_group*/clk]
+puts "bank group clock pins credited with $insertion ps"
+
 # Setup is worst at the slow corner and hold at the fast one
 set start [clock seconds]
 proc report_stage {title} {

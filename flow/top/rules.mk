@@ -47,13 +47,14 @@ top-views: $(TOP_VIEWS)/wbx_bank_group.lef $(foreach corner,slow typical fast,$(
 
 $(TOP_VIEWS)/wbx_bank_group.lef: $(TOP_BANK_GROUP_ODB) flow/top/abstract.tcl
 	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
-	$(TOP_VIEW_ENV) VIEW=lef VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
-	  -log $(TOP_BUILD)/logs/abstract_lef.log flow/top/abstract.tcl
+	$(TOP_VIEW_ENV) VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	  -log $(TOP_BUILD)/logs/abstract.log flow/top/abstract.tcl
 
-$(TOP_VIEWS)/wbx_bank_group_%.lib: $(TOP_BANK_GROUP_ODB) $(TOP_BANK_GROUP_SDC) flow/top/abstract.tcl
+# One corner a session, each with the bank group's mean clock insertion delay beside it
+$(TOP_VIEWS)/wbx_bank_group_%.lib: $(TOP_BANK_GROUP_ODB) $(TOP_BANK_GROUP_SDC) flow/top/timing_view.tcl
 	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
 	$(TOP_VIEW_ENV) VIEW=$* VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
-	  -log $(TOP_BUILD)/logs/abstract_$*.log flow/top/abstract.tcl
+	  -log $(TOP_BUILD)/logs/timing_view_$*.log flow/top/timing_view.tcl
 
 TOP_VIEW_FILES := $(TOP_VIEWS)/wbx_bank_group.lef $(TOP_VIEWS)/wbx_bank_group_slow.lib $(TOP_VIEWS)/wbx_bank_group_fast.lib
 
@@ -67,7 +68,8 @@ $(TOP_BUILD)/2_2_grid.odb: $(TOP_BUILD)/2_1_floorplan.odb flow/top/grid.tcl flow
 	$(call top_openroad,grid,-exit)
 
 # PLACEMENT
-top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
+# The typical view serves only sign-off, so it is kept current without holding up placement
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png $(TOP_VIEWS)/wbx_bank_group_typical.lib
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_2_grid.odb $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/place.tcl flow/top/load.tcl
 	$(call top_openroad,place,-exit)

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/band_capacity.tcl
 source $platform/liberty_suppressions.tcl
 
 read_timing_views
@@ -7,6 +8,7 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 set_routing_resources
+restore_band_capacity
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,6 +62,14 @@ lassign $before setup_slow hold_slow setup_fast hold_fast
 set repair [expr {min($setup_slow, $setup_fast) < 0 || min($hold_slow, $hold_fast) < $hold_target
   || $electrical > 0}]
 set drc [drc_count $build/reports/5_route_drc.rpt]
+
+# The bank group's repair showed that an incremental global route in a fresh session re-routes
+# every net of a routed block, and the detailed router then met 671,746 violations in its first
+# pass, so the repair runs only when asked for until that is mended
+if {$repair && !$::env(TOP_ECO_REPAIR)} {
+  puts "eco: repair needed but not enabled (TOP_ECO_REPAIR=0)"
+  set repair 0
+}
 
 # REPAIR
 if {$repair} {

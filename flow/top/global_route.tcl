@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/band_capacity.tcl
 source $platform/liberty_suppressions.tcl
 
 read_timing_views
@@ -9,6 +10,7 @@ set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
 set_routing_resources
+restore_band_capacity
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -1,6 +1,8 @@
 # TOP LEVEL
 TOP_BUILD := build/top
 TOP_THREADS := 6
+# Detailed routing and the ECO take most of the run and use more threads
+TOP_ROUTE_THREADS := 12
 TOP_RTL := $(sort $(wildcard rtl/*.sv))
 TOP_SDC := sdc/squilla_wbx.sdc
 TOP_VIEWS := $(TOP_BUILD)/views
@@ -15,10 +17,10 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_ORFS_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
   TOP_NETLIST=$(TOP_BUILD)/synth.v SIGNOFF_MODE=flow QT_QPA_PLATFORM=offscreen
 
-top_openroad = mkdir -p $(TOP_BUILD)/logs && $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) \
+top_openroad = mkdir -p $(TOP_BUILD)/logs && $(TOP_ENV) openroad -no_init -no_splash -threads $(or $(3),$(TOP_THREADS)) \
   -log $(TOP_BUILD)/logs/$(1).log $(2) flow/top/$(1).tcl
 
 .PHONY: top-synth top-views top-floorplan top-scan top-place top-stitch top-cts top-grt top-route top-eco top-gds top-image
@@ -106,18 +108,21 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_stitch.odb $(TOP_VIEW_FILES) $(TOP_SDC) f
 top-grt: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/band_capacity.tcl
 	$(call top_openroad,global_route,-exit)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl
-	$(call top_openroad,route,-exit)
+	$(call top_openroad,route,-exit,$(TOP_ROUTE_THREADS))
 
 # ECO
 # The last timing repair runs on the routed database and routes only what it changed
 top-eco: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl $(TOP_SDC)
-	$(call top_openroad,eco,-exit)
+# The repair does not converge yet on a routed database (see the bank group's ECO), so it is off
+# unless TOP_ECO_REPAIR=1
+TOP_ECO_REPAIR ?= 0
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/band_capacity.tcl $(TOP_SDC)
+	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 

@@ -25,7 +25,19 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+
+# Each hold buffer has the router route its nets again and legalise the die's rows, a second or
+# more a buffer at this size: with a margin of 10 ps the repair ran for over an hour on 680
+# endpoints and had not ended (stack samples showed the router's overflow and congestion passes
+# and the legaliser's grid set-up under the repair's parasitics update). The clock-tree stage
+# already repaired hold to 8 ps with placement parasitics, so this stage only mends what the
+# routes' parasitics push below 3 ps, with two router passes an update; the incremental route
+# after the repair shows what overflow is left.
+puts "hold repair from [clock format [clock seconds] -format %H:%M:%S]"
+grt::set_congestion_iterations 2
+repair_timing -hold -hold_margin 3 -max_buffer_percent 20
+grt::set_congestion_iterations 50
+puts "hold repair until [clock format [clock seconds] -format %H:%M:%S]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt

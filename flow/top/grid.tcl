@@ -9,12 +9,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M8 and M9 run under the bumps, each rail's straps 50 um apart and the two rails interleaved, so
-# that every bump lands on a crossing of its own rail. M7 joins them to the M5 and M6 straps and,
-# over the bank groups, to the groups' M6 supply pins. The M9 straps are the block's supply pins,
-# where the bumps land.
+# M8 and M9 run under the bumps, each rail's straps 10 um apart and the two rails interleaved, so
+# that every bump, 50 um apart per rail, lands on a crossing of its own rail. M7 joins them to the
+# M5 and M6 straps and, over the bank groups, to the groups' M6 supply pins. The M9 straps are the
+# block's supply pins, where the bumps land. With straps of 1.6 um every 50 um the functional
+# drop on the clock-tree database was 3.87% VDD and 3.50% VSS; with 2.0 um (the layers' widest)
+# every 10 um it was 1.20% VDD and 1.77% VSS (own drop script on the same database, grid rebuilt
+# in a scratch session).
 set bump_pitch 50.0
-set mesh_width 1.6
+set mesh_pitch [expr {$bump_pitch / 5}]
+set mesh_width 2.0
 set mesh_offset [expr {$bump_pitch / 4}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,10 +26,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-  -pitch $bump_pitch -offset $mesh_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
-  -pitch $bump_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+  -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

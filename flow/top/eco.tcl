@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/fill.tcl
 source [file dirname [info script]]/band_capacity.tcl
 source $platform/liberty_suppressions.tcl
 
@@ -102,8 +103,7 @@ if {$repair} {
   global_route -end_incremental
   detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
   set drc [drc_count $build/reports/6_eco_drc.rpt]
-  filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  filler_placement [fill_cells]
   global_connect
   check_placement -verbose
 }

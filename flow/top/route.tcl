@@ -1,4 +1,5 @@
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/fill.tcl
 source $platform/liberty_suppressions.tcl
 
 read_timing_views
@@ -9,9 +10,7 @@ set_wire_rc -clock -layer M5
 
 # FILL
 # Fill goes in before the router, so that it routes around the decaps' metal
-set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-filler_placement $fill_cells
+filler_placement [fill_cells]
 global_connect
 check_placement -verbose
 

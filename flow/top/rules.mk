@@ -111,7 +111,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/band_capacity.tcl
 	$(call top_openroad,global_route,-exit)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl flow/top/fill.tcl
 	$(call top_openroad,route,-exit,$(TOP_ROUTE_THREADS))
 
 # ECO
@@ -121,7 +121,7 @@ top-eco: $(TOP_BUILD)/final.odb
 # The repair does not converge yet on a routed database (see the bank group's ECO), so it is off
 # unless TOP_ECO_REPAIR=1
 TOP_ECO_REPAIR ?= 0
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/band_capacity.tcl $(TOP_SDC)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/band_capacity.tcl flow/top/fill.tcl $(TOP_SDC)
 	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

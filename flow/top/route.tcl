@@ -42,11 +42,8 @@ report_clock_skew -setup -digits 1 > $build/reports/5_skew.rpt
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  incr wire_length [[$net getWire] getLength]
-}
+# The router's log gives the wire length ("Total wire length"); dbWire's length comes back as a
+# pointer in this OpenROAD's Tcl interface, so it is not summed here
 proc drc_count {file_name} {
   if {![file exists $file_name]} {
     return "no report"
@@ -71,7 +68,6 @@ foreach scene {slow fast} {
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene_object $side]]]
   }
 }
-puts $summary [format "wire length     %.0f um" [expr {double($wire_length) / $dbu}]]
 puts $summary "drc violations  $violations"
 close $summary
 puts [exec cat $build/reports/5_route_summary.rpt]

@@ -128,7 +128,8 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
 # GDS
 # The bank group's own GDS goes in where it exists; without it the four instances stay empty
-# outlines. KLayout finds the LEFs of its technology file relative to the DEF's folder.
+# outlines. KLayout finds the LEFs of its technology file relative to the DEF's folder, and takes
+# the output format from the file's extension.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_GROUP_GDS := $(wildcard $(CURDIR)/build/bank_group/final.gds)
 TOP_GDS_EMPTY := $(if $(TOP_GROUP_GDS),fake.*,fake.*|wbx_bank_group)
@@ -149,12 +150,12 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_GROUP_GDS)
 	  -rd in_def=$(TOP_BUILD)/final.def \
 	  -rd in_files="$(foreach flavor,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(TOP_GROUP_GDS)" \
 	  -rd seal_file= \
-	  -rd out_file=$@.tmp \
+	  -rd out_file=$(TOP_BUILD)/final.tmp.gds \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
 	! grep -q ERROR $(TOP_BUILD)/logs/gds.log
-	mv $@.tmp $@
+	mv $(TOP_BUILD)/final.tmp.gds $@
 
 # PICTURE
 top-image: $(TOP_BUILD)/final.png

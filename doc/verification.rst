@@ -334,8 +334,11 @@ an error on a missing file, an unparsed report or an unknown value.
    * - ``flat-timing``
      - sta with both levels' final netlists and each copy's extracted
        parasitics, one session for each mode and corner, under the top's
-       constraints
-     - parasitics of the wrong design (13,421 unannotated drivers)
+       constraints; every driver with a load must carry parasitics (drivers
+       with no load, such as the tree builder's dummy loads, are listed and
+       passed over)
+     - parasitics of the wrong design (13,421 unannotated drivers; with the
+       load filter, a report whose list and count disagree)
 
 The gate-level benches run without delays, and their cell models give flops
 10 ps from clock to output so that a zero-delay clock tree cannot race the

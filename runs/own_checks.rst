@@ -96,3 +96,44 @@ Not run
 Flat timing (``make flat-timing``) needs the top's routed netlist and
 parasitics, which do not exist yet. It was seen to stop on parasitics of the
 wrong design. No check has run on a final top netlist.
+
+On the routed top (T12)
+=======================
+
+The same checks on the top's final database of T12 (commit e0c0c35) with the
+routed bank group in its four places, one after another on a machine shared
+with the top's sign-off run.
+
+``make targets-top``::
+
+    logic cells                26531
+    cell area                  3734.2 um2
+    core area                  124478.2 um2
+    utilization                27.6%
+    SLVT cells                 3725, 14.0%             at most 32%            pass
+    hold buffers               1658, 120.9 um2, 3.24%  under 8% of cell area  pass
+    wbx_bank_group macros      4                       4                      pass
+    fakeregfile_128x64 macros  2                       2                      pass
+    physical targets passed
+
+``make scan-sim-top``, 16 chains of up to 1,192 stages::
+
+    load A: 1192 shifts, 0 stage mismatches
+    load B while A unloads: 2384 shifts, 0 stage mismatches
+    flush while B unloads: 3576 shifts, 0 stage mismatches
+    FIGURE squilla_wbx_least_hold_ns 1.750
+    FIGURE squilla_wbx_least_setup_ns 3.250
+    FIGURE u_bank_group3_least_hold_ns 1.010
+    FIGURE scan_out_bits_checked 38294
+    FIGURE stage_values_checked 56814
+    FIGURE errors 0
+    SCAN SHIFT PASS
+
+``make bist-netlist`` on both final netlists::
+
+    BIST good             BIST_FAIL 0x000, expected 0x000, STATUS 0xc, window 2566 cycles
+    BIST package 64x64    BIST_FAIL 0x0ff, expected 0x0ff, STATUS 0x4, window 2566 cycles
+    BIST package 128x64   BIST_FAIL 0x300, expected 0x300, STATUS 0x4, window 2566 cycles
+    BIST bank 5 only      BIST_FAIL 0x020, expected 0x020, STATUS 0x4, window 2566 cycles
+    BIST bank 9 only      BIST_FAIL 0x200, expected 0x200, STATUS 0x4, window 2566 cycles
+    BIST PASS

@@ -264,3 +264,36 @@ Run table
      - not run
      - 3,722.2 um2, 26,387 cells
      - top_backend.rst
+   * - T11
+     - top
+     - 1dde9ff
+     - global route probes of the T10 tree (M6 band capacity)
+     - +9.9 ps
+     - 0
+     - +3.0 ps
+     - 0
+     - not run
+     - 3,719.0 um2, 26,236 cells
+     - top_routing.rst
+   * - T12
+     - top
+     - 1dde9ff
+     - denser M8/M9 mesh; global and detailed route, GDS
+     - +42.7 ps (extracted)
+     - 0
+     - -21.3 ps
+     - 0
+     - 0 router violations
+     - 3,724.6 um2, 26,313 cells, 27.6%
+     - top_routing.rst
+   * - S4
+     - top
+     - 1dde9ff
+     - sign-off of T12 in three parts, open (slack, electrical, equiv, rtl, lvs)
+     - passes
+     - 0
+     - -31.6 ps (shift, SS)
+     - 0
+     - LVS open: 12 shorts
+     - as T12
+     - top_signoff.rst

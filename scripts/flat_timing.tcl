@@ -62,15 +62,42 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # ANNOTATION
+# A driver with no load has no wire to annotate: the tree builder's dummy loads (clkload*) and the
+# unread AHB inputs. Every other unannotated driver fails the check.
 set annotation_file [file rootname $report_file]_annotation.rpt
-report_parasitic_annotation > $annotation_file
+report_parasitic_annotation -report_unannotated > $annotation_file
 set annotation [exec cat $annotation_file]
-puts $annotation
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "flat timing: no count of unannotated drivers in the annotation report"
 }
-if {$unannotated > 0} {
-  error "flat timing: $unannotated drivers have no parasitics"
+set listed 0
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  incr listed
+  # A port's net carries the port's name
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] > 0} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] > 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "flat timing: unannotated driver $name is neither a pin nor a port"
+  }
+  if {[llength $net] == 0} continue
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] > 0} {
+    lappend loaded $name
+  }
+}
+if {$listed != $unannotated} {
+  error "flat timing: the annotation report counts $unannotated unannotated drivers but lists $listed"
+}
+puts "annotation: $unannotated unannotated drivers, [llength $loaded] of them with loads"
+if {[llength $loaded] > 0} {
+  error "flat timing: [llength $loaded] loaded drivers have no parasitics, [lrange $loaded 0 2] among them"
 }
 
 # SLACK

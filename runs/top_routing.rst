@@ -1,0 +1,209 @@
+==========================================
+Top level: global and detailed route, GDS
+==========================================
+
+These runs take the top (RTL 1dde9ff) from its clock tree (T10, on the routed
+bank group's views) through global and detailed routing to its final
+database and GDS. Timing is the flow's merged mode, setup at SS and hold at
+FF, unless a sign-off run is named.
+
+T11: why the bands overflowed
+=============================
+
+T9's global route overflowed only over the east bank groups, and its
+congestion report gave a capacity of 4 for band gcells that hold 8.9 M6
+tracks. Probes on the T10 clock-tree database, each a scratch OpenROAD
+session (not a flow stage):
+
+* With every signal net removed, the router's usage map showed 5 of the 9 M6
+  tracks of every band gcell over a bank group as used, and none at the same
+  rows over the spine. Removing the bank group's supply straps on M7 changed
+  nothing; removing the bank group instances cleared it.
+* The router halves a layer's capacity in every gcell that a hard macro's
+  obstruction on the layer below spans (its transition-layer rule, meant for
+  room around fat vias; every default via of this kit is wide enough to
+  trigger it). The bank group's view covers its whole outline on M5, so M6
+  over a group keeps 4 of 9 tracks even in the open bands.
+* Destroying a master's obstruction boxes from Tcl does nothing (the count
+  stays at 40), so the view itself cannot be edited in a session.
+* The router's alternative engine (``global_route -use_cugr``) left 1,343
+  overflow and -192.5 ps of setup.
+
+``flow/top/band_capacity.tcl`` gives the capacity back: M6 doubled by a layer
+adjustment of -1.0, then halved again by region adjustments in 49 slabs
+outside the bank groups' outlines. Over an outline only the bands have M6
+capacity, so only they keep the doubling. The region adjustment wraps below
+zero (GRT-0113, reduced capacity 65,535) where a gcell on a region's first or
+last row or column has no capacity, which the M6 straps cause, so the slabs
+stand two tracks clear of the straps; the gcells along the straps keep the
+doubling, about 400,000 track-gcells more than the real M6 capacity of
+2.47 million.
+
+.. list-table:: Global route of the T10 tree
+   :header-rows: 1
+
+   * - run
+     - iterations
+     - time
+     - overflow
+     - M6 demand
+     - M7 demand
+     - wire length
+   * - T9 (earlier tree), bands at capacity 4
+     - 50
+     - 75 min
+     - 410
+     - 302,895
+     - 131,721
+     - not reached
+   * - T11, bands at their capacity
+     - 4
+     - 1.5 min
+     - 0
+     - 354,987
+     - 102,999
+     - 989,338 um
+
+The first full stage on this route (repair included) did not end: the hold
+repair at a 10 ps margin ran over an hour on 680 endpoints. Stack samples
+showed each hold buffer re-running the router's overflow and congestion
+passes and the legaliser's grid set-up over the whole die. The clock-tree
+stage already repairs hold to 8 ps with placement parasitics, so the global
+route stage now mends only what the routes' parasitics push below 3 ps, with
+two router passes an update: 54 hold buffers in 44 s, setup +9.9 ps and
+hold +3.0 ps, 0 overflow.
+
+T12: denser mesh, global and detailed route
+===========================================
+
+The top's drop on the T10 clock-tree database was 3.87% VDD against its 1.6%
+share, most of it in the M8 and M9 mesh (1.6 um straps, 50 um apart per
+rail). Grid probes on the same database, the grid rebuilt in a scratch
+session and measured by ``scripts/ir_drop.tcl`` (functional workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - M8 and M9 straps
+     - VDD
+     - VSS
+   * - 1.6 um every 50 um (T10)
+     - 3.87%
+     - 3.50%
+   * - 2.0 um every 50 um
+     - 3.41%
+     - 3.50%
+   * - 1.6 um every 16.7 um
+     - 1.87%
+     - 2.30%
+   * - 2.0 um every 16.7 um
+     - 1.65%
+     - 2.11%
+   * - 1.6 um every 10 um
+     - 1.39%
+     - 1.93%
+   * - 2.0 um every 10 um
+     - 1.20%
+     - 1.77%
+   * - 2.0 um every 10 um, M7 straps 1.088 um
+     - 1.20%
+     - 1.77%
+
+2.0 um is the layers' widest (PDN-0107 refused 4 um). ``flow/top/grid.tcl``
+now builds 2.0 um straps every 10 um per rail; the bumps, 50 um apart per
+rail, still land on crossings of their own rail. Wider M7 straps changed
+nothing, so M7 stays as it was. VSS stays over its share.
+
+The top was rebuilt from its grid with this mesh (``build/top_b`` while T10's
+database stayed as fallback). Signals stay on M2 to M7, and the scan, placement,
+stitching and clock-tree stages came out as in T10 (setup +5.6 ps, hold
++6.2 ps, 1,527 hold buffers, 26,387 cells). Global route, commit 277aed9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - overflow
+     - 0 (M6 demand 355,000, M7 103,000 of 2.65 million)
+   * - wire length
+     - 989,067 um
+   * - setup WNS (SS), route parasitics
+     - +4.3 ps
+   * - hold WNS (FF)
+     - +3.1 ps, after 131 hold buffers in 1.7 minutes
+   * - hold buffers
+     - 120.9 um2, 3.25% of cell area
+   * - electrical
+     - 2 slew violations
+   * - cells
+     - 26,313 and 3,724.6 um2, without fill and taps
+
+Detailed route of T12 (``flow/top/route.tcl``, 12 threads, 315,610 fill and
+decap cells of all three threshold flavours placed first): 2 hours 43 minutes
+and 33 GB at its peak, with one worker on a single thread for most of the
+fourth to sixth iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+   * - 0
+     - 12,542 (M2 end-of-line keep-out 2,649, M6 shorts 942)
+   * - 1
+     - 1,838
+   * - 2
+     - 986
+   * - 3
+     - 25
+   * - 4, 5
+     - 10
+   * - 6
+     - 0
+
+Wire 933,305 um (M2 253,231, M3 166,711, M4 154,317, M5 96,772, M6 201,595,
+M7 60,677), 327,764 vias. The stage's summary then stopped on
+``expected integer`` where it summed the nets' wire lengths (dbWire's length
+comes back as a pointer in this Tcl interface), after the database had been
+written; the summing is gone and the database was kept.
+
+Final database (``flow/top/eco.tcl``, repair off): the extracted route reads,
+in the flow's merged mode with ``scan_en`` free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, SS and FF
+     - +42.7 ps and +264.5 ps
+   * - hold WNS, SS and FF
+     - -17.8 ps and -21.3 ps
+   * - slew or capacitance violators
+     - 22
+   * - cells (without fill and taps), cell area
+     - 26,313 and 3,724.6 um2; 40.4% RVT, 45.5% LVT, 14.2% SLVT
+   * - hold buffers
+     - 120.9 um2, 3.25% of cell area
+
+The worst hold path is a scan hop inside the top's own segment,
+``g_fp_result[0].data_q[42]`` to ``g_fp_result[4].data_q[42]/SI`` through one
+hold buffer, timed on ``core_clk`` because the merged mode leaves ``scan_en``
+free. The ECO repair stays off (see the bank group's R17), so these misses go
+to sign-off as they are. The stage first crashed in sta's fanout check
+(signal 11 in ``CheckFanouts``) on the extracted database, as the bank
+group's had, and the GDS stage first failed because KLayout takes the format
+from the file name (``final.gds.tmp``); both are mended and the routed
+database was not rebuilt.
+
+.. image:: top_routed.png
+   :width: 100%
+
+The picture shows the signal and clock wiring of the final database without
+the supply grid and the fill.
+
+The own drop script on T12's final database (``make ir-top``, functional
+workload) gives 1.204% VDD (pass) and 1.771% VSS (over the 1.6% share), as
+the grid probe on the clock-tree database had; sign-off's own figures are in
+S4.

@@ -65,7 +65,7 @@ doubling, about 400,000 track-gcells more than the real M6 capacity of
      - 989,338 um
 
 The first full stage on this route (repair included) did not end: the hold
-repair at a 10 ps margin ran over an hour on 680 endpoints. Stack samples
+repair at a 10 ps margin ran 45 minutes on 680 endpoints without ending. Stack samples
 showed each hold buffer re-running the router's overflow and congestion
 passes and the legaliser's grid set-up over the whole die. The clock-tree
 stage already repairs hold to 8 ps with placement parasitics, so the global

@@ -26,9 +26,8 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# Each hold buffer has the router route its nets again and legalise the die's rows, a second or
-# more a buffer at this size: with a margin of 10 ps the repair ran for over an hour on 680
-# endpoints and had not ended (stack samples showed the router's overflow and congestion passes
+# Each hold buffer has the router route its nets again and legalise the die's rows over the whole
+# die: with a margin of 10 ps the repair ran 45 minutes on 680 endpoints and had not ended (stack samples showed the router's overflow and congestion passes
 # and the legaliser's grid set-up under the repair's parasitics update). The clock-tree stage
 # already repaired hold to 8 ps with placement parasitics, so this stage only mends what the
 # routes' parasitics push below 3 ps, with two router passes an update; the incremental route

@@ -27,8 +27,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Each hold buffer has the router route its nets again and legalise the die's rows over the whole
-# die: with a margin of 10 ps the repair ran 45 minutes on 680 endpoints and had not ended (stack samples showed the router's overflow and congestion passes
-# and the legaliser's grid set-up under the repair's parasitics update). The clock-tree stage
+# die: with a margin of 10 ps the repair ran 45 minutes on 680 endpoints and had not ended (stack
+# samples showed the router's overflow and congestion passes and the legaliser's grid set-up
+# under the repair's parasitics update). The clock-tree stage
 # already repaired hold to 8 ps with placement parasitics, so this stage only mends what the
 # routes' parasitics push below 3 ps, with two router passes an update; the incremental route
 # after the repair shows what overflow is left.

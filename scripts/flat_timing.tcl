@@ -110,6 +110,11 @@ set report [open $report_file w]
 puts $report [format "mode %s corner %s" $mode $corner]
 puts $report [format "setup wns %.1f ps tns %.1f ps" $setup $setup_total]
 puts $report [format "hold wns %.1f ps tns %.1f ps" $hold $hold_total]
+# The port budgets count from a register near each clock's mean arrival, which here includes the
+# bank groups' registers
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts $report "budget reference $key"
+}
 close $report
 
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report_file

@@ -50,6 +50,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after synthesis"
 
+# REGISTER NAMES
+# The synthesis front end folds the port index of these two arrays by four, so the netlist's
+# age_line[1][0] is a bit of port 4 where the RTL's is a bit of port 1. Listed here, they are not
+# paired by name.
+[[retimed]]
+registers = ["u_read_arbiter.age_line", "u_read_crossbar.select"]
+reason = "synthesis renamed the bits of port p from age_line[p][i] to age_line[p/4][18*(p%4)+i] and from select[p][b] to select[p/4][8*(p%4)+b], so most RTL names fall on another port's flop; no bit was moved or merged"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -17,7 +17,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_ORFS_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_ECO_PIN_STRIP=$(TOP_ECO_PIN_STRIP) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
   TOP_NETLIST=$(TOP_BUILD)/synth.v SIGNOFF_MODE=flow QT_QPA_PLATFORM=offscreen
 
 top_openroad = mkdir -p $(TOP_BUILD)/logs && $(TOP_ENV) openroad -no_init -no_splash -threads $(or $(3),$(TOP_THREADS)) \
@@ -60,6 +60,12 @@ $(TOP_VIEWS)/wbx_bank_group_%.lib: $(TOP_BANK_GROUP_ODB) $(TOP_BANK_GROUP_SDC) f
 	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
 	$(TOP_VIEW_ENV) VIEW=$* VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/logs/timing_view_$*.log flow/top/timing_view.tcl
+
+# The bank group's metal in the strip along its pin edge, which the abstract leaves open
+$(TOP_VIEWS)/wbx_bank_group.strip: $(TOP_BANK_GROUP_ODB) flow/top/pin_strip.tcl
+	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
+	$(TOP_VIEW_ENV) VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads 1 \
+	  -log $(TOP_BUILD)/logs/pin_strip.log flow/top/pin_strip.tcl
 
 TOP_VIEW_FILES := $(TOP_VIEWS)/wbx_bank_group.lef $(TOP_VIEWS)/wbx_bank_group_slow.lib $(TOP_VIEWS)/wbx_bank_group_fast.lib
 
@@ -115,13 +121,14 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl f
 	$(call top_openroad,route,-exit,$(TOP_ROUTE_THREADS))
 
 # ECO
-# The last timing repair runs on the routed database and routes only what it changed
+# The last repair runs on the routed database and routes only the nets that it changed, and the
+# nets that touch the bank groups' metal in their pin strips. TOP_ECO_REPAIR=0 leaves out the
+# timing repair.
 top-eco: $(TOP_BUILD)/final.odb
 
-# The repair does not converge yet on a routed database (see the bank group's ECO), so it is off
-# unless TOP_ECO_REPAIR=1
-TOP_ECO_REPAIR ?= 0
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/band_capacity.tcl flow/top/fill.tcl $(TOP_SDC)
+TOP_ECO_REPAIR ?= 1
+TOP_ECO_PIN_STRIP ?= 0
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb $(TOP_VIEWS)/wbx_bank_group.strip flow/top/eco.tcl flow/top/fill.tcl $(TOP_SDC)
 	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
@@ -131,12 +138,18 @@ $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 # outlines. KLayout finds the LEFs of its technology file relative to the DEF's folder, and takes
 # the output format from the file's extension.
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LIBRARY_GDS := $(foreach flavor,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 TOP_GROUP_GDS := $(wildcard $(CURDIR)/build/bank_group/final.gds)
 TOP_GDS_EMPTY := $(if $(TOP_GROUP_GDS),fake.*,fake.*|wbx_bank_group)
 
 top-gds: $(TOP_BUILD)/final.gds
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_GROUP_GDS)
+# The bank group's GDS carries its own copies of the library cells, which KLayout would add to the
+# library's and so draw every shape twice, so a copy of it goes in with those cells emptied.
+# KLayout joins a wire's very short end segment into the path and ends the wire short of the
+# database's metal, which it reports as a joined path: the rule fails on that.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_GROUP_GDS) flow/top/strip_library_cells.py
+	mkdir -p $(TOP_BUILD)/logs
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt \
@@ -145,16 +158,19 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_GROUP_GDS)
 	    $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef \
 	    $(CURDIR)/$(TOP_VIEWS)/wbx_bank_group.lef \
 	  --reference-dir $(TOP_BUILD)
+	$(if $(TOP_GROUP_GDS),klayout -zz -rd library_files="$(TOP_LIBRARY_GDS)" -rd block_file=$(TOP_GROUP_GDS) \
+	  -rd out_file=$(TOP_BUILD)/wbx_bank_group.gds -r flow/top/strip_library_cells.py)
 	env GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz \
 	  -rd design_name=squilla_wbx \
 	  -rd in_def=$(TOP_BUILD)/final.def \
-	  -rd in_files="$(foreach flavor,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(TOP_GROUP_GDS)" \
+	  -rd in_files="$(TOP_LIBRARY_GDS) $(if $(TOP_GROUP_GDS),$(TOP_BUILD)/wbx_bank_group.gds)" \
 	  -rd seal_file= \
 	  -rd out_file=$(TOP_BUILD)/final.tmp.gds \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/gds.log
 	! grep -q ERROR $(TOP_BUILD)/logs/gds.log
+	! grep -q 'Joining path' $(TOP_BUILD)/logs/gds.log
 	mv $(TOP_BUILD)/final.tmp.gds $@
 
 # PICTURE

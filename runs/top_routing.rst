@@ -207,3 +207,96 @@ The own drop script on T12's final database (``make ir-top``, functional
 workload) gives 1.204% VDD (pass) and 1.771% VSS (over the 1.6% share), as
 the grid probe on the clock-tree database had; sign-off's own figures are in
 S4.
+
+T13: final database with the router's patches, and the routed ECO
+=================================================================
+
+T12's final database was written after an extraction in the same session,
+and extraction re-encodes every wire: the database lost the detailed router's
+50,019 patches (``RECT`` pieces, mostly on M2), which S4's drc read as 15,240
+``V1.M2.EN.2`` markers in 60 windows, and KLayout then joined short end
+segments of five M2 wires and cut them short (S4's ``gds/wires``). The ECO
+stage now reads the routing stage's SPEF instead of extracting, and writes the
+final database before the extraction for its own reports. The GDS rule also
+takes a copy of the bank group's GDS with its copies of the library cells
+emptied, since KLayout added their shapes to the library's, and fails on any
+joined path in KLayout's log.
+
+A probe of sign-off on that final database (``--only drc,lvs``, stopped after
+28 of 266 drc windows) read:
+
+* ``gds/wires`` passes; ``V1.M2.EN.2`` fell to 2 markers, ``M2.S.6`` and
+  ``M3.S.6`` to none. Rules outside the stock list left in those windows:
+  ``M4.W.5`` 22, ``GCUT.AUX.1`` 13, ``M2.A.1`` 7, ``M3.W.1`` 4, ``M3.A.1`` 4,
+  ``V1.M2.EN.2`` 2.
+* ``shorts`` still 12 and ``wells`` still 896 (below).
+
+Shorts in the bank groups' pin strips
+-------------------------------------
+
+The bank group's view keeps M1 to M5 and the M6 outside the bands blocked up
+to 0.3 um short of its pin edge, so that the top can reach the pins. The
+bank group's own router used that strip too: its final database has 1,509
+wire and via shapes there (M2 288, M3 456, M4 443, M5 273, M6 49) on nets
+other than the pin they lie on. The top's router saw an empty strip, and 243
+top nets touch or come within spacing of those shapes; the 12 shorts are
+among them (``g_result[0].data_q[13]`` has an M5 jog on bank group 0's
+``wb_data[207]`` wire). ``flow/top/pin_strip.tcl`` lists the shapes from the
+bank group's database, and the ECO stage can reroute the 243 nets with the
+shapes as blockages (``TOP_ECO_PIN_STRIP=1``). That reroute did not converge
+(below), so it is off, and the shorts stay open. The lasting fix is a view
+that blocks those shapes, or a bank-group route that keeps out of the strip,
+and a new top route after either.
+
+Routed ECO
+----------
+
+The ECO stage mends hold, slew and clock-pin slew on the routed database and
+routes only the nets that changed:
+
+* The flow's merged mode times the result, request and AHB ports against the
+  core and AHB clocks only, while shift mode budgets them from the shift
+  clock with no hold margin outside; that was sign-off's worst hold miss. The
+  stage adds those shift-mode budgets before repair, which moves the routed
+  hold WNS from -17.8 to -41.2 ps at SS and from -21.3 to -30.5 ps at FF.
+* Clock pins over 55 ps of slew at SS (``retry_read_stage[11]`` at 106.1 ps,
+  ``retry_read_stage[6]`` at 60.5 ps, and the five shift-phase registers at 76
+  to 77 ps, at the end of long wires) get a buffer beside them, one for each
+  net.
+* ``repair_design``, then ``repair_timing -hold`` to an 8 ps margin; unchanged
+  cells stay locked while the new ones are legalized.
+* Every net whose pins changed or moved loses its wires. Every other routed
+  net becomes a special net for the route, its shapes copied to special
+  wires and its guides removed, so the global and detailed routers take only
+  the changed nets and see the rest as fixed metal; afterwards the special
+  wires go and the nets are plain again with their own wiring. The router's
+  access-point catalog is cleared first, since the router crashed (signal 11
+  in ``dbITerm::setAccessPoint``) writing it back over the routing stage's.
+
+A probe of the method on T12's routed database, with the wires of 67 nets
+removed and nothing else changed, routed them to 0 violations in five
+iterations (14.7 minutes on 12 threads). The ECO trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - hold cells
+     - nets routed
+     - detailed route violations by iteration
+     - outcome
+   * - E1: buffers, pin strips rerouted
+     - 3,195 buffers
+     - 5,933
+     - 6,480, 3,194, 2,900, 2,281, 2,104
+     - stopped, not converging
+   * - E2: pin strips only (3 threads)
+     - none
+     - 243
+     - 845 at 80% of the first
+     - stopped
+   * - E3: buffers only
+     - 3,195 buffers
+     - 5,709
+     - 4,960, 2,935
+     - stopped for E4

@@ -121,12 +121,13 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl f
 	$(call top_openroad,route,-exit,$(TOP_ROUTE_THREADS))
 
 # ECO
-# The last repair runs on the routed database and routes only the nets that it changed, and the
-# nets that touch the bank groups' metal in their pin strips. TOP_ECO_REPAIR=0 leaves out the
-# timing repair.
+# The last repair runs on the routed database and routes only the nets that it changed
+# (TOP_ECO_REPAIR=1), and the nets that touch the bank groups' metal in their pin strips
+# (TOP_ECO_PIN_STRIP=1). Neither route has converged yet (T13), so both are off, and the final
+# database is the routed one with the ECO stage's reports.
 top-eco: $(TOP_BUILD)/final.odb
 
-TOP_ECO_REPAIR ?= 1
+TOP_ECO_REPAIR ?= 0
 TOP_ECO_PIN_STRIP ?= 0
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb $(TOP_VIEWS)/wbx_bank_group.strip flow/top/eco.tcl flow/top/fill.tcl $(TOP_SDC)
 	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))

@@ -300,3 +300,42 @@ iterations (14.7 minutes on 12 threads). The ECO trials:
      - 5,709
      - 4,960, 2,935
      - stopped for E4
+   * - E4: delay cells allowed, pin strips not rerouted
+     - 1,139 (HB1 to HB4 and buffers)
+     - 2,275
+     - 1,830, 522, 126, 110, then 91, 85, 84 and 84 by the eleventh
+     - stopped, stalled at 84
+
+All trials start from T12's routed database with the same repair: 6
+violations fixed by ``repair_design``, the two clock-pin buffers, and hold
+repaired to +8.0 ps in the flow's estimate (from -41.2 ps at SS with the
+shift-mode budgets). E1 and E3 placed 3,195 buffers (+0.7% area); allowing
+the platform's delay cells (E4) took 1,139 cells (+0.3%) and less than half
+the nets, and its route converged much faster, but the router cannot move
+the held wires, and 84 violations stayed. The ECO stage now stops the router
+after ten iterations and routes the nets named in the remaining markers once
+more, held neighbours included, with everything else held; that pass is
+written and has not yet run to its end, since E4's rerun was stopped to give
+the sign-off run S5 the machine. The routed repair therefore stays off, and
+T13's final database is T12's routed database with its patches
+(``TOP_ECO_REPAIR=0``, ``TOP_ECO_PIN_STRIP=0``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, SS and FF
+     - +42.7 ps and +264.5 ps
+   * - hold WNS, SS and FF, with the shift-mode port budgets
+     - -41.2 ps and -30.5 ps
+   * - slew or capacitance violators
+     - 22
+   * - cells, cell area, utilization
+     - 26,531 logic cells, 3,734.2 um2, 27.6% (``make targets-top``)
+   * - SLVT cells, hold buffers
+     - 14.0%, 3.24% of cell area
+   * - router patches kept
+     - 50,019
+
+The picture (runs/top_routed.png) is of this database; its wiring is T12's.

@@ -336,7 +336,8 @@ an error on a missing file, an unparsed report or an unknown value.
        parasitics, one session for each mode and corner, under the top's
        constraints; every driver with a load must carry parasitics (drivers
        with no load, such as the tree builder's dummy loads, are listed and
-       passed over)
+       passed over); the report names the register from which each clock's
+       port budgets count
      - parasitics of the wrong design (13,421 unannotated drivers; with the
        load filter, a report whose list and count disagree)
 

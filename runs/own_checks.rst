@@ -137,3 +137,45 @@ with the top's sign-off run.
     BIST bank 5 only      BIST_FAIL 0x020, expected 0x020, STATUS 0x4, window 2566 cycles
     BIST bank 9 only      BIST_FAIL 0x200, expected 0x200, STATUS 0x4, window 2566 cycles
     BIST PASS
+
+On the top's final database of T13
+==================================
+
+The same checks on T13's final database (T12's routing with the router's
+patches kept, commit 4a58c7d) with the routed bank group, run beside the
+top's sign-off run S5.
+
+``make targets-top``: 26,531 logic cells, 3,734.2 um2, utilization 27.6%,
+SLVT 14.0% (pass), hold buffers 3.24% of cell area (pass), 4 bank groups and
+2 FP register files (pass), the same as on T12.
+
+``make scan-sim-top``, 16 chains of up to 1,192 stages, two loads back to
+back from an unknown divider state::
+
+    load A: 1192 shifts, 0 stage mismatches
+    load B while A unloads: 2384 shifts, 0 stage mismatches
+    flush while B unloads: 3576 shifts, 0 stage mismatches
+    FIGURE scan_out_bits_checked 38294
+    FIGURE stage_values_checked 56814
+    FIGURE errors 0
+    SCAN SHIFT PASS
+
+``make bist-netlist`` on both final netlists::
+
+    BIST good             BIST_FAIL 0x000, expected 0x000, STATUS 0xc, window 2566 cycles
+    BIST package 64x64    BIST_FAIL 0x0ff, expected 0x0ff, STATUS 0x4, window 2566 cycles
+    BIST package 128x64   BIST_FAIL 0x300, expected 0x300, STATUS 0x4, window 2566 cycles
+    BIST bank 5 only      BIST_FAIL 0x020, expected 0x020, STATUS 0x4, window 2566 cycles
+    BIST bank 9 only      BIST_FAIL 0x200, expected 0x200, STATUS 0x4, window 2566 cycles
+    BIST PASS
+
+``make ir-top``, both workloads at the locked split, fed at the bumps::
+
+    workload rail  feed     power mW    drop mV   drop % x1.25 drop %  limit %  result
+    func     VDD   bumps     105.000      8.425    1.204        1.504     1.60  pass
+    func     VSS   bumps     105.000     12.400    1.771        2.214     1.60  FAIL
+    shift    VDD   bumps      18.800      1.690    0.241        0.302     1.60  pass
+    shift    VSS   bumps      18.800      2.483    0.355        0.443     1.60  pass
+
+The functional VSS drop stays over the top's share, as on T12; the shift
+workload passes on both rails.

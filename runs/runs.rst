@@ -297,3 +297,25 @@ Run table
      - LVS open: 12 shorts
      - as T12
      - top_signoff.rst
+   * - T13
+     - top
+     - 1dde9ff
+     - final database with the router's patches; routed ECO trials E1 to E4, none converged
+     - +42.7 ps (extracted)
+     - 0
+     - -30.5 ps (with the shift-mode port budgets; -41.2 ps at SS)
+     - 0
+     - 0 router violations; ECO trials stalled at 84 or more
+     - 3,734.2 um2, 26,531 logic cells, 27.6%
+     - top_routing.rst
+   * - S5
+     - top
+     - 1dde9ff
+     - whole sign-off run of T13 (commit c72b0db)
+     - passes
+     - 0
+     - -31.6 ps (shift, SS)
+     - 0
+     - routing passes; LVS open: 12 shorts
+     - as T13
+     - top_signoff.rst

@@ -131,3 +131,135 @@ the denser M8 mesh of T12 multiplied; none of the four was examined further.
 The bank group's own GDS passed DRC in S3. The own drop script's shift
 workload on the final database was stopped too; its last figure is 0.78% on
 the clock-tree database of T8.
+
+Whole sign-off run of T13 (S5)
+==============================
+
+``signoff run signoff/squilla_wbx.toml -j 8`` on T13's final database and GDS
+(commit c72b0db, with the routed ECO off), one whole run. Lines of the tool,
+shortened where marked::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  design       14 of 14 items passed, 125 s
+    PASS  grid         7 of 7 items passed, 515 s
+    OPEN  equiv        5 of 6 items passed, 649 s
+            fail macros: 16 of 2848 macro inputs differ from the synthesised netlist:
+                 u_bank_group3/scan_in[0] ... and 11 more
+    PASS  power        5 of 5 items passed, 669 s
+    PASS  parasitics   3 of 3 items passed, 695 s
+    OPEN  electrical   13 of 25 items passed, 697 s
+            fail slew/func/SS: 22 pins over; worst place15746/Y 0.424 ns (at most 0.32)
+            fail slew/func/TT: 4 pins over; worst _20798_/A2 0.3216 ns (at most 0.32)
+            fail slew/func/FF: 3 pins over; worst _20798_/A2 0.3212 ns (at most 0.32)
+            (the same in shift, capture and mbist)
+    PASS  corners      17 of 17 items passed, 701 s
+    OPEN  slack        84 of 96 items passed, 704 s
+            fail hold/func/SS: -0.009084 ns, wb_data[349] to g_result[5].data_q[29]/D; 27 of 10562 endpoints miss
+            fail hold/func/FF: -0.020228 ns, g_fp_result[0].data_q[42] to g_fp_result[4].data_q[42]/SI; 154 miss
+            fail hold/shift/SS: -0.031623 ns, wb_data[349] to g_result[5].data_q[29]/D; 272 of 10218 miss
+            fail hold/shift/FF: -0.020227 ns, the scan hop above; 655 miss
+            (TT, capture and mbist as in S4)
+    PASS  bench        15 of 15 items passed, 801 s
+    PASS  placement    4 of 4 items passed, 834 s
+    PASS  coverage     3 of 3 items passed, 835 s
+    PASS  crossings    19 of 19 items passed, 840 s
+    OPEN  lvs          5 of 7 items passed, 1237 s
+            fail wells: 896 n-wells reach no tap (fill every row): 472.77,188.31 um ... and 891 more
+            fail shorts: 12 shorts: g_result[0].data_q[13] to g_result[0].data_q[40] to
+                 g_result[0].data_q[43] to g_result[0].tag_q[5], ... and 7 more
+    PASS  macros       11 of 11 items passed, 1483 s
+    OPEN  rtl          4 of 6 items passed, 1524 s
+            error registers: 12 of 3970 registers' next states are undecided, with differences
+                 elsewhere: u_conflict_counters.conflict_increment[1] ... and 7 more
+            fail macros: 16 of 2848 macro inputs differ from the RTL: u_bank_group3/scan_in[0] ...
+    PASS  gatesim      18 of 18 items passed, 2055 s
+    OPEN  ir           0 of 2 items passed, 2387 s
+            fail drop/VDD: 1.629 % (at most 1.6), 11.4 mV at g_fp_bank[1].u_bank.g_macro_128.u_regfile.u_macro
+            fail drop/VSS: 2.0091 % (at most 1.6), 14.1 mV at u_bank_group2 (472.77, 62.565)
+    PASS  exceptions   3 of 3 items passed, 2561 s
+    OPEN  clocks       37 of 41 items passed, 2562 s
+            fail slew/func/TT: 104.29 ps (at most 60), u_read_crossbar.retry_read_stage[11]/CLK; 1 of 3967 pins over
+            fail slew/shift/TT: 104.29 ps (at most 60), the same pin; 6 of 3830 pins over
+    PASS  constrained  33 of 33 items passed, 2563 s
+    PASS  sdc          41 of 41 items passed, 2570 s
+    FAIL  routing      6 of 7 items passed, 3442 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:routing: remove the row
+    PASS  mutants      2 of 2 items passed, 4045 s
+    OPEN  drc          3 of 9 items passed, 5038 s
+            fail rule/M4.S.2: 10, at (63.11, 144.68) ...
+            fail rule/M5.AUX.3: 193, at (442.44, 110.64) ...
+            fail rule/M5.S.2: 4; rule/V2.S.2: 3; rule/V4.S.1-2-3: 3; rule/V5.S.1-2-3: 1
+            note: the deck ran on 266 of the die's 1326 windows; --seed draws others
+            note: 186325 markers lie in 17 rules that stock blocks break too, and are not judged
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail wbx_bank_group: build/signoff/wbx_bank_group/report.json says OPEN
+    PASS  goals        4 of 4 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for squilla_wbx: run once with --record, and commit it
+    SIGNOFF FAIL squilla_wbx (not signed off): 19 passed; failed: routing, record; open: equiv,
+      rtl, ir, drc, lvs, slack, clocks, electrical, levels
+
+What changed against S4:
+
+* The final database keeps the router's patches, so ``gds/wires`` passes and
+  the supply-via markers of S4's drc were mostly the patches' absence:
+  ``V1.M2.EN.2`` is no longer among the failing rules. Every marker of the
+  six rules that still fail lies beside a bank group's pin edge.
+* rtl: the outputs (838 of 838) and every register now match. The
+  synthesis front end folds the port index of ``u_read_arbiter.age_line``
+  and ``u_read_crossbar.select`` by four (``age_line[p][i]`` is named
+  ``age_line[p/4][18*(p%4)+i]``), so RTL and netlist names of different
+  ports' bits met; no bit was merged. The two arrays are listed under
+  ``[[retimed]]`` with that reason, which stops the pairing by name. With
+  the arrays listed, ``cr_free[8]`` matches as well; synthesis had merged
+  ``drain_valid`` of FP bank 0 into its queue's ``drained_valid``, which the
+  check proves without an entry.
+* equiv and rtl, bank group 3's ``scan_in``: after stitching in the planned
+  order (the top's segment, then bank groups 3, 2, 1 and 0) the chains reach
+  bank group 3 through the top's last scan flops, so its 16 scan inputs
+  differ from the synthesised netlist and the RTL. ``[[inserted]]`` takes only
+  the top's own ports (a pin of ``u_bank_group3`` is refused as matching no
+  port), and holding the pins low would hide a wrongly wired stitch, so the
+  rows start with 'tool:' and the scan shift simulation through every chain
+  stands in. With that difference the rtl check leaves 12 registers of
+  ``u_conflict_counters`` undecided.
+* lvs ``wells``: the 896 n-wells are exactly the 224 of each bank group, and
+  each holds a tap; the top traces the bank group to its pins only, and the
+  bank group's own run passed ``wells`` on the same GDS file (S3). The row
+  starts with 'tool:'.
+* lvs ``shorts``: 12, where top nets cross the bank groups' own wires in
+  their pin strips (T13). The drc markers beside the groups' pin edges
+  (x near 63 and 442 um: ``M5.AUX.3``, ``M4.S.2``, ``M5.S.2``, ``V4.S.1-2-3``,
+  ``V2.S.2``, ``V5.S.1-2-3``) lie on the same crossings.
+* routing passes all its own items; the run lists it as FAIL only because
+  the pending list still carried a row for it from S4, when the check had
+  not finished. The row is removed.
+* record: the top has no row in runs/signoff.csv yet, since S5 ran without
+  ``--record``; the next whole run records. It is on the pending list.
+
+So S5 ends SIGNOFF FAIL, on the stale routing row and the missing record;
+every other miss is on the pending list. The whole run took 84 minutes on 8
+jobs, drc the longest at 5,038 s. A rerun of ``--only routing`` with the row
+removed was started after S5 (ROUTING_RERUN_PLACEHOLDER).
+
+Flat timing on T13
+------------------
+
+``make -k -j 2 flat-timing`` with S5's parasitics and S3's gives the same
+figures as on T12 (same netlists): setup passes (+7.1 ps func SS), hold
+-43.2 ps func SS, -20.2 ps FF, shift -1.8 ps SS and -11.1 ps FF. The script
+now prints the register from which each clock's port budgets count. Flat,
+the core clock's budgets count from a register inside a bank group
+(``u_bank_group3/g_bank[0].u_bank.u_queue.g_entry[2].above_data[36]`` at
+SS), since the mean arrival then takes in every bank-group register, whose
+clock arrives later through the groups' own trees; sign-off, which times the
+groups by their views, counts from a top register. The budgets of the result
+ports therefore start later in flat timing, which explains why it reads
+-43.2 ps where sign-off reads -9.1 ps on ``wb_data[349]`` to
+``g_result[5].data_q[29]``; the offset between the two reference registers
+was not measured. The top's constraints are written for the top's own
+registers, so flat timing is pessimistic on port paths by that offset, and
+paths between registers do not depend on it.

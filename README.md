@@ -11,26 +11,31 @@ and the bank-group partition `wbx_bank_group`, placed four times.
 
 ![Routed bank group, run R16](runs/bank_group_routed.png)
 
-![Routed top level, run T12](runs/top_routed.png)
+![Routed top level, run T13](runs/top_routed.png)
 
 The design is **not signed off**. The bank group is routed and its whole
-sign-off run ends SIGNOFF OPEN, with the static drop of its supply over its
-share. The top is routed with 0 router violations and written to GDS (T12);
-its sign-off (S4, run in three parts, drc and routing unfinished) misses hold
-in every mode, slew on 22 pins, LVS (12 shorts in the GDS), the static drop
-and the equivalence of bank group 3's scan inputs, with the ECO repair still
-off, and the unfinished drc had found 82,293 markers on supply vias in a
-quarter of the die. `signoff/pending` lists every open item with its figure.
+sign-off run (S3) ends SIGNOFF OPEN, with the static drop of its supply over
+its share. The top is routed with 0 router violations, and its final database
+keeps the router's patches (T13). Its whole sign-off run (S5) misses hold in
+every mode and slew on 22 pins, since the routed ECO that mends them has not
+converged yet, one clock pin's slew, 12 LVS shorts where the top's wires cross
+the bank groups' own metal in their pin strips, and the static drop; the
+failing drc markers lie on the same crossings. Three items (bank group 3's
+scan inputs under equiv and rtl, and the bank groups' n-wells under lvs) are
+rows whose reason starts with 'tool:', with an own check standing in.
+`signoff/pending` lists every open item with its figure. S5 itself ends
+SIGNOFF FAIL on a stale pending row (routing, which passes all its own items)
+and on the top's figures not yet recorded in runs/signoff.csv.
 The RTL is frozen at commit 1dde9ff, from which closure starts.
 
 | target | required | measured | run |
 |---|---|---|---|
 | sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, ir open | S3, commit 4dccb40 |
-| sign-off, top, four modes | SIGNOFF PASS | not signed off: S4 in three parts, open on slack, electrical, equiv, rtl, lvs (see pending) | S4, commit e0c0c35 |
+| sign-off, top, four modes | SIGNOFF PASS | not signed off: S5 (whole run) open on slack, electrical, clocks, lvs, drc, ir and levels, and on equiv and rtl by a tool row; SIGNOFF FAIL on a stale routing row and the missing record | S5, commit c72b0db |
 | core clock at SS, bank group, signed-off timing | 1.111 ns, no negative slack in any mode | setup +6.1 ps (SS), hold +9.1 ps (FF), all 72 slack items pass | S3, commit 4dccb40 |
-| core clock at SS, top, signed-off timing | 1.111 ns, no negative slack in any mode | setup passes; hold -31.6 ps (shift, SS), -20.2 ps (func, FF) | S4, commit e0c0c35 |
+| core clock at SS, top, signed-off timing | 1.111 ns, no negative slack in any mode | setup passes; hold -31.6 ps (shift, SS), -20.2 ps (func, FF) | S5, commit c72b0db |
 | top global route over the bank groups | no overflow | 0 (4 iterations, M6 bands at their real capacity) | T12, commit 277aed9 |
-| routing | no violations | bank group 0 (DRC and LVS pass); top 0 router violations, LVS open (12 shorts in the GDS) | R16, S3; T12, S4 |
+| routing | no violations | bank group 0 (DRC and LVS pass); top 0 router violations and the routing check passes, LVS open (12 shorts in the bank groups' pin strips) | R16, S3; T12, S5 |
 | results written per cycle | 8 | 8.0 | S3 (bench `+test=throughput`) |
 | distinct registers read per cycle | 10 | 10.0 | S3 |
 | request to operand without conflict | at most 5 cycles | 5 | S3 |
@@ -40,15 +45,15 @@ The RTL is frozen at commit 1dde9ff, from which closure starts.
 | bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,195 cells at WQ_DEPTH 20 (synthesis), 22,495 placed | S3 |
 | top's own size | about 17,000 cells | 18,727 cells (synthesis), 26,313 routed without fill and taps | T1, T12 |
 | bank group starting utilization | 46% | 46.1% (55.8% routed) | own check on R16 |
-| SLVT share | at most 32% of cells | bank group 0%, top 14.0% | own check on R16 and T12 |
-| hold buffers | under 8% of cell area | bank group 5.34%, top 3.24% | own check on R16 and T12 |
+| SLVT share | at most 32% of cells | bank group 0%, top 14.0% | own check on R16 and T13 |
+| hold buffers | under 8% of cell area | bank group 5.34%, top 3.24% | own check on R16 and T13 |
 | static drop, functional, bank group share | 0.8% | 1.233% VDD (sign-off, fed at the top's straps), 0.751% VSS (own check) | S3, own check on R16 |
-| static drop, functional, top share | 1.6% | 1.629% VDD, 2.009% VSS (sign-off); 1.204% VDD, 1.771% VSS (own check) | S4, own check on T12 |
-| static drop, shift | 0.8% and 1.6% | bank group 0.244%, top 0.780% (before the denser mesh) | own check on R16 and T8 |
+| static drop, functional, top share | 1.6% | 1.629% VDD, 2.009% VSS (sign-off); 1.204% VDD, 1.771% VSS (own check) | S5, own check on T13 |
+| static drop, shift | 0.8% and 1.6% | bank group 0.244%, top 0.241% VDD and 0.355% VSS | own check on R16 and T13 |
 | power of the throughput run, bank group | | 21.3 mW (15.0 mW in the register files, 2.5 mW each added to their Liberty power) | S3 |
-| scan shift, every chain | passes | passes on the routed bank group and on the routed top with it (16 chains, 38,294 scan-out bits) | own check on T12, runs/own_checks.rst |
-| BIST on the netlists, ten macros, planted faults | passes | passes on the routed bank group and the routed top | own check on T12, runs/own_checks.rst |
-| flat timing across both levels | no negative slack | setup passes (+7.1 ps func SS); hold -43.2 ps func SS, -20.2 ps func FF, -11.1 ps shift FF | own check on T12 with S4's and S3's parasitics |
+| scan shift, every chain | passes | passes on the routed bank group and on the final top with it (16 chains, 38,294 scan-out bits) | own check on T13, runs/own_checks.rst |
+| BIST on the netlists, ten macros, planted faults | passes | passes on the routed bank group and the final top | own check on T13, runs/own_checks.rst |
+| flat timing across both levels | no negative slack | setup passes (+7.1 ps func SS); hold -43.2 ps func SS (port budgets counted from a bank-group register, see runs/top_signoff.rst), -20.2 ps func FF, -11.1 ps shift FF | own check on T13 with S5's and S3's parasitics |
 
 Figures that rest on the macros' typical-only Liberty and the register files'
 stated power are estimates.

@@ -303,8 +303,13 @@ iterations (14.7 minutes on 12 threads). The ECO trials:
    * - E4: delay cells allowed, pin strips not rerouted
      - 1,139 (HB1 to HB4 and buffers)
      - 2,275
-     - 1,830, 522, 126, 110, then 91, 85, 84 and 84 by the eleventh
+     - 1,830 and 522, then 84 by the eleventh (its log was overwritten by E5, whose first route is the same)
      - stopped, stalled at 84
+   * - E5: E4, router stopped after ten, then the nets of the markers again
+     - 1,139
+     - 2,275, then 77
+     - 1,830, 522, 399, 156, 126, 110, 107, 98, 91, 85, 84; second route stopped
+     - stopped on DRT-0218
 
 All trials start from T12's routed database with the same repair: 6
 violations fixed by ``repair_design``, the two clock-pin buffers, and hold
@@ -312,11 +317,15 @@ repaired to +8.0 ps in the flow's estimate (from -41.2 ps at SS with the
 shift-mode budgets). E1 and E3 placed 3,195 buffers (+0.7% area); allowing
 the platform's delay cells (E4) took 1,139 cells (+0.3%) and less than half
 the nets, and its route converged much faster, but the router cannot move
-the held wires, and 84 violations stayed. The ECO stage now stops the router
-after ten iterations and routes the nets named in the remaining markers once
-more, held neighbours included, with everything else held; that pass is
-written and has not yet run to its end, since E4's rerun was stopped to give
-the sign-off run S5 the machine. The routed repair therefore stays off, and
+the held wires, and 84 violations stayed. E5 stopped the router after ten
+iterations and routed the 77 nets named in the remaining markers again, held
+neighbours included, with everything else held; the second
+``detailed_route`` of the same session stopped on ``DRT-0218`` (a guide not
+connected to the design) for over a thousand nets that had been held, so
+that pass needs a session of its own and was taken out of the stage again.
+No trial has yet written a final database, so whether the held nets keep
+their own wiring once the router has written back was not checked. The
+routed repair therefore stays off, and
 T13's final database is T12's routed database with its patches
 (``TOP_ECO_REPAIR=0``, ``TOP_ECO_PIN_STRIP=0``):
 

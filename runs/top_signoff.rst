@@ -242,8 +242,9 @@ What changed against S4:
 
 So S5 ends SIGNOFF FAIL, on the stale routing row and the missing record;
 every other miss is on the pending list. The whole run took 84 minutes on 8
-jobs, drc the longest at 5,038 s. A rerun of ``--only routing`` with the row
-removed was started after S5 (ROUTING_RERUN_PLACEHOLDER).
+jobs, drc the longest at 5,038 s. A rerun of ``--only routing`` on the same
+files with the row removed (``--out build/signoff/squilla_wbx_routing``)
+reads ``PASS routing 6 of 6 items passed, 3215 s``.
 
 Flat timing on T13
 ------------------

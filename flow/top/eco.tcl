@@ -249,24 +249,6 @@ proc clear_pin_access {} {
   }
 }
 
-# Signal nets named in a router's violation report
-proc marked_nets {file_name} {
-  set block [ord::get_db_block]
-  set nets {}
-  set file [open $file_name]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      lappend nets $net
-    }
-  }
-  close $file
-  return [lsort -unique $nets]
-}
-
 proc connections {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
@@ -390,29 +372,13 @@ if {[llength $reroute]} {
   # stop after ten and the detailed router settles the rest
   set_routing_resources
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/6_eco_congestion.rpt
-  # Against held wires the router stalled at about 85 violations after nine iterations (T13), so
-  # it stops after ten, and the nets in the markers left, held ones too, are routed once more
-  # with everything else held
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1 -droute_end_iter 10
+
+  # Against held wires the router stalled at 84 violations (T13). Routing the nets of the markers
+  # again needs a session of its own: a second detailed_route in the same session stopped on
+  # DRT-0218 for guides of nets that were held.
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
   set drc [drc_count $build/reports/6_eco_drc.rpt]
   release_held_nets $held
-
-  if {$drc > 0} {
-    set marked [marked_nets $build/reports/6_eco_drc.rpt]
-    puts "eco: $drc violations left, [llength $marked] nets in them routed again"
-    foreach net $marked {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set reroute [lsort -unique [concat $reroute $marked]]
-    set held [hold_routed_nets]
-    clear_pin_access
-    global_route -allow_congestion -congestion_iterations 10
-    detailed_route -output_drc $build/reports/6_eco_cleanup_drc.rpt -verbose 1
-    set drc [drc_count $build/reports/6_eco_cleanup_drc.rpt]
-    release_held_nets $held
-  }
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }

@@ -323,9 +323,14 @@ neighbours included, with everything else held; the second
 ``detailed_route`` of the same session stopped on ``DRT-0218`` (a guide not
 connected to the design) for over a thousand nets that had been held, so
 that pass needs a session of its own and was taken out of the stage again.
-No trial has yet written a final database, so whether the held nets keep
-their own wiring once the router has written back was not checked. The
-routed repair therefore stays off, and
+No trial has yet written a final database. In E5 the second global route
+also took nets that had been held through the first route (``op_data`` and
+``cr_free`` among them) as nets to route, so the router's write-back may
+remove a held net's own wiring; that was not checked, and the stage's check
+for unrouted nets covers only the rerouted ones. The second global route,
+given no report file, also wrote its congestion report to a file with a
+garbled name in the working folder. The routed repair therefore stays off,
+and
 T13's final database is T12's routed database with its patches
 (``TOP_ECO_REPAIR=0``, ``TOP_ECO_PIN_STRIP=0``):
 

@@ -20,9 +20,11 @@ keeps the router's patches (T13). Its whole sign-off run (S5) misses hold in
 every mode and slew on 22 pins, since the routed ECO that mends them has not
 converged yet, one clock pin's slew, 12 LVS shorts where the top's wires cross
 the bank groups' own metal in their pin strips, and the static drop; the
-failing drc markers lie on the same crossings. Three items (bank group 3's
-scan inputs under equiv and rtl, and the bank groups' n-wells under lvs) are
-rows whose reason starts with 'tool:', with an own check standing in.
+failing drc markers lie on the same crossings. Three items are rows whose
+reason starts with 'tool:', since the sign-off command cannot serve them:
+bank group 3's scan inputs under equiv and rtl, where the scan shift
+simulation through every chain stands in, and the bank groups' n-wells under
+lvs, where the bank group's own run on the same GDS file stands in.
 `signoff/pending` lists every open item with its figure. S5 itself ends
 SIGNOFF FAIL on a stale pending row (routing, which passes all its own items)
 and on the top's figures not yet recorded in runs/signoff.csv.

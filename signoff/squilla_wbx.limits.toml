@@ -99,3 +99,8 @@ max = 5
 [[goal]]
 figure = "bench_max_write_to_read_cycles"
 max = 4
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 128300                        # 505.4 x 252.7 um, 2:1 around four bank groups of 61.0 x 122.0 um

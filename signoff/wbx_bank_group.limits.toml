@@ -21,3 +21,8 @@ name = ["shift_clk*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 7480                          # 61.0 x 122.0 um, the 2:1 outline at 46% starting utilization

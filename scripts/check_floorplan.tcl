@@ -6,6 +6,10 @@ set synthesis_report build/bank_group/reports/synth_stat.txt
 if {[info exists ::env(CHECK_SYNTHESIS_REPORT)]} {
   set synthesis_report $::env(CHECK_SYNTHESIS_REPORT)
 }
+set abstract_file build/bank_group/reports/3_place_abstract.lef
+if {[info exists ::env(CHECK_ABSTRACT)]} {
+  set abstract_file $::env(CHECK_ABSTRACT)
+}
 
 # TARGETS
 set starting_utilization 46.0
@@ -222,6 +226,118 @@ if {[catch {
   }
   verdict [expr {$misplaced == 0}] "each bank's request, read and credit pins face its own half ($misplaced astray)"
   verdict [expr {abs([pin_y $block clk] - $middle) <= $dbu}] [format "clk is within 1 um of the middle (%.2f um off)" [microns [expr {[pin_y $block clk] - $middle}]]]
+
+  # ABSTRACT
+  # The abstract must cover the whole outline on M1 to M5 and on M6 outside the reserved bands,
+  # with its obstructions and pins together, and leave every signal pin open. A pin may keep one
+  # spacing clear around it, so that the top's wire onto it meets no obstruction.
+  read_lef -library $abstract_file
+  set abstract ""
+  foreach library [[ord::get_db] getLibs] {
+    set found [$library findMaster [$block getName]]
+    if {$found ne "NULL"} {
+      set abstract $found
+    }
+  }
+  if {$abstract eq ""} {
+    error "$abstract_file has no macro [$block getName]"
+  }
+  verdict [expr {[$abstract getWidth] == [$die dx] && [$abstract getHeight] == [$die dy]}] \
+    [format "abstract outline %.3f x %.3f um matches the die" [microns [$abstract getWidth]] [microns [$abstract getHeight]]]
+
+  set shapes {}
+  set obstructions {}
+  foreach box [$abstract getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    dict lappend shapes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    dict lappend obstructions $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set signal_pins {}
+  foreach mterm [$abstract getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        set spacing [[$box getTechLayer] getSpacing]
+        dict lappend shapes $layer [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+          [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          lappend signal_pins [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+
+  proc merged_spans {spans} {
+    set result {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {[llength $result] && $low <= [lindex $result end 1]} {
+        lset result end 1 [expr {max($high, [lindex $result end 1])}]
+      } else {
+        lappend result [list $low $high]
+      }
+    }
+    return $result
+  }
+
+  # Uncovered area of the required spans of y, in square database units, column by column
+  proc uncovered_area {rects width required} {
+    set xs [list 0 $width]
+    foreach rect $rects {
+      lappend xs [lindex $rect 0] [lindex $rect 2]
+    }
+    set xs [lsort -integer -unique $xs]
+    set area 0
+    foreach x1 [lrange $xs 0 end-1] x2 [lrange $xs 1 end] {
+      if {$x1 < 0 || $x2 > $width || $x2 <= $x1} continue
+      set covered [merged_spans [lmap rect $rects {
+        expr {[lindex $rect 0] <= $x1 && [lindex $rect 2] >= $x2 ? [list [lindex $rect 1] [lindex $rect 3]] : [continue]}
+      }]]
+      foreach span $required {
+        lassign $span low high
+        set missing [expr {$high - $low}]
+        foreach piece $covered {
+          set missing [expr {$missing - max(0, min($high, [lindex $piece 1]) - max($low, [lindex $piece 0]))}]
+        }
+        set area [expr {$area + wide($missing) * ($x2 - $x1)}]
+      }
+    }
+    return $area
+  }
+
+  set band_spans [merged_spans [lmap band $bands { list [lindex $band 0] [lindex $band 1] }]]
+  set m6_required {}
+  set low 0
+  foreach band $band_spans {
+    if {[lindex $band 0] > $low} {
+      lappend m6_required [list $low [lindex $band 0]]
+    }
+    set low [lindex $band 1]
+  }
+  if {$low < [$die dy]} {
+    lappend m6_required [list $low [$die dy]]
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    set required [expr {$layer eq "M6" ? $m6_required : [list [list 0 [$die dy]]]}]
+    set rects [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}]
+    set hole [uncovered_area $rects [$die dx] $required]
+    verdict [expr {$hole == 0}] [format "abstract covers the outline on %s%s (%.4f um2 open)" $layer \
+      [expr {$layer eq "M6" ? " outside the bands" : ""}] [expr {double($hole) / $dbu / $dbu}]]
+  }
+
+  set covered_pins 0
+  foreach pin $signal_pins {
+    lassign $pin layer x1 y1 x2 y2
+    if {![dict exists $obstructions $layer]} continue
+    foreach rect [dict get $obstructions $layer] {
+      if {[lindex $rect 0] < $x2 && [lindex $rect 2] > $x1 && [lindex $rect 1] < $y2 && [lindex $rect 3] > $y1} {
+        incr covered_pins
+        break
+      }
+    }
+  }
+  verdict [expr {[llength $signal_pins] > 0 && $covered_pins == 0}] \
+    "every signal pin of the abstract stays open ([llength $signal_pins] pins, $covered_pins under an obstruction)"
 
   # SCAN FLOPS
   set scan_flops 0

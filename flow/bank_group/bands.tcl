@@ -49,9 +49,10 @@ proc band_wires {def_file bands half_width} {
 proc m6_bands {block} {
   set m6 [[ord::get_db_tech] findLayer M6]
   set bands {}
+  set die [$block getDieArea]
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $m6} {
+    if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
       lappend bands [list [$box yMin] [$box yMax]]
     }
   }

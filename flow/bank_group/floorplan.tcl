@@ -251,6 +251,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# PIN ACCESS STRIP
+# The abstract blocks the whole outline up to the pins, so the top's wires stop at the pin edge.
+# Our own routing keeps out of a strip along that edge as well, except along each pin's own track
+# on its own layer, or the top's wire onto a pin would meet our metal beside it.
+set strip_layers {M1 M2 M3 M4 M5 M6}
+set strip_depth 0.144
+set pin_edge $width
+set corridors {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set spacing [expr {double([$layer getSpacing]) / $dbu}]
+      set pin_edge [expr {min($pin_edge, double([$box xMin]) / $dbu)}]
+      dict lappend corridors [$layer getName] \
+        [list [expr {double([$box yMin]) / $dbu - $spacing}] [expr {double([$box yMax]) / $dbu + $spacing}]]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      dict lappend corridors M6 [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+    }
+  }
+}
+foreach band $bands {
+  dict lappend corridors M6 $band
+}
+
+set strip_low [expr {$pin_edge - $strip_depth}]
+set strip_blockages 0
+foreach layer_name $strip_layers {
+  set open [expr {[dict exists $corridors $layer_name] ? [lsort -real -index 0 [dict get $corridors $layer_name]] : {}}]
+  set low 0.0
+  foreach span [concat $open [list [list $height $height]]] {
+    lassign $span from to
+    if {$from > $low} {
+      create_obstruction -region [list $strip_low $low $width $from] -layer $layer_name
+      incr strip_blockages
+    }
+    set low [expr {max($low, $to)}]
+  }
+}
+puts [format "pin access strip: %.3f um deep from x = %.3f um, %d blockages" \
+  [expr {$width - $strip_low}] $strip_low $strip_blockages]
+
 # TIE CELLS
 repair_tie_fanout -separation 5 [lindex [get_lib_pins TIELOx1_ASAP7_75t_R/L] 0]
 repair_tie_fanout -separation 5 [lindex [get_lib_pins TIEHIx1_ASAP7_75t_R/H] 0]

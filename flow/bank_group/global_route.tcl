@@ -48,9 +48,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
 set bands {}
+set die [$block getDieArea]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[$box getTechLayer] eq $m6} {
+  if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
     lappend bands [list [$box yMin] [$box yMax]]
   }
 }

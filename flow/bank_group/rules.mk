@@ -77,9 +77,14 @@ $(BANK_GROUP_BUILD)/3_place.odb: $(BANK_GROUP_BUILD)/2_scan.odb $(BANK_GROUP_FLO
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/3_place.log $(BANK_GROUP_FLOW)/place.tcl
 
 # FLOORPLAN AND SCAN CHECK
-bg-check: $(BANK_GROUP_BUILD)/3_place.odb scripts/check_floorplan.tcl
+# The abstract is written from the placed block, whose outline, pins and bands are the final ones
+bg-check: $(BANK_GROUP_BUILD)/3_place.odb scripts/check_floorplan.tcl $(BANK_GROUP_FLOW)/abstract.tcl
+	$(BANK_GROUP_ENV) BANK_GROUP_ODB=$(BANK_GROUP_BUILD)/3_place.odb VIEW_FILE=$(BANK_GROUP_BUILD)/reports/3_place_abstract.lef \
+	  openroad -no_init -no_splash -threads 4 -exit -log $(BANK_GROUP_BUILD)/logs/3_place_abstract.log \
+	  $(BANK_GROUP_FLOW)/abstract.tcl
 	env CHECK_DATABASE=$(BANK_GROUP_BUILD)/3_place.odb \
 	  CHECK_SYNTHESIS_REPORT=$(BANK_GROUP_BUILD)/reports/synth_stat.txt \
+	  CHECK_ABSTRACT=$(BANK_GROUP_BUILD)/reports/3_place_abstract.lef \
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # SCAN STITCHING
@@ -132,9 +137,11 @@ $(BANK_GROUP_BUILD)/final.gds: $(BANK_GROUP_BUILD)/final.def
 	mv $(BANK_GROUP_BUILD)/final.tmp.gds $@
 
 # VIEWS FOR THE TOP
-$(BANK_GROUP_VIEWS)/wbx_bank_group.lef: $(BANK_GROUP_BUILD)/final.odb $(BANK_GROUP_FLOW)/views.tcl
-	$(BANK_GROUP_ENV) BANK_GROUP_VIEW=lef openroad -no_init -no_splash -threads $(BANK_GROUP_THREADS) -exit \
-	  -log $(BANK_GROUP_BUILD)/logs/6_view_lef.log $(BANK_GROUP_FLOW)/views.tcl
+$(BANK_GROUP_VIEWS)/wbx_bank_group.lef: $(BANK_GROUP_BUILD)/final.odb $(BANK_GROUP_FLOW)/abstract.tcl
+	mkdir -p $(BANK_GROUP_VIEWS)
+	$(BANK_GROUP_ENV) BANK_GROUP_ODB=$(BANK_GROUP_BUILD)/final.odb VIEW_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(BANK_GROUP_THREADS) -exit \
+	  -log $(BANK_GROUP_BUILD)/logs/6_view_lef.log $(BANK_GROUP_FLOW)/abstract.tcl
 
 $(BANK_GROUP_VIEWS)/wbx_bank_group_%.lib: $(BANK_GROUP_BUILD)/final.odb $(BANK_GROUP_FLOW)/views.tcl $(BANK_GROUP_SDC)
 	$(BANK_GROUP_ENV) BANK_GROUP_VIEW=$* openroad -no_init -no_splash -threads $(BANK_GROUP_THREADS) -exit \

@@ -146,12 +146,12 @@ Top ports
      - in
      - south
      - ``shift_clk4``
-     - chain inputs, to the top's segment
+     - chain inputs, to bank group 3's segment
    * - ``scan_out[15:0]``
      - out
      - south
      - ``shift_clk0``
-     - chain outputs, from bank group 0's segment
+     - chain outputs, from the top's own segment
    * - ``tck``
      - in
      - south
@@ -189,7 +189,7 @@ the result (r), request (t), drain (d) and BIST start (s) at the top.
    * - ``clk``
      - in
      -
-     - ``core_clk`` in func, capture and mbist, ``shift_clk{g}`` in shift
+     - ``core_clk`` in func, capture and mbist, ``shift_clk{g+1}`` in shift
    * - ``rst_n``
      - in
      -
@@ -724,8 +724,8 @@ rules.
   with ``test_mode & scan_en`` low. The divider has no reset, and only that
   edge parks it.
 * Every load and unload is a multiple of five ``scan_clk`` pulses. Each round
-  of five passes one pulse to each phase, from ``shift_clk0`` (bank group 0)
-  to ``shift_clk4`` (the top), and moves every chain by one bit. A burst of
+  of five passes one pulse to each phase, from ``shift_clk0`` (the top) to
+  ``shift_clk4`` (bank group 3), and moves every chain by one bit. A burst of
   another length leaves the divider off phase 0 until the next parking
   pulse.
 * ``test_mode`` and ``scan_en`` change only while ``scan_clk`` is low, and

@@ -672,8 +672,8 @@ the busy registers both modes time the same paths.
 
 The top has a clock mux (``wbx_clock_mux``) for each bank group, one for its
 own core-domain flops and one for its AHB-domain flops. Their select is
-``test_mode & scan_en``. In shift mode bank group g takes ``shift_clk{g}``,
-and the top's core and AHB flops take ``shift_clk4``. The TAP runs on ``tck``
+``test_mode & scan_en``. In shift mode bank group g takes
+``shift_clk{g+1}``, and the top's core and AHB flops take ``shift_clk0``. The TAP runs on ``tck``
 only. The muxes are plain, so the tester holds ``core_clk`` and ``hclk`` low
 while ``scan_en`` changes and keeps ``hclk`` stopped during shift.
 
@@ -690,14 +690,17 @@ Scan
 ====
 
 There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each chain
-runs through the top's segment and then through bank groups 3, 2, 1 and 0. We
-swap and stitch the flops with our own scripts after synthesis, and the scan
-ports stand in the RTL of both levels. The TAP and the divider ring are not
+runs through bank groups 3, 2, 1 and 0 and then through the top's own segment.
+The top's RTL wires ``scan_in`` to bank group 3 and bank group 0 to
+``scan_out``, and stitching puts the top's segment between bank group 0 and
+the ``scan_out`` ports, so that it rewires only the top's own flops. We swap
+and stitch the flops with our own scripts after synthesis, and the scan ports
+stand in the RTL of both levels. The TAP and the divider ring are not
 scanned.
 
 The tester gives five ``scan_clk`` pulses per shift. Each round starts with
-``shift_clk0``, so the segments shift in the order bank group 0, 1, 2, 3 and
-then the top, 1 ns apart. At every boundary the downstream segment shifts 1 ns
+``shift_clk0``, so the segments shift in the order top, bank group 0, 1, 2
+and then 3, 1 ns apart. At every boundary the downstream segment shifts 1 ns
 before the upstream one, takes the old bit, and only then sees it change. No
 lockup latch is needed.
 
@@ -709,26 +712,33 @@ lockup latch is needed.
      - downstream clock
      - setup window
      - hold margin
-   * - ``scan_in`` to top
+   * - ``scan_in`` to bank group 3
      - tester
      - ``shift_clk4``
      - 40% of 5.0 ns at the port
      - tester
-   * - top to bank group 3
-     - ``shift_clk4``
-     - ``shift_clk3``
-     - 4 ns
-     - 1 ns less the skew between the two trees
    * - bank group g+1 to g
+     - ``shift_clk{g+2}``
      - ``shift_clk{g+1}``
-     - ``shift_clk{g}``
      - 4 ns
      - 1 ns less the skew between the two trees
-   * - bank group 0 to ``scan_out``
+   * - bank group 0 to top
+     - ``shift_clk1``
+     - ``shift_clk0``
+     - 4 ns
+     - 1 ns less the skew between the two trees
+   * - top to ``scan_out``
      - ``shift_clk0``
      - tester
      - 40% of 5.0 ns at the port
      - tester
+
+Bank group 3 takes ``scan_in`` from the ports and the others from the group
+upstream, and all four are one netlist. The bank group's shift budget on
+``scan_in`` therefore spans both cases, from 0 ns (the port's minimum) to 40%
+of the shift period. Every other input of a bank group comes from the top's
+segment on ``shift_clk0``, one to four phases ahead of the group's own edge,
+so it changes at least 1 ns after the group's previous edge.
 
 Divider. ``wbx_shift_clocks`` holds a one-hot ring of five non-scan flops on
 the falling edge of ``scan_clk``, so each gate enable is steady while

@@ -143,42 +143,42 @@ module squilla_wbx (
 
   wbx_clock_mux u_core_clock_mux (
     .clock_a   (core_clk),
-    .clock_b   (shift_clk[4]),
+    .clock_b   (shift_clk[0]),
     .select    (shift_select),
     .clock_out (clk)
   );
 
   wbx_clock_mux u_ahb_clock_mux (
     .clock_a   (hclk),
-    .clock_b   (shift_clk[4]),
+    .clock_b   (shift_clk[0]),
     .select    (shift_select),
     .clock_out (ahb_clk)
   );
 
   wbx_clock_mux u_group_clock_mux0 (
     .clock_a   (core_clk),
-    .clock_b   (shift_clk[0]),
+    .clock_b   (shift_clk[1]),
     .select    (shift_select),
     .clock_out (group_clk[0])
   );
 
   wbx_clock_mux u_group_clock_mux1 (
     .clock_a   (core_clk),
-    .clock_b   (shift_clk[1]),
+    .clock_b   (shift_clk[2]),
     .select    (shift_select),
     .clock_out (group_clk[1])
   );
 
   wbx_clock_mux u_group_clock_mux2 (
     .clock_a   (core_clk),
-    .clock_b   (shift_clk[2]),
+    .clock_b   (shift_clk[3]),
     .select    (shift_select),
     .clock_out (group_clk[2])
   );
 
   wbx_clock_mux u_group_clock_mux3 (
     .clock_a   (core_clk),
-    .clock_b   (shift_clk[3]),
+    .clock_b   (shift_clk[4]),
     .select    (shift_select),
     .clock_out (group_clk[3])
   );

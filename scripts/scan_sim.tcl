@@ -44,7 +44,12 @@ foreach segment $segments {
 }
 
 # NETLIST
-# The first segment is the database's own, and its chain file must name every scan flop once
+# The segment at the bench's top instance is the database's own, and its chain file must name every
+# scan flop once
+set own [lsearch -all -exact -index 1 $segments dut]
+if {[llength $own] != 1} {
+  error "scan_sim: [llength $own] segments stand at the bench's top instance dut, not one"
+}
 read_db $::env(SCAN_SIM_DATABASE)
 set block [ord::get_db_block]
 
@@ -54,7 +59,7 @@ foreach inst [$block getInsts] {
     dict set scan_flops [string map {\\ {}} [$inst getName]] 0
   }
 }
-dict for {chain stages} [lindex $segment_chains 0] {
+dict for {chain stages} [lindex $segment_chains $own] {
   foreach stage $stages {
     set instance [lindex $stage 1]
     if {![dict exists $scan_flops $instance]} {

@@ -174,16 +174,22 @@ set_output_delay {*}$outside -min 0 $tap_outputs
 # SHIFT INTERFACES
 set shift_budget [expr {$test_budget * $shift_period}]
 
-if {$sdc_mode eq "shift"} {
-  set outside [at_mean_arrival shift_clk4]
-  set_input_delay {*}$outside -max $shift_budget [concat $result_ports $request_ports $ahb_inputs $reset_port]
-  set_input_delay {*}$outside -min 0 [concat $result_ports $request_ports $ahb_inputs $reset_port]
-  set_output_delay {*}$outside -max $shift_budget [concat $operand_ports $credit_ports $ahb_outputs]
-  set_output_delay {*}$outside -min 0 [concat $operand_ports $credit_ports $ahb_outputs]
+# In shift the top's own registers take shift_clk0. The flow repairs one netlist for every mode, so
+# it takes these budgets beside the functional ones.
+if {$shifting} {
+  set outside [at_mean_arrival shift_clk0]
+  set shift_inputs [concat $result_ports $request_ports $ahb_inputs $reset_port]
+  set shift_outputs [concat $operand_ports $credit_ports $ahb_outputs]
+  set_input_delay {*}$outside -max $shift_budget -add_delay $shift_inputs
+  set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
+  set_output_delay {*}$outside -max $shift_budget -add_delay $shift_outputs
+  set_output_delay {*}$outside -min 0 -add_delay $shift_outputs
 }
 
+# The scan inputs go straight to bank group 3 on shift_clk4, whose own registers the top cannot see,
+# so they count from the clock at the group's clock pin, as the group's own budget does
 if {$shifting} {
-  set outside [at_mean_arrival shift_clk4]
+  set outside [list -clock shift_clk4 -reference_pin [get_pins u_bank_group3/clk]]
   set_input_delay {*}$outside -max $shift_budget -add_delay $scan_in_ports
   set_input_delay {*}$outside -min 0 -add_delay $scan_in_ports
 
@@ -193,7 +199,7 @@ if {$shifting} {
 }
 
 if {$sdc_mode eq "flow"} {
-  set outside [at_mean_arrival shift_clk4]
+  set outside [at_mean_arrival shift_clk0]
   set_input_delay {*}$outside -max 0 $test_ports
   set_input_delay {*}$outside -min 0 $test_ports
   # The tester changes the test controls only while it holds the clocks and gives the next pulse a
@@ -203,7 +209,7 @@ if {$sdc_mode eq "flow"} {
 }
 
 # CROSSINGS
-set periods [dict create core_clk $core_period hclk $ahb_period tck $tap_period shift_clk4 $shift_period]
+set periods [dict create core_clk $core_period hclk $ahb_period tck $tap_period shift_clk0 $shift_period]
 set families {}
 
 if {$functional} {
@@ -211,7 +217,7 @@ if {$functional} {
 }
 
 if {$shifting} {
-  lappend families {shift_clk4 tck}
+  lappend families {shift_clk0 tck}
 }
 
 # The clock domains meet only through synchronizers and handshakes. Each crossing is bounded to the

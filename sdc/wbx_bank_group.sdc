@@ -104,8 +104,9 @@ if {$sdc_mode in {func capture mbist}} {
 # SHIFT CLOCK BUDGETS
 set shift_budget [expr {0.4 * $shift_period}]
 
-# Every input of a bank group comes from the top's port buffers or registers, which shift on phase 4,
-# at least one phase (1 ns) after this group's own edge in any of its four places
+# Every other input comes from the top's port buffers or registers, which shift on phase 0, one to
+# four phases before this group's own edge in any of its four places. Their data therefore changes
+# at least 1 ns after the group's previous edge.
 set phase_step 1000
 
 if {$sdc_mode eq "shift"} {
@@ -124,9 +125,13 @@ if {$sdc_mode in {shift flow}} {
   set_input_delay {*}$outside -max $shift_budget $test_ports
   set_input_delay {*}$outside -min 0 $test_ports
 
-  # The upstream bank group shifts 1 ns after this one, and the downstream one captures 4 ns after it
-  set_input_delay {*}$outside -max 1000 -add_delay $scan_in_ports
-  set_input_delay {*}$outside -min 1000 -add_delay $scan_in_ports
+  # Bank group 3 takes scan_in from the top's ports, whose tester data may change as the clock
+  # reaches the group's clock pin and settle 40% of the shift period after it, plus the top's route
+  # to the group. Every other group takes it from the group upstream, which shifts 1 ns later. The
+  # one netlist must close both, so the budget spans them and counts from the clock pin: only the
+  # group itself knows its own tree. The segment downstream captures 4 ns after this one.
+  set_input_delay -clock shift_clk -max [expr {0.5 * $shift_period}] -add_delay $scan_in_ports
+  set_input_delay -clock shift_clk -min 0 -add_delay $scan_in_ports
   set_output_delay {*}$outside -max 1000 -add_delay $scan_out_ports
   set_output_delay {*}$outside -min 0 -add_delay $scan_out_ports
 }

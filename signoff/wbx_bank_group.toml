@@ -54,11 +54,14 @@ modes = ["func", "capture", "mbist"]
 output_ns = [0.0, 0.650]
 load_ff = 10
 
-# Phase order puts this segment 1 ns ahead of its upstream neighbour and 1 ns behind its downstream one
+# Bank group 3 takes scan_in straight from the top's ports, the others from the group upstream 1 ns
+# later, so the budget spans both and counts from the clock pin. Its late end leaves the top 0.5 ns
+# for its route from the port. The segment downstream shifts 1 ns before this one.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [1.0, 1.0]
+input_ns = [0.0, 2.5]
+against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -67,7 +70,7 @@ modes = ["shift"]
 output_ns = [1.0, 1.0]
 load_ff = 10
 
-# In shift every other input comes from the top's segment on phase 4, one phase or more after this
+# In shift every other input comes from the top's segment on phase 0, one phase or more before this
 # group's edge wherever the group stands
 [[timing.port]]
 name = ["*"]
@@ -90,7 +93,8 @@ reason = "scan flops are swapped and stitched after synthesis"
 [power]
 mode = "func"
 workload = "test=throughput"
-macro_mw.fakeregfile_64x64 = 2.5
+# No macro_mw for the register files: their Liberty already charges 5.0 mW each in this workload
+# (S3's power report), above the specification's 2.5 mW, and a figure here would be added on top
 # The feed points are where the top's M7 straps cross the block's M6 supply pins, written by
 # scripts/ir_drop.tcl (make ir-bank-group) from the top's grid
 sources.VDD = [

@@ -16,8 +16,10 @@ SCAN_SIM_TIME_LIMIT ?= 3600
 
 # Segments from scan_in to scan_out: name, instance path in the bench, shift phase, chain file
 SCAN_SIM_BANK_GROUP_SEGMENTS := {wbx_bank_group dut 0 $(SCAN_SIM_BANK_GROUP_CHAINS)}
-SCAN_SIM_TOP_SEGMENTS := {squilla_wbx dut 4 $(SCAN_SIM_TOP_CHAINS)} \
-  $(foreach group,3 2 1 0,{u_bank_group$(group) dut.u_bank_group$(group) $(group) $(SCAN_SIM_BANK_GROUP_CHAINS)})
+# Bank group g shifts on phase g+1 and the top's own segment last, on phase 0
+scan_sim_group = {u_bank_group$(1) dut.u_bank_group$(1) $(2) $(SCAN_SIM_BANK_GROUP_CHAINS)}
+SCAN_SIM_TOP_SEGMENTS := $(call scan_sim_group,3,4) $(call scan_sim_group,2,3) $(call scan_sim_group,1,2) \
+  $(call scan_sim_group,0,1) {squilla_wbx dut 0 $(SCAN_SIM_TOP_CHAINS)}
 
 # database, netlist, bench tables, segments
 scan_sim_netlist = env FLOW_HOME=$(FLOW_HOME) SCAN_SIM_DATABASE=$(strip $(1)) SCAN_SIM_NETLIST=$(strip $(2)) \

@@ -28,7 +28,7 @@ proc centre {inst} {
 
 # CLOCK DOMAINS
 # Every scan flop takes the core clock mux's output or the AHB clock mux's output, directly or
-# through a clock gate. Both pass shift_clk4 in shift mode.
+# through a clock gate. Both pass shift_clk0 in shift mode.
 # Kept modules join their cells' names with a slash, flattened ones with a dot
 proc in_module {inst module} {
   return [regexp "^$module\[./\]" [$inst getName]]
@@ -128,10 +128,10 @@ foreach band [equal_parts [lsort -integer -index 2 $units] 4] {
 }
 
 # ORDER IN A REGION
-# Strips of four rows from south to north, since the chains enter from the south edge and leave
-# for bank group 3 in the north-east, crossed west to east and back. The AHB-domain flops go last,
+# Strips of four rows from north to south, since the chains arrive from bank group 0 and leave for
+# the scan_out ports on the south edge, crossed west to east and back. The AHB-domain flops go last,
 # so that in shift mode no hop runs from the AHB tree to the core tree, whichever is the earlier;
-# the hop after them goes to bank group 3, a phase earlier.
+# the hop after them goes to the port.
 set strip_height [expr {4 * round(0.27 * $dbu)}]
 
 proc serpentine {region} {
@@ -142,7 +142,7 @@ proc serpentine {region} {
   }
   set order {}
   set eastward 1
-  foreach key [lsort -integer [dict keys $strips]] {
+  foreach key [lsort -integer -decreasing [dict keys $strips]] {
     set strip [lsort -integer -index 1 [dict get $strips $key]]
     if {!$eastward} {
       set strip [lreverse $strip]
@@ -177,8 +177,8 @@ set scan_enable [odb::dbNet_create $block scan_enable_flops]
 [$enable_buffer findITerm Y] connect $scan_enable
 
 # STITCHING
-# Chain k enters at scan_in[k], which now reaches bank group 3 behind its port buffer. The top's
-# segment goes between the two.
+# Chain k runs from scan_in[k] through bank groups 3, 2, 1 and 0, whose scan_out[k] reaches the
+# scan_out[k] port through buffers. The top's segment goes between bank group 0 and those buffers.
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain position instance"
 puts $chain_file "# Each stage takes the previous stage's QN on SI, so every stage inverts the shifted data."
@@ -189,29 +189,30 @@ set stitched 0
 set ahb_flops 0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set group_pin [[$block findInst u_bank_group3] findITerm "scan_in\[$chain\]"]
-  set previous_net [$group_pin getNet]
-  if {$previous_net eq "NULL"} {
-    error "stitch: u_bank_group3/scan_in\[$chain\] is not connected"
+  set group_pin [[$block findInst u_bank_group0] findITerm "scan_out\[$chain\]"]
+  set port_net [$group_pin getNet]
+  if {$port_net eq "NULL"} {
+    error "stitch: u_bank_group0/scan_out\[$chain\] is not connected"
   }
 
-  # The net must come from the chain's scan_in port through buffers alone
-  set net $previous_net
+  # The net must reach the chain's scan_out port through buffers alone
+  set net $port_net
   while {[$net getBTerms] eq ""} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      error "stitch: u_bank_group3/scan_in\[$chain\] is not reached from a port through buffers"
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $group_pin]
+    if {[llength $loads] != 1 || [[lindex $loads 0] getIoType] ne "INPUT"
+        || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      error "stitch: u_bank_group0/scan_out\[$chain\] does not reach a port through buffers alone"
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
-  if {[[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
-    error "stitch: u_bank_group3/scan_in\[$chain\] comes from [[lindex [$net getBTerms] 0] getName]"
+  if {[[lindex [$net getBTerms] 0] getName] ne "scan_out\[$chain\]"} {
+    error "stitch: u_bank_group0/scan_out\[$chain\] reaches [[lindex [$net getBTerms] 0] getName]"
   }
   $group_pin disconnect
+  set previous_net [odb::dbNet_create $block "u_bank_group0_scan_out_$chain"]
+  $group_pin connect $previous_net
 
-  set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-  set previous_x [$pin_box xMin]
-  set previous_y [$pin_box yMin]
+  lassign [$group_pin getAvgXY] -> previous_x previous_y
   set position 0
   foreach unit [serpentine [lindex $regions $chain]] {
     lassign $unit members x y domain
@@ -245,9 +246,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  $group_pin connect $previous_net
-  lassign [$group_pin getAvgXY] -> x y
-  set hop [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+
+  # The last flop's output takes over the loads of the net that bank group 0 drove
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $previous_net
+  }
+  foreach bterm [$port_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $previous_net
+  }
+  odb::dbNet_destroy $port_net
+  set pin_box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+  set hop [expr {abs([$pin_box xMin] - $previous_x) + abs([$pin_box yMin] - $previous_y)}]
   set longest_hop [expr {max($longest_hop, $hop)}]
   incr hop_length $hop
   lappend lengths $position

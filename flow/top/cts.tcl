@@ -288,7 +288,7 @@ puts [format "cts: core registers %.1f ps slow, %.1f ps fast; bank group registe
 puts "cts: $root_buffers root and $group_buffers group delay buffers"
 
 # AHB CLOCK
-# In shift mode the AHB and core registers both take shift_clk4, and the AHB registers' short
+# In shift mode the AHB and core registers both take shift_clk0, and the AHB registers' short
 # tree would clock them far ahead of the core registers they exchange data with. Their tree
 # starts later by as much.
 set ahb_pins {}
@@ -458,12 +458,42 @@ report_checks -path_delay min -scenes fast -digits 1 -format full_clock_expanded
 report_checks -path_delay min -scenes fast -digits 1 -format full_clock_expanded -group_path_count 5 \
   -through [get_pins u_bank_group*/wb_*] >> $build/reports/4_hold_before_repair.rpt
 
+# CLOCK LEAF SLEW
+# A register at the far end of a long leaf wire sees a slow clock edge, which sign-off limits at the
+# typical corner. Such pins get a buffer beside them, one for each net, before any repair. The limit
+# here is at the slow corner, whose clock slews run about a third above the typical ones.
+set clock_slew_limit 60
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} continue
+  puts [format "cts: clock pin %s at %.1f ps slew" [get_full_name $pin] $slew]
+  dict lappend far_pins [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set leaf_buffers 0
+dict for {net pins} $far_pins {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / double([llength $pins]) / $dbu}]
+    set y [expr {$y + $pin_y / double([llength $pins]) / $dbu}]
+  }
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins [lmap pin $pins {get_full_name $pin}] \
+    -location [list $x $y] -buffer_name clock_leaf_buffer$leaf_buffers -net_name clock_leaf_net$leaf_buffers
+  incr leaf_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $leaf_buffers clock leaf buffers"
+
 # TIMING REPAIR
-# The hold margin covers the step from placement estimates to extracted wires and the few
-# picoseconds that flat timing loses against the bank groups' views
+# The hold margin covers the step from placement estimates to routed and extracted wires. On the
+# previous routed top the clock arrivals moved by up to 39 ps from their placement estimates and a
+# scan hop lost 30 ps of hold slack at the fast corner (run T13), so hold is repaired to 30 ps here.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+repair_timing -hold -hold_margin 30 -max_buffer_percent 20
 repair_timing -setup -setup_margin 5
 
 # LEGALIZATION

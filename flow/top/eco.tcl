@@ -49,18 +49,6 @@ proc drc_count {file_name} {
   return $violations
 }
 
-# SHIFT-MODE PORT BUDGETS
-# The flow's constraints time the result, request and AHB ports against the core and AHB clocks
-# only. In shift mode they are budgeted from the shift clock with no hold margin outside, which
-# made sign-off's worst hold miss (a result port straight into its register), so the same budgets
-# are added here for the repair.
-set outside [at_mean_arrival shift_clk4]
-set shift_inputs [get_ports {wb_valid[*] wb_class[*] wb_tag[*] wb_data[*] rq_valid[*] rq_replay[*] rq_tag[*]
-  hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready core_rst_n}]
-set shift_outputs [get_ports {op_valid[*] op_retry[*] op_data[*] cr_free[*] cr_ready hrdata[*] hreadyout hresp}]
-set_input_delay {*}$outside -min 0 -add_delay $shift_inputs
-set_output_delay {*}$outside -min 0 -add_delay $shift_outputs
-
 # ROUTED TIMING
 # Parasitics come from the routing stage's SPEF. Extraction in this session would re-encode every
 # wire and drop the router's patches from the database that this stage writes.
@@ -73,159 +61,13 @@ report_checks -path_delay max -scenes slow -digits 1 > $build/reports/6_setup_be
 report_checks -path_delay min -scenes fast -digits 1 > $build/reports/6_hold_before_eco.rpt
 report_checks -path_delay min -scenes slow -digits 1 > $build/reports/6_hold_slow_before_eco.rpt
 
-# PIN STRIPS
-# The bank group's view leaves a strip along its pin edge open for pin access, but the block's own
-# router has wires and via pads there too. The top's nets that touch them, or come closer than the
-# layer's spacing, are counted, and with TOP_ECO_PIN_STRIP=1 they are routed again with those
-# shapes as blockages. That route did not converge on T13, so it is off by default.
-proc transformed {instance x_min y_min x_max y_max} {
-  set box [$instance getBBox]
-  switch [$instance getOrient] {
-    R0 { return [list [expr {[$box xMin] + $x_min}] [expr {[$box yMin] + $y_min}] [expr {[$box xMin] + $x_max}] [expr {[$box yMin] + $y_max}]] }
-    MY { return [list [expr {[$box xMax] - $x_max}] [expr {[$box yMin] + $y_min}] [expr {[$box xMax] - $x_min}] [expr {[$box yMin] + $y_max}]] }
-    MX { return [list [expr {[$box xMin] + $x_min}] [expr {[$box yMax] - $y_max}] [expr {[$box xMin] + $x_max}] [expr {[$box yMax] - $y_min}]] }
-    R180 { return [list [expr {[$box xMax] - $x_max}] [expr {[$box yMax] - $y_max}] [expr {[$box xMax] - $x_min}] [expr {[$box yMax] - $y_min}]] }
-    default { error "eco: bank group [$instance getName] has orientation [$instance getOrient]" }
-  }
-}
-
-set strip_file [open $views/wbx_bank_group.strip]
-set strip_shapes [split [string trim [read $strip_file]] "\n"]
-close $strip_file
-set strip_rects {}
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getName] ne "wbx_bank_group"} continue
-  foreach shape $strip_shapes {
-    lassign $shape layer_name x_min y_min x_max y_max
-    dict lappend strip_rects $layer_name [transformed $instance $x_min $y_min $x_max $y_max]
-  }
-}
-
-# The strip shapes are indexed in 2 um buckets, widened by the layer's spacing
-set bucket [expr {2 * $dbu}]
-set strip_index {}
-dict for {name rects} $strip_rects {
-  set spacing [[$tech findLayer $name] getSpacing]
-  foreach rect $rects {
-    lassign $rect x_min y_min x_max y_max
-    set grown [list [expr {$x_min - $spacing}] [expr {$y_min - $spacing}] [expr {$x_max + $spacing}] [expr {$y_max + $spacing}]]
-    for {set column [expr {[lindex $grown 0] / $bucket}]} {$column <= [lindex $grown 2] / $bucket} {incr column} {
-      for {set row [expr {[lindex $grown 1] / $bucket}]} {$row <= [lindex $grown 3] / $bucket} {incr row} {
-        dict lappend strip_index "$name $column $row" $grown
-      }
-    }
-  }
-}
-
-proc crosses_strip {layer x_min y_min x_max y_max} {
-  global strip_index bucket
-  set name [$layer getName]
-  for {set column [expr {$x_min / $bucket}]} {$column <= $x_max / $bucket} {incr column} {
-    for {set row [expr {$y_min / $bucket}]} {$row <= $y_max / $bucket} {incr row} {
-      if {![dict exists $strip_index "$name $column $row"]} continue
-      foreach rect [dict get $strip_index "$name $column $row"] {
-        lassign $rect strip_x_min strip_y_min strip_x_max strip_y_max
-        if {$x_min < $strip_x_max && $x_max > $strip_x_min && $y_min < $strip_y_max && $y_max > $strip_y_min} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-proc strip_crossing_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isSpecial]} continue
-    set walker [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set step [odb::dbWirePathShape]
-    set crossing 0
-    $walker begin $wire
-    while {!$crossing && [$walker getNextPath $path]} {
-      while {[$walker getNextShape $step]} {
-        set shape [$step cget -shape]
-        if {![$shape isVia]} {
-          set crossing [crosses_strip [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        } else {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          foreach box [$via getBoxes] {
-            set layer [$box getTechLayer]
-            if {[$layer getType] ne "ROUTING"} continue
-            if {[crosses_strip $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                   [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]} {
-              set crossing 1
-            }
-          }
-        }
-        if {$crossing} break
-      }
-    }
-    if {$crossing} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
-set strip_nets [strip_crossing_nets]
-puts "eco: [llength $strip_nets] nets touch the bank groups' metal in their pin strips"
-
-# ROUTING HOLD
-# The detailed router takes every net with wires as its own, so the nets that keep their routing
-# become special nets for the route, their shapes copied to special wires, and go back afterwards.
-# Their guides go, since the router checks every guide against its nets.
-proc hold_routed_nets {} {
-  set held {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    set walker [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set step [odb::dbWirePathShape]
-    $walker begin $wire
-    while {[$walker getNextPath $path]} {
-      while {[$walker getNextShape $step]} {
-        set shape [$step cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $special_wire $via $x $y NONE
-        } else {
-          odb::dbSBox_create $special_wire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-            [$shape xMax] [$shape yMax] NONE
-        }
-      }
-    }
-    $net clearGuides
-    $net setSpecial
-    lappend held $net
-  }
-  return $held
-}
-
-proc release_held_nets {held} {
-  foreach net $held {
-    foreach special_wire [$net getSWires] {
-      odb::dbSWire_destroy $special_wire
-    }
-    $net clearSpecial
-  }
+proc connections {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
 # The router writes its access points back for every instance, and crashed in
-# dbITerm::setAccessPoint on the catalog left by the routing stage, so the catalog goes and the
-# router finds every pin's access anew
+# dbITerm::setAccessPoint on the catalog left by the routing stage (run T13), so the catalog goes
+# and the router finds every pin's access anew
 proc clear_pin_access {} {
   set block [ord::get_db_block]
   set masters {}
@@ -249,14 +91,13 @@ proc clear_pin_access {} {
   }
 }
 
-proc connections {net} {
-  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-
 # REPAIR
-# Hold, slew and clock slew are mended on the routed database, and only the nets whose pins
-# changed, moved or appeared are routed again
-set hold_target 8.0
+# Hold, slew and clock slew are mended on the routed database from its extracted parasitics.
+# Unchanged cells stay where they are, only the nets whose pins changed or moved lose their wires,
+# and the incremental global and detailed routes route those alone. The hold margin covers the
+# difference between this extraction and sign-off's own.
+set hold_target 5.0
+set clock_slew_limit 60
 lassign $before setup_slow hold_slow setup_fast hold_fast
 set repair [expr {$::env(TOP_ECO_REPAIR) && (min($setup_slow, $setup_fast) < 0
   || min($hold_slow, $hold_fast) < $hold_target || $electrical > 0)}]
@@ -271,15 +112,18 @@ foreach net [$block getNets] {
   dict set wired [$net getName] [connections $net]
 }
 
+set reroute {}
+set drc [drc_count $build/reports/5_route_drc.rpt]
 if {$repair} {
   remove_fillers
+  set_routing_resources
+  global_route -start_incremental
 
   # Clock pins at the far end of a long clock wire get a buffer beside them, one for each net
-  set clock_slew_target 55
   set far_pins {}
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew <= $clock_slew_target} continue
+    if {$slew <= $clock_slew_limit} continue
     puts [format "eco: clock pin %s at %.1f ps slew" [get_full_name $pin] $slew]
     dict lappend far_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
@@ -293,7 +137,7 @@ if {$repair} {
       set y [expr {$y + $pin_y / double([llength $pins]) / $dbu}]
     }
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net -load_pins [lmap pin $pins {get_full_name $pin}] \
-      -location [list $x $y] -buffer_name eco_clock_buffer$clock_buffers
+      -location [list $x $y] -buffer_name eco_clock_buffer$clock_buffers -net_name eco_clock_net$clock_buffers
     incr clock_buffers
   }
 
@@ -304,7 +148,6 @@ if {$repair} {
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   repair_timing -hold -hold_margin $hold_target
 
-  # Unchanged cells stay where they are while the new and resized ones are legalized
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -318,10 +161,7 @@ if {$repair} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-}
 
-set reroute [expr {$::env(TOP_ECO_PIN_STRIP) ? $strip_nets : {}}]
-if {$repair} {
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
@@ -339,54 +179,33 @@ if {$repair} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     lappend reroute $net
   }
-}
-set reroute [lsort -unique $reroute]
-puts "eco: [llength $reroute] nets routed again"
-
-set drc [drc_count $build/reports/5_route_drc.rpt]
-if {[llength $reroute]} {
   foreach net $reroute {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {$repair} {
-    filler_placement [fill_cells]
-    global_connect
-  }
+  puts "eco: $clock_buffers clock leaf buffers, [llength $reroute] nets to route again"
+  global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 
-  set blockages {}
-  if {$::env(TOP_ECO_PIN_STRIP)} {
-    dict for {name rects} $strip_rects {
-      set layer [$tech findLayer $name]
-      foreach rect $rects {
-        lappend blockages [odb::dbObstruction_create $block $layer {*}$rect]
-      }
-    }
-  }
-  set held [hold_routed_nets]
-  puts "eco: [llength $held] routed nets held"
+  filler_placement [fill_cells]
+  global_connect
+  check_placement -verbose
   clear_pin_access
-
-  # The held wires fill whole gcells, whose overflow no congestion iteration removes, so the guides
-  # stop after ten and the detailed router settles the rest
-  set_routing_resources
-  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/reports/6_eco_congestion.rpt
-
-  # Against held wires the router stalled at 84 violations (T13). Routing the nets of the markers
-  # again needs a session of its own: a second detailed_route in the same session stopped on
-  # DRT-0218 for guides of nets that were held.
   detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
   set drc [drc_count $build/reports/6_eco_drc.rpt]
-  release_held_nets $held
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
+}
+
+# WIRING
+# Every net that had wires keeps them, and every rerouted net has them again
+set lost {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+  if {[dict exists $wired [$net getName]] || $net in $reroute} {
+    lappend lost [$net getName]
   }
-  set unrouted [lmap net $reroute { expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]} }]
-  if {[llength $unrouted]} {
-    error "eco: [llength $unrouted] nets have no wires after the route: [lrange $unrouted 0 9]"
-  }
-  check_placement -verbose
+}
+if {[llength $lost]} {
+  error "eco: [llength $lost] nets have lost their wires, [lrange $lost 0 9] among them"
 }
 
 # FINAL DATABASE
@@ -428,7 +247,6 @@ foreach inst [$block getInsts] {
 set summary [open $build/reports/6_final_summary.rpt w]
 puts $summary "eco repair      [expr {$repair ? "yes" : "no"}]"
 puts $summary "nets rerouted   [llength $reroute]"
-puts $summary "strip nets      [llength $strip_nets] touch the bank groups' metal in their pin strips, rerouted: [expr {$::env(TOP_ECO_PIN_STRIP) ? "yes" : "no"}]"
 foreach label {"setup wns slow" "hold wns slow " "setup wns fast" "hold wns fast "} old $before new $after {
   puts $summary [format "%s  %.1f ps routed, %.1f ps final" $label $old $new]
 }

@@ -18,7 +18,9 @@ report_checks -path_delay max -scenes slow -digits 1 > $build/reports/5_1_setup_
 report_checks -path_delay min -scenes fast -digits 1 > $build/reports/5_1_hold_before_repair.rpt
 
 # TIMING REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+# Routed and extracted wires left 22 pins over the slew limit at the slow corner after a 10% margin
+# here, the worst 0.424 ns against 0.32 (run S5), so the margin is doubled
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
@@ -29,13 +31,12 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Each hold buffer has the router route its nets again and legalise the die's rows over the whole
 # die: with a margin of 10 ps the repair ran 45 minutes on 680 endpoints and had not ended (stack
 # samples showed the router's overflow and congestion passes and the legaliser's grid set-up
-# under the repair's parasitics update). The clock-tree stage
-# already repaired hold to 8 ps with placement parasitics, so this stage only mends what the
-# routes' parasitics push below 3 ps, with two router passes an update; the incremental route
-# after the repair shows what overflow is left.
+# under the repair's parasitics update). The clock-tree stage already repaired hold to 30 ps with
+# placement parasitics, so this stage mends what the routes' parasitics push below 15 ps, with two
+# router passes an update; the incremental route after the repair shows what overflow is left.
 puts "hold repair from [clock format [clock seconds] -format %H:%M:%S]"
 grt::set_congestion_iterations 2
-repair_timing -hold -hold_margin 3 -max_buffer_percent 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 grt::set_congestion_iterations 50
 puts "hold repair until [clock format [clock seconds] -format %H:%M:%S]"
 global_route -start_incremental

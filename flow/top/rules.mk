@@ -17,7 +17,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_ORFS_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_ECO_PIN_STRIP=$(TOP_ECO_PIN_STRIP) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
   TOP_NETLIST=$(TOP_BUILD)/synth.v SIGNOFF_MODE=flow QT_QPA_PLATFORM=offscreen
 
 top_openroad = mkdir -p $(TOP_BUILD)/logs && $(TOP_ENV) openroad -no_init -no_splash -threads $(or $(3),$(TOP_THREADS)) \
@@ -49,10 +49,10 @@ top-views: $(TOP_VIEWS)/wbx_bank_group.lef $(foreach corner,slow typical fast,$(
 
 # Every stage of the bank group has the same outline, pins and bands, so the LEF is replaced only
 # when it changed, and a new stage of the bank group leaves the floorplan as it is
-$(TOP_VIEWS)/wbx_bank_group.lef: $(TOP_BANK_GROUP_ODB) flow/top/abstract.tcl
+$(TOP_VIEWS)/wbx_bank_group.lef: $(TOP_BANK_GROUP_ODB) flow/bank_group/abstract.tcl
 	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
 	$(TOP_VIEW_ENV) VIEW_FILE=$@.new openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
-	  -log $(TOP_BUILD)/logs/abstract.log flow/top/abstract.tcl
+	  -log $(TOP_BUILD)/logs/abstract.log flow/bank_group/abstract.tcl
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # One corner a session, each with the bank group's mean clock insertion delay beside it
@@ -60,12 +60,6 @@ $(TOP_VIEWS)/wbx_bank_group_%.lib: $(TOP_BANK_GROUP_ODB) $(TOP_BANK_GROUP_SDC) f
 	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
 	$(TOP_VIEW_ENV) VIEW=$* VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/logs/timing_view_$*.log flow/top/timing_view.tcl
-
-# The bank group's metal in the strip along its pin edge, which the abstract leaves open
-$(TOP_VIEWS)/wbx_bank_group.strip: $(TOP_BANK_GROUP_ODB) flow/top/pin_strip.tcl
-	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
-	$(TOP_VIEW_ENV) VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads 1 \
-	  -log $(TOP_BUILD)/logs/pin_strip.log flow/top/pin_strip.tcl
 
 TOP_VIEW_FILES := $(TOP_VIEWS)/wbx_bank_group.lef $(TOP_VIEWS)/wbx_bank_group_slow.lib $(TOP_VIEWS)/wbx_bank_group_fast.lib
 
@@ -121,15 +115,12 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl f
 	$(call top_openroad,route,-exit,$(TOP_ROUTE_THREADS))
 
 # ECO
-# The last repair runs on the routed database and routes only the nets that it changed
-# (TOP_ECO_REPAIR=1), and the nets that touch the bank groups' metal in their pin strips
-# (TOP_ECO_PIN_STRIP=1). Neither route has converged yet (T13), so both are off, and the final
-# database is the routed one with the ECO stage's reports.
+# The last repair runs on the routed database from its extracted parasitics and routes only the
+# nets that it changed. TOP_ECO_REPAIR=0 keeps the routed database as it is.
 top-eco: $(TOP_BUILD)/final.odb
 
-TOP_ECO_REPAIR ?= 0
-TOP_ECO_PIN_STRIP ?= 0
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb $(TOP_VIEWS)/wbx_bank_group.strip flow/top/eco.tcl flow/top/fill.tcl $(TOP_SDC)
+TOP_ECO_REPAIR ?= 1
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/fill.tcl $(TOP_SDC)
 	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

@@ -52,10 +52,21 @@ foreach name $group_names {
 }
 
 # CONSTRAINTS
-# The top's constraints alone: the bank groups' clocks and budgets come from the top's ports
+# The top's constraints alone: the bank groups' clocks and budgets come from the top's ports. The
+# port budgets count from the mean clock arrival at the top's own registers, as in sign-off, where
+# each bank group is one hard block. While the constraints are read, the registers inside the bank
+# groups are left out of that measurement.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  lmap object [::sta::all_registers_flat {*}$args] {
+    expr {[string match {u_bank_group[0-3]/*} [get_full_name $object]] ? [continue] : $object}
+  }
+}
 read_sdc [file dirname [info script]]/../sdc/squilla_wbx.sdc
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 
 # The register files inside the bank groups have a typical view only, as in the bank group's own constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
@@ -110,8 +121,7 @@ set report [open $report_file w]
 puts $report [format "mode %s corner %s" $mode $corner]
 puts $report [format "setup wns %.1f ps tns %.1f ps" $setup $setup_total]
 puts $report [format "hold wns %.1f ps tns %.1f ps" $hold $hold_total]
-# The port budgets count from a register near each clock's mean arrival, which here includes the
-# bank groups' registers
+# The port budgets count from a top register near each clock's mean arrival
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts $report "budget reference $key"
 }

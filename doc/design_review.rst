@@ -8,7 +8,9 @@ through it, recomputed its budgets and reported the faults they could show.
 The plan was then fixed. A second review covered the later changes to BIST
 control and resets (S1 and S2). S3 to S6 were found after these reviews,
 while the RTL was written, synthesized and model-checked, and have had no
-separate review.
+separate review. The scan order was changed after the first full layout
+(C1 to C5): one more reviewer, who saw only the requirements and the changed
+plan, reviewed that change.
 
 Bench runs are named by their ``+test`` argument. Runs of the flow and of our
 scripts that have not been made yet are marked as such.
@@ -245,6 +247,55 @@ scripts that have not been made yet are marked as such.
        only retries given while ``cr_ready`` is high.
      - ``make model`` (retry bound across windows, 3 and 4 ports), and
        ``+test=bist`` with the directed test of the protocol models document
+   * - C1
+     - With the top on ``shift_clk0`` and bank group g on ``shift_clk{g+1}``,
+       a functional path from a top register into bank group 0, or from
+       bank group 3 into a top register, has a 1 ns setup window in shift
+       (850 ps after the 150 ps uncertainty), against 1,078 ps in func. A
+       950 ps path passes in func and fails in shift by 100 ps. The windows
+       are the same as in the earlier order.
+     - serious
+     - None in the constraints: sign-off times these paths in shift mode at
+       the stated windows, and the top's shift setup passed with the same
+       windows in the earlier order (S5). A miss would show in sign-off's
+       shift setup and in flat timing.
+     - sign-off slack in shift at SS, flat timing in shift
+   * - C2
+     - The top's core and AHB flops both take ``shift_clk0`` through two
+       muxes and two trees. A hop from an AHB flop to a core flop in a chain
+       has a hold margin of clock-to-output less the skew between the trees,
+       not 1 ns.
+     - minor
+     - Each chain's top segment takes its core flops first and its AHB flops
+       last, so the only hop between the trees is core to AHB, and the AHB
+       tree is delayed at the clock-tree stage to the core registers' mean
+       latency.
+     - sign-off hold in shift, scan shift simulation (``make scan-sim-top``)
+   * - C3
+     - If ``scan_en`` falls while a phase is high, a plain mux cuts that
+       phase's pulse short.
+     - minor
+     - The interface document already has the tester change ``test_mode``
+       and ``scan_en`` only while ``scan_clk`` is low.
+     - scan shift simulation, which follows that rule
+   * - C4
+     - ``scan_in`` and ``scan_out`` are timed on divided phases that the
+       tester does not see. A load of 5N+2 pulses leaves the divider two
+       phases on, and the next load shifts in the wrong order.
+     - minor
+     - None beyond the parking rule of S5: every load is a multiple of five
+       pulses and the first follows a parking pulse, as in the earlier
+       order.
+     - scan shift simulation from an unknown divider state with two loads
+       back to back
+   * - C5
+     - The bank group's ``scan_in`` budget of 40% of the shift period at its
+       own pin leaves nothing for the top's route from the port to bank
+       group 3.
+     - minor
+     - The bank group's budget on ``scan_in`` runs from 0 to 2.5 ns (50%)
+       from its clock pin, which leaves the top 0.5 ns for its route.
+     - bank-group sign-off in shift, top sign-off in shift
 
 The review also checked and found sound the pipeline timing at SS with the
 typical-only macro derated, the 350 um spine crossings, the bank-group outline

@@ -735,8 +735,11 @@ lockup latch is needed.
 
 Bank group 3 takes ``scan_in`` from the ports and the others from the group
 upstream, and all four are one netlist. The bank group's shift budget on
-``scan_in`` therefore spans both cases, from 0 ns (the port's minimum) to 40%
-of the shift period. Every other input of a bank group comes from the top's
+``scan_in`` therefore spans both cases. It counts from the group's clock pin,
+since only the group knows its own tree, and runs from 0 ns (the port's
+minimum) to 2.5 ns, half the shift period, which leaves the top 0.5 ns for its
+route from the port. The top counts its ``scan_in`` ports from bank group 3's
+clock pin too. Every other input of a bank group comes from the top's
 segment on ``shift_clk0``, one to four phases ahead of the group's own edge,
 so it changes at least 1 ns after the group's previous edge.
 

@@ -1,0 +1,449 @@
+=============================
+Squilla-WBX integration notes
+=============================
+
+Squilla-WBX is the physical register file and writeback crossbar of one core.
+It takes eight results a cycle from the execution pipes on its west edge and
+gives twelve operands a cycle to the bypass network on its east edge. AHB-Lite,
+test, clocks and resets enter on the south edge. It is built in ASAP7 for
+900 MHz at SS (0.63 V, 100 C) as the top level ``squilla_wbx``, which holds
+four instances of the hardened partition ``wbx_bank_group`` and the two FP
+register files.
+
+These notes give what the chip needs to place, supply, clock, constrain and
+test the block. The behaviour at the ports is defined in "Squilla-WBX
+interface", and the plan behind it in "Squilla-WBX specification". The block
+is not signed off yet, and the open items are listed at the end.
+
+Outline and pins
+================
+
+The top is a 2:1 rectangle of 505.44 x 252.72 um (127,733 um2). Each bank
+group is 61.02 x 122.04 um. The four stand against the west and east edges
+with their pin edges towards the central spine, and the FP register files sit
+in the middle of the spine.
+
+==================  ====================  ===========
+instance            lower-left corner     orientation
+==================  ====================  ===========
+``u_bank_group0``   2.160, 2.112 um       R0
+``u_bank_group1``   2.160, 128.640 um     R0
+``u_bank_group2``   442.260, 2.112 um     MY
+``u_bank_group3``   442.260, 128.640 um   MY
+==================  ====================  ===========
+
+.. list-table:: Top-level pins
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - count
+     - span
+   * - west
+     - M6
+     - ``wb_*`` of buses 0 to 3, ``rq_*`` of ports 0 to 11, ``wb_*`` of
+       buses 4 to 7, from south to north
+     - 732
+     - y = 12.368 to 240.400 um
+   * - east
+     - M6
+     - ``op_*`` of ports 0 to 5, ``cr_free`` and ``cr_ready``, ``op_*`` of
+       ports 6 to 11, from south to north
+     - 803
+     - y = 12.368 to 240.400 um
+   * - south
+     - M5
+     - ``scan_out``, ``test_mode``, ``scan_en``, AHB-Lite, ``hclk``,
+       ``core_clk``, ``scan_clk``, ``core_rst_n``, TAP, ``scan_in``, from
+       west to east
+     - 137
+     - x = 209.340 to 261.564 um, every 0.384 um
+
+West and east pins sit on the top's M6 tracks that lie inside the reserved
+bands of the bank groups, 1,264 tracks a side, so that every bus runs straight
+across a bank group. Pins are 0.256 x 0.032 um on M6 and 0.024 x 0.256 um on
+M5. ``core_clk`` sits at the middle of the south edge, below the clock roots.
+The north edge has no pins, and the supply pins are the M9 straps (see Power).
+
+The bank group has all 789 pins on its spine edge (east in R0). Its 600
+result-bus pins are on M4 along the whole edge, each bank's 73 read, credit
+and drop pins on M6 in front of its half, and ``clk`` with the control and
+scan pins on M6 in the middle.
+
+Layers over the block
+=====================
+
+The block uses every metal layer from M1 to M9.
+
+* The bank group routes signals on M2 to M6. It keeps a third of its M6
+  tracks (4 x 159 tracks of 64 nm) free of wires and straps, in four
+  horizontal bands for the top's buses. In the group's own frame they lie at
+  y = 10.176 to 20.352, 40.704 to 50.880, 71.168 to 81.344 and 101.696 to
+  111.872 um. Its abstract obstructs M1 to M6 over the whole outline, except
+  at the pins and in the M6 bands.
+* The top routes signals on M2 to M7. Its east-west buses cross the bank
+  groups on the M6 bands alone. M7 is vertical and adds no east-west capacity
+  there. Over the bank groups it carries 0.544 um supply straps, each rail
+  every 10.8 um, down to the groups' M6 supply pins, and short north-south
+  signal hops between them.
+* M8 and M9 carry only the block's supply mesh.
+
+No routing of the chip over the block is planned. The chip's signals meet the
+block at its edge pins and its supply meets the M9 straps.
+
+Power
+=====
+
+The supply pins are the top's M9 straps, which run the full height of the die
+(y = 2.15 to 250.57 um). Each rail has 49 straps of 2.0 um, one every 10 um.
+``VDD`` straps are centred at x = 14.66 + 10k um and ``VSS`` straps 5 um east
+of them (k = 0 to 48). M8 crosses them in the same pattern, and M7 joins the
+mesh to the M5 and M6 straps and the M1 and M2 rails.
+
+Our drop analysis takes VDD and VSS bumps of 16 um at 50 um pitch per rail,
+interleaved, 50 a rail. ``VDD`` bumps are centred at (14.66 + 50i,
+14.66 + 50j) um and ``VSS`` bumps at (39.66 + 50i, 39.66 + 50j) um, with
+i = 0 to 9 and j = 0 to 4. The drop figures below hold for this bump map.
+
+The static drop limit is 3% per rail at 1.25 times each workload's power,
+shared as 1.6% for the top and 0.8% for the bank group at the measured power
+("Squilla-WBX specification", section "Power grid and IR drop"). The
+functional workload is the throughput run, with eight writes and ten reads a
+cycle on random data. The shift workload shifts random data through every
+chain with every clock gate enabled.
+
+===============  ==========  =======  =========  =========  ==============  =====
+level            workload    power    current    x 1.25     drop VDD, VSS   run
+===============  ==========  =======  =========  =========  ==============  =====
+top, whole       functional  105 mW   150 mA     188 mA     1.204%, 1.771%  T13
+top, whole       shift       18.8 mW  26.9 mA    33.6 mA    0.241%, 0.355%  T13
+one bank group   functional  19.7 mW  28.1 mA    35.2 mA    1.120%, 0.751%  R16
+one bank group   shift       3.97 mW  5.7 mA     7.1 mA     0.244%, 0.210%  R16
+===============  ==========  =======  =========  =========  ==============  =====
+
+These come from our own drop analysis (``make ir-top`` and ``make
+ir-bank-group``) at the TT libraries and 0.70 V, as recorded in "Own checks on
+the routed netlists" (section "On the top's final database of T13") and "Bank
+group: first full sign-off run" (section "Static drop"). The current per rail
+is the power divided by 0.70 V, and the same current flows in ``VDD`` and
+``VSS``. The top's figures include its four bank groups at their own run's
+power, and the register files count at the specification's figures (2.5 mW
+and 3.0 mW active, 0.1 mW in shift), so all of them are estimates. The bank
+group's drop is taken with the feed points of the top's M7 straps.
+
+Sign-off's own power check runs the functional workload only and adds the
+specification's register-file figures to the macros' Liberty power. It reads
+125.9 mW for the top (S5) and 21.3 mW for a bank group (S3). After a new build
+the figures are measured again with ``make ir-bank-group`` and then ``make
+ir-top``, since the top takes the bank group's power from its own run.
+
+Clocks
+======
+
+=======================  ========================  =====================  ====================
+clock                    source                    period                 modes
+=======================  ========================  =====================  ====================
+``core_clk``             port, the core clock      1.111 ns (900 MHz)     func, capture, mbist
+``hclk``                 port, the fabric clock    2.0 ns, asynchronous   func, capture, mbist
+``tck``                  port                      20 ns, asynchronous    all
+``scan_clk``             port                      1.0 ns (1 GHz)         shift, parking pulse
+``shift_clk0`` to 4      ``wbx_shift_clocks``      5.0 ns (200 MHz)       shift
+=======================  ========================  =====================  ====================
+
+``core_clk`` clocks the core-domain flops of both levels, the register files
+and the BIST engines, and ``hclk`` the AHB-Lite slave. ``hclk`` is stopped in
+shift. ``scan_clk`` drives only the divider, whose five clock gates give
+phases that rise 0 to 4 ns after a common ``scan_clk`` edge and stay high for
+0.5 ns. ``shift_clk0`` clocks the top's core and AHB flops and
+``shift_clk{g+1}`` bank group g. ``tck`` clocks the TAP, which is not scanned.
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Timing uses
+5% OCV, and 10% on the register files, whose only Liberty is typical. A plain
+clock mux at the top selects the shift phase for each bank group, for the
+top's core-domain flops and for its AHB-domain flops, with
+``test_mode & scan_en`` as select.
+
+Port budgets count from the mean clock arrival at the block's port registers,
+as for a block whose clock the chip balances with its neighbours. The chip
+therefore delivers ``core_clk`` and ``hclk`` early by the block's own
+insertion delay. On the tree of T10, which T12 rebuilt with the same result,
+it was 721 ps at SS and 326 ps at FF to the core registers and 725 ps at SS to
+the AHB registers ("Top level: scan, clock tree and first global routes",
+section "T10"). A new clock tree changes these figures.
+
+========  =============  ===========  ===========================================
+mode      ``test_mode``  ``scan_en``  clocks in use
+========  =============  ===========  ===========================================
+func      0              0            ``core_clk``, ``hclk``, ``tck``
+shift     1              1            ``scan_clk`` and its five phases, ``tck``
+capture   1              0            ``core_clk``, ``hclk``, ``tck``
+mbist     0              0            ``core_clk``, ``hclk``, ``tck``
+========  =============  ===========  ===========================================
+
+``test_mode`` and ``scan_en`` are static within a mode and change only while
+the tester holds the clocks low. Every sign-off mode holds them by case
+analysis.
+
+Resets
+======
+
+Each clock domain has its own active-low reset. Resets act synchronously,
+except at the TAP, and the shift-clock divider has no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - applied
+     - inside the block
+   * - ``core_rst_n``
+     - core
+     - any time, low for at least 2 ``core_clk`` cycles
+     - Two synchronizing flops. The top's core flops leave reset 2 edges
+       after the first edge that samples it high (E0), the bank groups
+       3 edges after it, and ``cr_ready`` rises in cycle E0+8.
+   * - ``hresetn``
+     - AHB
+     - released in step with ``hclk``, as AHB-Lite requires
+     - Resets the AHB-domain flops directly. A transfer in the first
+       ``hclk`` cycle after release is taken.
+   * - ``trst_n``
+     - TAP
+     - asynchronous, release timed against ``tck``
+     - Puts the TAP in Test-Logic-Reset at once and loads IDCODE.
+
+The documents set no order between the three resets, and each may be applied
+alone. While the core domain is in reset, results and requests are ignored
+and every AHB access to a core-domain register gets ERROR, so software waits
+for ``STATUS`` bit 0 to read 0 before it reads a counter or starts BIST. The
+scheduler restarts its credits when ``cr_ready`` rises. The exact cycles are
+in "Squilla-WBX interface", section "Ready and reset windows".
+
+Port budgets
+============
+
+Delays are given outside the block, maximum then minimum, against the mean
+clock arrival at the port registers of the named clock. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. What is left inside at each
+port is derived in "Squilla-WBX specification", section "Timing budgets".
+
+=============================  ==================================  ============================
+``squilla_wbx`` ports          func, capture, mbist                shift
+=============================  ==================================  ============================
+``wb_*``                       in 610 ps, 30 ps, ``core_clk``      in 2.0 ns, 0, ``shift_clk0``
+``rq_*``                       in 555 ps, 30 ps, ``core_clk``      in 2.0 ns, 0, ``shift_clk0``
+``op_*``                       out 500 ps, 0, ``core_clk``         out 2.0 ns, 0, ``shift_clk0``
+``cr_free``, ``cr_ready``      out 445 ps, 0, ``core_clk``         out 2.0 ns, 0, ``shift_clk0``
+``core_rst_n``                 in 444 ps, 0, ``core_clk``          in 2.0 ns, 0, ``shift_clk0``
+AHB-Lite inputs, ``hresetn``   in 1.0 ns, 30 ps, ``hclk``          in 2.0 ns, 0, ``shift_clk0``
+AHB-Lite outputs               out 1.0 ns, 0, ``hclk``             out 2.0 ns, 0, ``shift_clk0``
+``scan_in``                    in 444 ps, 0, ``core_clk``          in 2.0 ns, 0, ``shift_clk4``
+``scan_out``                   out 444 ps, 0, ``core_clk``         out 2.0 ns, 0, ``shift_clk0``
+``tms``, ``tdi``, ``trst_n``   in 8.0 ns, 0, ``tck``               the same
+``tdo``                        out 8.0 ns, 0, ``tck``              the same
+``test_mode``, ``scan_en``     constant                            constant
+``scan_clk``                   held low                            clock
+=============================  ==================================  ============================
+
+The reset, test and TAP ports, and every port in shift, have 40% of their
+clock's period each way. ``scan_in`` feeds bank group 3 directly, whose registers the top
+cannot see, so in shift its budget counts from ``shift_clk4`` at the clock pin
+of ``u_bank_group3``.
+
+The bank group's budgets count from the mean arrival at its own registers,
+except ``scan_in`` in shift, which counts from its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wbx_bank_group`` ports
+     - func, capture, mbist
+     - shift
+   * - ``wb_*``, ``rd_en``, ``rd_index``, ``rst_n``, ``group_id``,
+       ``bist_start``
+     - in 550 ps, 30 ps
+     - in 2.0 ns, 1.0 ns
+   * - ``test_mode``, ``scan_en``
+     - in 550 ps, 30 ps
+     - in 2.0 ns, 0
+   * - ``scan_in``
+     - in 550 ps, 30 ps
+     - in 2.5 ns, 0
+   * - ``rd_data``, ``cr_free``, ``err_drop``, ``bist_*``
+     - out 650 ps, 0
+     - out 2.0 ns, 0
+   * - ``scan_out``
+     - out 650 ps, 0
+     - out 1.0 ns, 0
+
+In shift every functional input of a bank group comes from the top's segment
+on ``shift_clk0``, at least one phase ahead of the group's own edge, hence
+the 1.0 ns minimum. The ``scan_in`` budget covers bank group 3, fed from the
+ports, as well as the others, fed from the group upstream. It leaves the top
+0.5 ns for its route from the port to bank group 3.
+
+Scan
+====
+
+There are 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each chain
+runs through bank groups 3, 2, 1 and 0 and then through the top's own
+segment.
+
+=====  =======================================  ==============  ================================
+order  segment                                  shift clock     flops in chain k
+=====  =======================================  ==============  ================================
+1      bank group 3                             ``shift_clk4``  235 (236 in chains 7 and 15)
+2      bank group 2                             ``shift_clk3``  as bank group 3
+3      bank group 1                             ``shift_clk2``  as bank group 3
+4      bank group 0                             ``shift_clk1``  as bank group 3
+5      the top's own, core flops before AHB     ``shift_clk0``  set by the top's new stitch
+=====  =======================================  ==============  ================================
+
+The bank-group lengths are those of the routed bank group (R16), as its stitch
+lists them in ``build/bank_group/scan_chains.txt``. The four groups are one
+netlist, so all four have them. The top's segment now sits between bank group
+0 and the ``scan_out`` ports. Its lengths come from the stitch in this order,
+which ``make top-stitch`` writes to ``build/top/scan_chains.txt``. The copy in
+``build/`` predates the change of order, so we give no top or total lengths
+here. The TAP and the divider ring are not scanned. Every stage takes the
+previous stage's QN on its scan input, so the data is inverted at every stage,
+and the pattern files must follow this.
+
+The tester follows these steps.
+
+#. After power-up, and before the first load, it gives one ``scan_clk`` pulse
+   with ``test_mode & scan_en`` low. This parks the divider, so that the next
+   pulse goes to ``shift_clk0``. Only such an edge sets the divider.
+#. With ``scan_clk``, ``core_clk`` and ``hclk`` low, it sets ``test_mode``
+   and ``scan_en`` high. ``hclk`` stays stopped during shift.
+#. It shifts at 1 GHz in whole rounds of five ``scan_clk`` pulses. Each round
+   moves every chain by one bit, with the phases in the order top
+   (``shift_clk0``), bank group 0, 1, 2 and 3, 1 ns apart, so a load of N
+   bits takes 5N pulses. Any other count leaves the divider off phase 0 until
+   the next parking pulse, and the next load shifts in the wrong order.
+#. ``scan_out`` changes after the first pulse of a round, and bank group 3
+   samples ``scan_in`` on the fifth. Both are timed within 40% of the 5.0 ns
+   phase period, as in the budget table.
+#. For capture it lowers ``scan_en`` while the clocks are low, keeps
+   ``test_mode`` high, and pulses the capture clocks ``core_clk`` and
+   ``hclk``.
+
+At every boundary between segments the downstream segment shifts 1 ns before
+the upstream one, so no lockup latch is needed. Each boundary has a 4 ns setup
+window and a hold margin of 1 ns less the skew between the two trees. The
+macros' read and write enables are held low while ``scan_en`` is high. The
+full rules are in "Squilla-WBX specification", section "Scan", and
+"Squilla-WBX interface", section "Scan shift". The scan shift simulation
+(``make scan-sim-top``) shifts two loads through every chain of the netlists
+from an unknown divider state. Its last pass, on T13, was on the earlier
+chain order.
+
+Memory BIST
+===========
+
+March C- runs at speed on ``core_clk`` over all ten register files, with solid
+and checkerboard backgrounds. A run holds ``cr_ready`` low for a window of
+2,566 core cycles. Requests in the window are answered with ``op_retry``,
+results already reserved are still queued, and no credit is lost. A run
+destroys the macro contents. It can start in func mode, and the tester uses
+the mbist mode, which has the port values of func.
+
+From AHB:
+
+#. Read ``STATUS`` (0x004) until bit 0, the core-reset flag, is 0.
+#. Write 1 to bit 0 of ``BIST_CTRL`` (0x008). ``STATUS`` shows busy (bit 1)
+   at once, with done (bit 2) and pass (bit 3) cleared.
+#. Poll ``STATUS`` until done is set. Pass is set when no macro failed, and
+   ``BIST_FAIL`` (0x00C) has bit b set for each failing bank b.
+
+From the TAP:
+
+#. Load the 4-bit instruction register with BIST (4'b1000).
+#. Shift the 12-bit data register with bit 0 set, and pass Update-DR to start
+   the run.
+#. Capture and shift the data register until done is set. Bit 0 is busy,
+   bit 1 done and bit 2+b the fail bit of bank b.
+
+IDCODE (4'b0001) reads 32'h1A57_E001, and every other code selects BYPASS.
+Registers shift least significant bit first, and ``tdo`` changes on the
+falling edge of ``tck``. AHB and TAP starts that meet share a run or wait for
+the next one, and each side reads a run that began after its own start. The
+netlist BIST simulation (``make bist-netlist``) passed on T13 with faults
+planted in every macro.
+
+Views
+=====
+
+``make views`` will build the hand-off set of each level in
+``build/views/<design>/``, for ``squilla_wbx`` and ``wbx_bank_group``. The
+target is being written, and the set below is the planned one.
+
+=======  =================================================  ===========================
+view     contents                                           corners or modes
+=======  =================================================  ===========================
+GDS      routed layout, the top's with the bank group's     one
+LEF      abstract: outline, pins and obstructions           one
+Liberty  timing model from the extracted parasitics         SS, TT, FF, one a session
+netlist  Verilog of the final database                      one
+SPEF     extracted parasitics                               SS, TT, FF
+SDC      constraints as in the budget tables                func, shift, capture, mbist
+=======  =================================================  ===========================
+
+The register files have no GDS in the kit and stay empty outlines, which DRC
+and LVS treat as black boxes. Each Liberty corner is written in its own
+session, because with several corners loaded every view takes the slow
+clock-to-output. The register files' only Liberty is typical, so every corner
+rests on it with a 10% derate, and its figures are estimates.
+
+Until ``make views`` lands, ``make bg-views`` writes the bank group's LEF, its
+Liberty and SPEF per corner and its netlist to ``build/bank_group/views/``.
+The top has no views yet. The SDC files in ``sdc/`` select their mode from
+``SIGNOFF_MODE`` and take the budget reference (``at_mean_arrival``) from the
+sign-off command's Tcl helper, so they do not load in a tool without it.
+
+Open items
+==========
+
+The list follows ``signoff/pending`` and will be brought up to date after the
+closure runs. Every row was written before the change of scan order.
+
+* Bank group static drop: 1.233% VDD against its 0.8% share, at bank 0's
+  register file, fed where the top's M7 straps cross its M6 pins (S2, S3).
+  Fed over all its M6 pins it reads 0.813% (S1). The block's grid needs more
+  strength, which takes a new floorplan and route. Our own check reads
+  1.120% VDD with the same feed points, and 0.244% in shift, which passes.
+* Top static drop: 1.629% VDD and 2.009% VSS against the top's 1.6% share at
+  125.9 mW (S5). Our own check reads 1.204% VDD and 1.771% VSS on T13, and
+  the shift workload passes.
+* Top hold misses in every mode. The worst is -31.6 ps in shift at SS
+  (``wb_data[349]`` to ``g_result[5].data_q[29]``, 272 endpoints), and
+  -20.2 ps in func at FF on a scan hop between two FP result registers (S5).
+  Setup passes. The routed ECO that mends them stalled at 84 router
+  violations (T13), so it is off.
+* Top slew over 0.32 ns on 22 pins at SS (worst 0.424 ns) and on 3 to 4 pins
+  at TT and FF, in every mode (S5). Clock slew reads 104.29 ps at TT against
+  60 ps at one clock pin in func and at six in shift (S5). The ECO stage
+  buffers these pins, but its route has not converged.
+* Top LVS: 12 shorts, where the top's wires cross the bank groups' own wires
+  and vias in the 0.3 um strip along their pin edges (S5). The bank group's
+  view must block that metal, or its route keep out of the strip, and the
+  top be routed again.
+* Top DRC: 6 rules outside the stock list, every marker beside the bank
+  groups' pin edges and of the same cause as the shorts (M5.AUX.3 193,
+  M4.S.2 10, M5.S.2 4, V2.S.2 3, V4.S.1-2-3 3, V5.S.1-2-3 1, in 266 of 1,326
+  windows, S5).
+* Top LVS wells, a tool limit: the 896 n-wells of the four bank groups count
+  as without taps, because the top traces the bank group only to its pins.
+  The bank group's own run passed wells on the same GDS (S3).
+* Top equivalence and RTL checks, a tool limit: the 16 scan inputs of bank
+  group 3 differ from the synthesized netlist and the RTL, and 12 registers
+  of ``u_conflict_counters`` stay undecided in the RTL check (S5). The scan
+  shift simulation stands in.
+* Flat timing across both levels misses hold by 43.2 ps in func at SS and
+  20.2 ps at FF, and by 1.8 ps at SS and 11.1 ps at FF in shift. Setup passes
+  with 7.1 ps.
+* The top's check of the levels below it fails while the bank group's run is
+  not a pass, and the top's sign-off figures are not yet recorded in the run
+  table.

@@ -110,16 +110,6 @@ scheme = "qualified"
 from = ["u_bist_control.tap_bist_fail"]
 reason = "the TAP copy of the BIST result is loaded on the edge that raises done and holds while done is high. The TAP takes it only with the synchronized done."
 
-# SCAN PATHS INTO THE BANK GROUPS
-# The top's segment of a chain may end on an AHB-domain flop, whose next hop is a scan input of bank
-# group 3 on the core clock. The group's timing view shows that input as data, not as the scan input
-# that only a high scan_en selects.
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.*"]
-to = ["u_bank_group3.scan_in"]
-reason = "bank group 3 takes scan_in only while scan_en is high, which only shift mode allows, so outside shift the path from the AHB flop carries no data"
-
 # RESETS
 [[crossing]]
 scheme = "reset"
@@ -151,7 +141,8 @@ reason = "the tester sets the mode while it holds the clocks, and every mode hol
 [power]
 mode = "func"
 workload = "test=throughput"
-macro_mw.fakeregfile_128x64 = 3.0
+# No macro_mw for the FP register files: their Liberty already charges 5.0 mW each in this workload
+# (S5's power report), above the specification's 3.0 mW, and a figure here would be added on top
 sources.VDD = [
   ["M9", 14.660, 8.660],
   ["M9", 14.660, 11.660],

@@ -13,7 +13,9 @@ file mkdir $build_dir
 set supply 0.70
 set scale 1.25
 set workload_periods {func 1111.0 shift 5000.0}
-set macro_mw {
+
+# Specification's figures for the register files, in mW
+set macro_spec_mw {
   fakeregfile_64x64 {func 2.5 shift 0.1}
   fakeregfile_128x64 {func 3.0 shift 0.1}
 }
@@ -101,12 +103,28 @@ if {[catch {
   }
 
   # LIBRARIES
-  # Macros and bank groups get no Liberty, because the grid analysis would add their Liberty power
-  # to the figure set on them below
+  # The register files get the kit's Liberty, so that their power follows the workload's clocks.
+  # Bank groups get none, since their power comes from the bank group's own run.
   foreach flavour {RVT LVT SLVT} {
     foreach library [glob $library_dir/asap7sc7p5t_*_${flavour}_TT_nldm_2*.lib*] {
       read_liberty $library
     }
+  }
+  set macro_masters {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "wbx_bank_group"} {
+      dict set macro_masters [$master getName] 1
+    }
+  }
+  foreach master_name [dict keys $macro_masters] {
+    if {![dict exists $macro_spec_mw $master_name]} {
+      error "macro $master_name has no power figure"
+    }
+    if {![file readable $library_dir/$master_name.lib]} {
+      error "no Liberty for $master_name in $library_dir"
+    }
+    read_liberty $library_dir/$master_name.lib
   }
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
@@ -163,18 +181,11 @@ if {[catch {
   }
 
   # MACROS AND BANK GROUPS
-  # Macro read data changes every cycle in functional runs, and the macros are idle in shift
+  # Macro read data changes every cycle in functional runs and holds in shift
   set total_blocks 0.0
   foreach macro [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *] {
-    set master [get_property $macro ref_name]
-    if {![dict exists $macro_mw $master]} {
-      error "macro [get_full_name $macro] ($master) has no power figure"
-    }
-    set power [dict get $macro_mw $master $workload]
     set_power_activity -pins [get_pins -of_objects $macro -filter "direction == output"] \
       -density [expr {$workload eq "func" ? $random : 0}] -duty 0.5
-    set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $macro] getName] -power [expr {1e-3 * $power}]
-    set total_blocks [expr {$total_blocks + $power}]
   }
 
   # The top takes each bank group's own power from the bank group's run of this script
@@ -206,13 +217,6 @@ if {[catch {
     }
   }
 
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] && ![dict exists $macro_mw $master] && $master ne "wbx_bank_group"} {
-      error "block [$inst getName] ($master) has no power figure"
-    }
-  }
-
   # CLOCK GATES IN FUNCTIONAL RUNS
   # The tool passes every change of a gate's enable to its output, as for an AND gate, and the
   # enable logic reads more than one change a cycle. The gate's latch holds the enable through the
@@ -224,6 +228,36 @@ if {[catch {
       set_power_activity -pins $enable -density 0 -duty $duty
     }
   }
+
+  # REGISTER FILE POWER
+  # Each register file draws the larger of its Liberty power at this activity and the
+  # specification's figure. A figure set on an instance that has Liberty power adds to it in the
+  # grid's currents, though the analysis report counts it in its place. So only the shortfall is
+  # set, and the power in the table comes from the timer and the figures here.
+  set macro_figures {}
+  foreach macro [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *] {
+    set master [get_property $macro ref_name]
+    set liberty_power [expr {1e3 * [lindex [sta::instance_power $macro [sta::cmd_scene]] 3]}]
+    set spec_power [dict get $macro_spec_mw $master $workload]
+    set power [expr {max($liberty_power, $spec_power)}]
+    if {$spec_power > $liberty_power} {
+      set_pdnsim_inst_power -inst [[sta::sta_to_db_inst $macro] getName] -power [expr {1e-3 * ($spec_power - $liberty_power)}]
+    }
+    set total_blocks [expr {$total_blocks + $power}]
+    dict lappend macro_figures $master [list $liberty_power $spec_power $power]
+  }
+  dict for {master figures} $macro_figures {
+    set liberty_powers [lsort -real [lmap figure $figures {lindex $figure 0}]]
+    set taken_powers [lsort -real [lmap figure $figures {lindex $figure 2}]]
+    set spec_power [lindex $figures 0 1]
+    puts [format "macro power: %s, %s workload, %d instances: Liberty %.3f-%.3f mW, specification %.3f mW, taken %.3f-%.3f mW" \
+      $master $workload [llength $figures] [lindex $liberty_powers 0] [lindex $liberty_powers end] $spec_power \
+      [lindex $taken_powers 0] [lindex $taken_powers end]]
+  }
+
+  # Standard cells from the timer, less the macros' Liberty power, which the figures above replace
+  set design_power [sta::design_power [sta::cmd_scene]]
+  set grid_power [expr {1e3 * ([lindex $design_power 3] - [lindex $design_power 19]) + $total_blocks}]
 
   # SUPPLY CONNECTIONS
   # The grid analysis leaves out a cell whose supply pins are on no net. The flow connects the cells
@@ -241,18 +275,21 @@ if {[catch {
     error "[llength $open_cells] cells have a supply pin on no net, [lrange $open_cells 0 2] among them"
   }
 
-  # Standard cells alone, at the activity above
+  # Register files at their Liberty power here, whatever figure the grid analysis takes
   report_power
 
   # FEED POINTS
-  # The bank group is fed where the top's M7 straps cross its M6 supply pins. In the top's frame they
-  # run every 10.8 um per rail from the offsets below, measured from a group's west edge, so the
-  # mirrored east groups see them from the other side. The top is fed by its bumps, taken as 16 um
-  # pads at 50 um pitch per rail on the crossings of its own M8 and M9 straps, with the rails
-  # interleaved from the offsets below, measured from the core's corner.
+  # The bank group is fed where the top's M7 straps cross its M6 supply pins. They run every 10.8 um
+  # per rail from the offsets below, with one more strap per rail over the register files and a VSS
+  # strap beside the group's centre line, all measured from the group's back edge in every
+  # orientation. The top is fed by its bumps, taken as 16 um pads at 50 um pitch per rail on the
+  # crossings of its own M8 and M9 straps, with the rails interleaved from the offsets below,
+  # measured from the core's corner.
   set m7_pitch 10.8
   set m7_width 0.544
   set m7_offset {VDD 8.1 VSS 2.7}
+  set m7_register_files {VDD 4.32 VSS 5.12}
+  set m7_centre {VSS 0.8}
   set bump_pitch 50.0
   set bump_size 16.0
   set bump_offset {VDD 12.5 VSS 37.5}
@@ -266,24 +303,29 @@ if {[catch {
     if {$design eq "wbx_bank_group"} {
       set die [$block getDieArea]
       set width [microns [$die dx]]
-      foreach orientation {R0 MY} {
-        set points {}
-        foreach bterm [$net getBTerms] {
-          foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-              if {[[$box getTechLayer] getName] ne "M6"} continue
-              set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
-              for {set x [dict get $m7_offset $net_name]} {$x < $width} {set x [expr {$x + $m7_pitch}]} {
-                set own_x [expr {[microns [$die xMin]] + ($orientation eq "R0" ? $x : $width - $x)}]
-                if {$own_x >= [microns [$box xMin]] && $own_x <= [microns [$box xMax]]} {
-                  lappend points [list $own_x $y]
-                }
+      set offsets [list [dict get $m7_register_files $net_name]]
+      if {[dict exists $m7_centre $net_name]} {
+        lappend offsets [expr {$width / 2 + [dict get $m7_centre $net_name]}]
+      }
+      for {set x [dict get $m7_offset $net_name]} {$x < $width} {set x [expr {$x + $m7_pitch}]} {
+        lappend offsets $x
+      }
+      set points {}
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M6"} continue
+            set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+            foreach x $offsets {
+              set own_x [expr {[microns [$die xMin]] + $x}]
+              if {$own_x >= [microns [$box xMin]] && $own_x <= [microns [$box xMax]]} {
+                lappend points [list $own_x $y]
               }
             }
           }
         }
-        dict set feeds $net_name $orientation [list $m7_width $points]
       }
+      dict set feeds $net_name M7 [list $m7_width $points]
     } else {
       # A lattice point with no crossing of its own rail's straps under it is a missing strap
       set m9 [net_shapes $net M9]
@@ -336,8 +378,7 @@ if {[catch {
       if {$analysed} {
         error "analyze_power_grid on $net_name: $analysis"
       }
-      if {![regexp {Total power\s*:\s*([0-9.eE+-]+) W} $report -> power]
-          || ![regexp {Worstcase IR drop:\s*([0-9.eE+-]+) V} $report -> drop]} {
+      if {![regexp {Worstcase IR drop:\s*([0-9.eE+-]+) V} $report -> drop]} {
         error "no IR report for $net_name"
       }
 
@@ -353,7 +394,7 @@ if {[catch {
       }
       close $channel
       set percent [expr {100.0 * $drop / $supply}]
-      lappend results [list $net_name $feed [expr {1e3 * $power}] [expr {1e3 * $drop}] $percent]
+      lappend results [list $net_name $feed $grid_power [expr {1e3 * $drop}] $percent]
       if {$percent > $limit} {
         incr failures
       }
@@ -370,8 +411,8 @@ if {[catch {
 
   # SIGN-OFF FEED POINTS
   # The same feeds in sign-off's power.sources form, from the functional run that sign-off also
-  # judges: the bank group's worse pattern of each rail, and at the top five points on the M9 strap
-  # under each bump pad
+  # judges: the bank group's M7 crossings, and at the top five points on the M9 strap under each
+  # bump pad
   if {$workload eq "func"} {
     set proposal [file join $build_dir ${design}_power_sources.toml]
     set channel [open $proposal w]

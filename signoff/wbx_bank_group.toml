@@ -98,76 +98,91 @@ workload = "test=throughput"
 # The feed points are where the top's M7 straps cross the block's M6 supply pins, written by
 # scripts/ir_drop.tcl (make ir-bank-group) from the top's grid
 sources.VDD = [
+  ["M6", 4.320, 120.237],
   ["M6", 8.100, 120.237],
   ["M6", 18.900, 120.237],
   ["M6", 29.700, 120.237],
   ["M6", 40.500, 120.237],
   ["M6", 51.300, 120.237],
+  ["M6", 4.320, 114.837],
   ["M6", 8.100, 114.837],
   ["M6", 18.900, 114.837],
   ["M6", 29.700, 114.837],
   ["M6", 40.500, 114.837],
   ["M6", 51.300, 114.837],
+  ["M6", 4.320, 98.637],
   ["M6", 8.100, 98.637],
   ["M6", 18.900, 98.637],
   ["M6", 29.700, 98.637],
   ["M6", 40.500, 98.637],
   ["M6", 51.300, 98.637],
+  ["M6", 4.320, 93.237],
   ["M6", 8.100, 93.237],
   ["M6", 18.900, 93.237],
   ["M6", 29.700, 93.237],
   ["M6", 40.500, 93.237],
   ["M6", 51.300, 93.237],
+  ["M6", 4.320, 87.837],
   ["M6", 8.100, 87.837],
   ["M6", 18.900, 87.837],
   ["M6", 29.700, 87.837],
   ["M6", 40.500, 87.837],
   ["M6", 51.300, 87.837],
+  ["M6", 4.320, 82.437],
   ["M6", 8.100, 82.437],
   ["M6", 18.900, 82.437],
   ["M6", 29.700, 82.437],
   ["M6", 40.500, 82.437],
   ["M6", 51.300, 82.437],
+  ["M6", 4.320, 66.237],
   ["M6", 8.100, 66.237],
   ["M6", 18.900, 66.237],
   ["M6", 29.700, 66.237],
   ["M6", 40.500, 66.237],
   ["M6", 51.300, 66.237],
+  ["M6", 4.320, 60.837],
   ["M6", 8.100, 60.837],
   ["M6", 18.900, 60.837],
   ["M6", 29.700, 60.837],
   ["M6", 40.500, 60.837],
   ["M6", 51.300, 60.837],
+  ["M6", 4.320, 55.437],
   ["M6", 8.100, 55.437],
   ["M6", 18.900, 55.437],
   ["M6", 29.700, 55.437],
   ["M6", 40.500, 55.437],
   ["M6", 51.300, 55.437],
+  ["M6", 4.320, 39.237],
   ["M6", 8.100, 39.237],
   ["M6", 18.900, 39.237],
   ["M6", 29.700, 39.237],
   ["M6", 40.500, 39.237],
   ["M6", 51.300, 39.237],
+  ["M6", 4.320, 33.837],
   ["M6", 8.100, 33.837],
   ["M6", 18.900, 33.837],
   ["M6", 29.700, 33.837],
   ["M6", 40.500, 33.837],
   ["M6", 51.300, 33.837],
+  ["M6", 4.320, 28.437],
   ["M6", 8.100, 28.437],
   ["M6", 18.900, 28.437],
   ["M6", 29.700, 28.437],
   ["M6", 40.500, 28.437],
   ["M6", 51.300, 28.437],
+  ["M6", 4.320, 23.037],
   ["M6", 8.100, 23.037],
   ["M6", 18.900, 23.037],
   ["M6", 29.700, 23.037],
   ["M6", 40.500, 23.037],
   ["M6", 51.300, 23.037],
+  ["M6", 4.320, 6.837],
   ["M6", 8.100, 6.837],
   ["M6", 18.900, 6.837],
   ["M6", 29.700, 6.837],
   ["M6", 40.500, 6.837],
   ["M6", 51.300, 6.837],
+  ["M6", 4.320, 1.437],
   ["M6", 8.100, 1.437],
   ["M6", 18.900, 1.437],
   ["M6", 29.700, 1.437],
@@ -175,90 +190,120 @@ sources.VDD = [
   ["M6", 51.300, 1.437],
 ]
 sources.VSS = [
+  ["M6", 5.120, 119.853],
+  ["M6", 31.310, 119.853],
   ["M6", 2.700, 119.853],
   ["M6", 13.500, 119.853],
   ["M6", 24.300, 119.853],
   ["M6", 35.100, 119.853],
   ["M6", 45.900, 119.853],
   ["M6", 56.700, 119.853],
+  ["M6", 5.120, 114.453],
+  ["M6", 31.310, 114.453],
   ["M6", 2.700, 114.453],
   ["M6", 13.500, 114.453],
   ["M6", 24.300, 114.453],
   ["M6", 35.100, 114.453],
   ["M6", 45.900, 114.453],
   ["M6", 56.700, 114.453],
+  ["M6", 5.120, 98.253],
+  ["M6", 31.310, 98.253],
   ["M6", 2.700, 98.253],
   ["M6", 13.500, 98.253],
   ["M6", 24.300, 98.253],
   ["M6", 35.100, 98.253],
   ["M6", 45.900, 98.253],
   ["M6", 56.700, 98.253],
+  ["M6", 5.120, 92.853],
+  ["M6", 31.310, 92.853],
   ["M6", 2.700, 92.853],
   ["M6", 13.500, 92.853],
   ["M6", 24.300, 92.853],
   ["M6", 35.100, 92.853],
   ["M6", 45.900, 92.853],
   ["M6", 56.700, 92.853],
+  ["M6", 5.120, 87.453],
+  ["M6", 31.310, 87.453],
   ["M6", 2.700, 87.453],
   ["M6", 13.500, 87.453],
   ["M6", 24.300, 87.453],
   ["M6", 35.100, 87.453],
   ["M6", 45.900, 87.453],
   ["M6", 56.700, 87.453],
+  ["M6", 5.120, 82.053],
+  ["M6", 31.310, 82.053],
   ["M6", 2.700, 82.053],
   ["M6", 13.500, 82.053],
   ["M6", 24.300, 82.053],
   ["M6", 35.100, 82.053],
   ["M6", 45.900, 82.053],
   ["M6", 56.700, 82.053],
+  ["M6", 5.120, 65.853],
+  ["M6", 31.310, 65.853],
   ["M6", 2.700, 65.853],
   ["M6", 13.500, 65.853],
   ["M6", 24.300, 65.853],
   ["M6", 35.100, 65.853],
   ["M6", 45.900, 65.853],
   ["M6", 56.700, 65.853],
+  ["M6", 5.120, 60.453],
+  ["M6", 31.310, 60.453],
   ["M6", 2.700, 60.453],
   ["M6", 13.500, 60.453],
   ["M6", 24.300, 60.453],
   ["M6", 35.100, 60.453],
   ["M6", 45.900, 60.453],
   ["M6", 56.700, 60.453],
+  ["M6", 5.120, 55.053],
+  ["M6", 31.310, 55.053],
   ["M6", 2.700, 55.053],
   ["M6", 13.500, 55.053],
   ["M6", 24.300, 55.053],
   ["M6", 35.100, 55.053],
   ["M6", 45.900, 55.053],
   ["M6", 56.700, 55.053],
+  ["M6", 5.120, 38.853],
+  ["M6", 31.310, 38.853],
   ["M6", 2.700, 38.853],
   ["M6", 13.500, 38.853],
   ["M6", 24.300, 38.853],
   ["M6", 35.100, 38.853],
   ["M6", 45.900, 38.853],
   ["M6", 56.700, 38.853],
+  ["M6", 5.120, 33.453],
+  ["M6", 31.310, 33.453],
   ["M6", 2.700, 33.453],
   ["M6", 13.500, 33.453],
   ["M6", 24.300, 33.453],
   ["M6", 35.100, 33.453],
   ["M6", 45.900, 33.453],
   ["M6", 56.700, 33.453],
+  ["M6", 5.120, 28.053],
+  ["M6", 31.310, 28.053],
   ["M6", 2.700, 28.053],
   ["M6", 13.500, 28.053],
   ["M6", 24.300, 28.053],
   ["M6", 35.100, 28.053],
   ["M6", 45.900, 28.053],
   ["M6", 56.700, 28.053],
+  ["M6", 5.120, 22.653],
+  ["M6", 31.310, 22.653],
   ["M6", 2.700, 22.653],
   ["M6", 13.500, 22.653],
   ["M6", 24.300, 22.653],
   ["M6", 35.100, 22.653],
   ["M6", 45.900, 22.653],
   ["M6", 56.700, 22.653],
+  ["M6", 5.120, 6.453],
+  ["M6", 31.310, 6.453],
   ["M6", 2.700, 6.453],
   ["M6", 13.500, 6.453],
   ["M6", 24.300, 6.453],
   ["M6", 35.100, 6.453],
   ["M6", 45.900, 6.453],
   ["M6", 56.700, 6.453],
+  ["M6", 5.120, 1.053],
+  ["M6", 31.310, 1.053],
   ["M6", 2.700, 1.053],
   ["M6", 13.500, 1.053],
   ["M6", 24.300, 1.053],

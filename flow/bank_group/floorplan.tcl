@@ -123,7 +123,10 @@ for {set i 0} {$i < $band_count} {incr i} {
 puts "M6 bands (um): $bands"
 
 # POWER GRID
-# pdngen cuts the M6 straps, and so the supply pins, at the band obstructions
+# pdngen cuts the M6 straps, and so the supply pins, at the band obstructions. The rows inside a
+# band are fed over M5 alone, so the M5 straps run at half the M6 pitch. At the full pitch the
+# worst functional drop sat at the pin edge in the south band (7.80 mV VDD, 5.23 mV VSS), and at
+# half the pitch it is 5.74 mV and 3.59 mV (own drop script, grid rebuilt on the S3 database).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -132,7 +135,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -40,11 +40,33 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # BANK GROUPS
-# Their supply pins are M6 straps outside the reserved bands, reached from the top's M7
-define_pdn_grid -name bank_groups -voltage_domains CORE -macro -cells wbx_bank_group -grid_over_boundary
-add_pdn_stripe -grid bank_groups -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid bank_groups -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid bank_groups -layers {M7 M8}
+# Their supply pins are M6 straps outside the reserved bands, reached from the top's M7. Every
+# group gets its straps at the same distances from its back edge, where its register files stand,
+# so the mirrored east pair has a grid of its own. Further straps land over the register files'
+# centre line and, for VSS, by the group's centre line, where the grid analysis draws a block's
+# current from each supply pin.
+set group_master [[ord::get_db] findMaster wbx_bank_group]
+set group_width [expr {double([$group_master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set group_strap_pitch 10.8
+set group_strap_offset 2.7
+set group_extra_straps [list VDD 4.32 VSS 5.12 VSS [expr {$group_width / 2 + 0.8}]]
+foreach {grid orientation} {bank_groups_west R0 bank_groups_east MY} {
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -cells wbx_bank_group -orient $orientation \
+    -grid_over_boundary -starts_with GROUND
+  if {$orientation eq "R0"} {
+    set offset $group_strap_offset
+  } else {
+    set offset [expr {fmod($group_width - $group_strap_offset, $group_strap_pitch)}]
+  }
+  add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing 4.856 -pitch $group_strap_pitch -offset $offset
+  foreach {net x} $group_extra_straps {
+    set offset [expr {$orientation eq "R0" ? $x : $group_width - $x}]
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -pitch $group_strap_pitch -offset $offset \
+      -number_of_straps 1 -nets $net
+  }
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 # FP REGISTER FILES
 # Their supply pins are M4 bars across the macro, reached from the core's M5 straps

@@ -735,11 +735,15 @@ lockup latch is needed.
 
 Bank group 3 takes ``scan_in`` from the ports and the others from the group
 upstream, and all four are one netlist. The bank group's shift budget on
-``scan_in`` therefore spans both cases. It counts from the group's clock pin,
-since only the group knows its own tree, and runs from 0 ns (the port's
-minimum) to 2.5 ns, half the shift period, which leaves the top 0.5 ns for its
-route from the port. The top counts its ``scan_in`` ports from bank group 3's
-clock pin too. Every other input of a bank group comes from the top's
+``scan_in`` therefore spans both cases, from 0 ns (the port's minimum) to
+2.5 ns, half the shift period, which leaves the top 0.5 ns for its route from
+the port. Like every bank-group budget it counts from the mean clock arrival
+at the group's registers. The top sees only bank group 3's clock pin, so it
+counts its ``scan_in`` ports from that pin and adds the group's insertion
+delay as hold delay on its own side, where the functional budget of
+``scan_in`` (40% of the core period) leaves room for it. Inside the group the
+same delay would meet the group's own functional budget of 550 ps on
+``scan_in``, which the group missed by 16 ps at global route in a trial. Every other input of a bank group comes from the top's
 segment on ``shift_clk0``, one to four phases ahead of the group's own edge,
 so it changes at least 1 ns after the group's previous edge.
 

@@ -125,13 +125,14 @@ if {$sdc_mode in {shift flow}} {
   set_input_delay {*}$outside -max $shift_budget $test_ports
   set_input_delay {*}$outside -min 0 $test_ports
 
-  # Bank group 3 takes scan_in from the top's ports, whose tester data may change as the clock
-  # reaches the group's clock pin and settle 40% of the shift period after it, plus the top's route
-  # to the group. Every other group takes it from the group upstream, which shifts 1 ns later. The
-  # one netlist must close both, so the budget spans them and counts from the clock pin: only the
-  # group itself knows its own tree. The segment downstream captures 4 ns after this one.
-  set_input_delay -clock shift_clk -max [expr {0.5 * $shift_period}] -add_delay $scan_in_ports
-  set_input_delay -clock shift_clk -min 0 -add_delay $scan_in_ports
+  # Bank group 3 takes scan_in from the top's ports, whose tester data may change on the group's own
+  # edge and settle 40% of the shift period after it, plus the top's route to the group. Every
+  # other group takes it from the group upstream, which shifts 1 ns later. The one netlist must
+  # close both, so the budget spans them. The top sees only the group's clock pin, so it adds the
+  # group's insertion delay in front of bank group 3 itself, where its functional budget on scan_in
+  # leaves room for it. The segment downstream captures 4 ns after this one.
+  set_input_delay {*}$outside -max [expr {0.5 * $shift_period}] -add_delay $scan_in_ports
+  set_input_delay {*}$outside -min 0 -add_delay $scan_in_ports
   set_output_delay {*}$outside -max 1000 -add_delay $scan_out_ports
   set_output_delay {*}$outside -min 0 -add_delay $scan_out_ports
 }

@@ -55,13 +55,12 @@ output_ns = [0.0, 0.650]
 load_ff = 10
 
 # Bank group 3 takes scan_in straight from the top's ports, the others from the group upstream 1 ns
-# later, so the budget spans both and counts from the clock pin. Its late end leaves the top 0.5 ns
-# for its route from the port. The segment downstream shifts 1 ns before this one.
+# later, so the budget spans both. Its late end leaves the top 0.5 ns for its route from the port.
+# The segment downstream shifts 1 ns before this one.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
-against = "pin"
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

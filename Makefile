@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all test ci lock bench bench-bank-group clean
+.PHONY: all test ci lock bench bench-bank-group views clean
 
 all: test
 
@@ -28,6 +28,9 @@ bench-bank-group:
 # PHYSICAL FLOW
 -include flow/bank_group/rules.mk
 -include flow/top/rules.mk
+
+# HAND-OFF VIEWS
+-include flow/views.mk
 
 # OWN CHECKS
 -include $(sort $(wildcard flow/checks/*.mk))

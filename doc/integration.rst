@@ -376,9 +376,11 @@ planted in every macro.
 Views
 =====
 
-``make views`` will build the hand-off set of each level in
-``build/views/<design>/``, for ``squilla_wbx`` and ``wbx_bank_group``. The
-target is being written, and the set below is the planned one.
+``make views`` builds the hand-off set of each level in
+``build/views/<design>/``, for ``squilla_wbx`` and ``wbx_bank_group``, from
+the final databases, and ``make check-views`` holds each view to its
+database: pin names, sides and layers, outline, the three corners, SPEF, the
+SDC of each mode and the netlist's ports.
 
 =======  =================================================  ===========================
 view     contents                                           corners or modes
@@ -397,11 +399,15 @@ session, because with several corners loaded every view takes the slow
 clock-to-output. The register files' only Liberty is typical, so every corner
 rests on it with a 10% derate, and its figures are estimates.
 
-Until ``make views`` lands, ``make bg-views`` writes the bank group's LEF, its
-Liberty and SPEF per corner and its netlist to ``build/bank_group/views/``.
-The top has no views yet. The SDC files in ``sdc/`` select their mode from
-``SIGNOFF_MODE`` and take the budget reference (``at_mean_arrival``) from the
-sign-off command's Tcl helper, so they do not load in a tool without it.
+The bank group's LEF and Liberty are the ones the top was built on. The
+top's abstract obstructs M1 to M9 over its outline except its pins, and
+carries VDD and VSS as M9 pins. Its timing model is written in the func mode
+from the port clocks, so the top's own clock insertion delay lies inside its
+arcs (hold on ``wb_data[5]`` is about 465 ps at SS). The SDC files of each
+mode are written out resolved. The sources in ``sdc/`` select their mode
+from ``SIGNOFF_MODE`` and take the budget reference (``at_mean_arrival``)
+from the sign-off command's Tcl helper, so they do not load in a tool
+without it.
 
 Open items
 ==========

@@ -198,9 +198,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # The net must reach the chain's scan_out port through buffers alone
   set net $port_net
   while {[$net getBTerms] eq ""} {
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $group_pin]
-    if {[llength $loads] != 1 || [[lindex $loads 0] getIoType] ne "INPUT"
-        || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       error "stitch: u_bank_group0/scan_out\[$chain\] does not reach a port through buffers alone"
     }
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]

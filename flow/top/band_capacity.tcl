@@ -80,9 +80,13 @@ proc restore_band_capacity {} {
     error "band capacity: no M6 supply strap found, so the slabs between them are unknown"
   }
 
+  # The slabs also keep one gcell clear of the groups' outlines, whose view obstructs M6 up to the
+  # edge outside the bands, so that the gcell that straddles an edge is left as it is
   set regions {}
   foreach area $open_areas {
     lassign $area x0 y0 x1 y1
+    set x0 [expr {$x0 + $gcell}]
+    set x1 [expr {$x1 - $gcell}]
     set blocked {}
     foreach strap $straps {
       lassign $strap sx0 sy0 sx1 sy1

@@ -1,0 +1,319 @@
+=======================
+Closure after S3 and S5
+=======================
+
+The first full pass left the bank group open on static drop (S3) and the top
+open on slack, electrical, clocks, LVS, DRC, drop, levels, equivalence and
+rtl (S5). This record follows each class to its cause and the fix, with the
+runs that show it. The RTL stays at 1dde9ff except for the clock-mux phases
+that the new scan order needs.
+
+Register-file power counted twice
+=================================
+
+The kit's register-file Liberty charges about 1.345 pJ on every edge of
+``rclk`` and ``wclk``. In the functional workload that is 4.98 mW for a
+64x64 macro and 4.99 mW for a 128x64 macro (sign-off's
+``power/instances.tsv`` in S3 and S5: 5.00 mW and 5.01 mW). Sign-off's
+``macro_mw`` then added the specification's 2.5 mW and 3.0 mW on top, so
+each macro counted about 7.5 mW. The own drop script set the specification's
+figure alone and read no macro Liberty.
+
+Both now take the larger of Liberty's figure and the specification's for
+each macro and workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - workload
+     - Liberty
+     - specification
+     - taken
+   * - 64x64
+     - functional
+     - 4.983 mW
+     - 2.5 mW
+     - Liberty
+   * - 64x64
+     - shift
+     - 1.205 mW (clocks at the 5 ns shift period)
+     - 0.1 mW
+     - Liberty
+   * - 128x64
+     - functional
+     - 4.992 mW
+     - 3.0 mW
+     - Liberty
+   * - 128x64
+     - shift
+     - 0.129 mW (leakage, clocks stopped)
+     - 0.1 mW
+     - Liberty
+
+Sign-off's configurations carry no ``macro_mw`` any more. The own script
+reads the macro Liberty and sets only the shortfall where the
+specification's figure is larger. ``set_pdnsim_inst_power`` adds to an
+instance's Liberty power in the currents that the solver uses, although the
+report's total treats it as a replacement. A probe on bank 0's register file
+showed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Liberty read
+     - figure set
+     - report total
+     - macro current
+     - macro node drop
+   * - yes
+     - none
+     - 25.1 mW
+     - 7.13 mA
+     - 5.76 mV
+   * - yes
+     - 4.99 mW
+     - 25.1 mW
+     - 14.26 mA
+     - 11.5 mV
+   * - no
+     - 4.99 mW
+     - 24.7 mW
+     - 7.13 mA
+     - 5.74 mV
+
+The script fails as before when a macro has no figure ("macro
+fakeregfile_64x64 has no power figure").
+
+On the S3 bank group database, with sign-off's feed points, the two agree at
+the register files (5.74 mV against 5.76 mV) and differ in the cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - power
+     - VDD
+     - VSS
+   * - own script (0.5 toggles a period on every input)
+     - 24.65 mW
+     - 7.80 mV (1.115%)
+     - 5.23 mV (0.747%)
+   * - sign-off (simulated throughput workload)
+     - 16.26 mW
+     - 6.61 mV (0.944%)
+     - 4.35 mV (0.621%)
+
+The own script reads about 20% more drop because its random activity gives
+the cells 14.7 mW against 6.3 mW from the simulated workload. We take 20% as
+the stated margin between the two on one database.
+
+Where the drop builds up
+========================
+
+We read sign-off's node data and cut one layer's resistance to 1% at a time
+in the own script's analysis.
+
+* At bank 0's register file most of the drop lies in M6. Each M6 row over
+  the macro has one M7 crossing, and 1.44 mA a row flows 3.4 um along the
+  0.288 um strap at about 4 mV. The macro's M4 bars come second.
+* At the pin edge inside the reserved bands the rows are fed over the
+  0.12 um M5 straps alone, and these carry most of the drop.
+* The mirrored east groups were worse than sign-off saw (9.44 mV VDD), since
+  the top's nearest VDD strap stood 9.72 um from their back edge instead of
+  8.1 um. Sign-off's feed points were the west pattern.
+* At the top, sign-off takes a block's current from the centre of each of
+  its M6 supply pins, and the VSS drop at bank group 2 (14.1 mV) built up on
+  the way to those points.
+
+Options, own script, functional, worst node in mV, grid rebuilt on a copy
+of the S3 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - VDD west
+     - VDD east
+     - VSS west
+     - VSS east
+   * - as built
+     - 7.80
+     - 9.44
+     - 5.23
+     - 5.10
+   * - core M5 at 2.7 um pitch
+     - 5.74
+     - 9.44
+     - 3.59
+     - 3.44
+   * - M6 0.576 um wide
+     - 7.20
+     - 7.07
+     - 4.88
+     - 4.82
+   * - both
+     - 4.46
+     - 6.45
+     - 3.25
+     - 3.26
+   * - M5 at 2.7 um, top M7 alike in both orientations, straps over the
+       register files and a VSS strap beside the centre line (taken)
+     - 4.34
+     - 4.34
+     - 3.29
+     - 3.29
+
+The grid now has:
+
+* bank group: core M5 straps at 2.7 um instead of 5.4 um, which take 14% of
+  the M5 tracks in the logic area instead of 7%;
+* top: a grid of its own for the mirrored east groups, so that every group
+  sees its M7 straps at the same distances from its back edge, two more
+  straps across the register files (VDD 4.32 um, VSS 5.12 um from the back
+  edge) and a VSS strap beside the group's centre line, about 30 of the
+  950 M7 tracks over a group.
+
+With that grid sign-off read 0.536% VDD and 0.397% VSS on the bank group
+(S3's database with the new grid, not routed). The own script read the top
+at 1.500% VDD and 1.486% VSS (was 1.503% and 2.205%). Against 2.4% for the
+two levels together (3% at 1.25 times the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - VDD, group + top
+     - VSS, group + top
+   * - before, functional
+     - 1.349 + 1.503 = 2.85%
+     - 0.747 + 2.205 = 2.95%
+   * - after, functional
+     - 0.620 + 1.500 = 2.12%
+     - 0.470 + 1.486 = 1.96%
+   * - before, shift
+     - 0.326 + 0.379 = 0.71%
+     - 0.229 + 0.559 = 0.79%
+
+These figures rest on the earlier routed databases with the grid rebuilt.
+The routed figures of the new runs follow below.
+
+Pin strips
+==========
+
+The bank group's abstract left a 0.3 um strip along its pin edge open, and
+the group's own router had put 1,509 shapes there (S5: 12 LVS shorts, six
+DRC rules). The abstract now obstructs the whole outline on M1 to M5, and on
+M6 outside the bands, leaving only the pins open with one spacing around
+them. The bank group's floorplan blocks a strip 0.384 um deep along the pin
+edge on M1 to M6, except each pin's own track, so its router reaches each pin
+from inside along that track. One script writes the abstract for both
+levels.
+
+The floorplan check reads the abstract written from the placed bank group
+and holds its coverage layer by layer. With one M3 rectangle removed it
+fails as it must::
+
+    FAIL: abstract covers the outline on M3 (7446.8808 um2 open)
+    pass: abstract covers the outline on M4 (0.0000 um2 open)
+
+Scan order
+==========
+
+Each chain now runs from ``scan_in`` through bank groups 3, 2, 1 and 0 to
+the top's own segment and ``scan_out``. Bank group g shifts on
+``shift_clk{g+1}`` and the top on ``shift_clk0``, so every hop still runs
+from a later phase to an earlier one. Stitching rewires only the top's own
+flops, and the scan ports are the only inserted pins. A reviewer who saw only
+the requirements and the changed plan found one serious and four minor
+points (C1 to C5 in the design review).
+
+The first trial gave the bank group's ``scan_in`` a shift budget of 0 ns
+counted from its clock pin. Its hold repair then put about 490 ps of
+buffers at SS in front of each first scan flop, and the same paths missed
+the functional budget of 550 ps at global route::
+
+    Startpoint: scan_in[15] (input port clocked by core_clk)
+    Endpoint: g_result[6].data_q[55]$_DFF_P_
+                             -16.2   slack (VIOLATED)
+
+The budget now counts from the group's mean clock arrival like every other
+bank-group budget, and the top counts its ``scan_in`` ports from bank group
+3's clock pin, so the top's hold repair puts the insertion delay between the
+ports and the group, where the ports' functional budget is 444 ps.
+
+Flat timing
+===========
+
+The flat script counted the core clock's port budgets from a register inside
+a bank group. While the top's constraints are read, the bank groups'
+registers are now left out of the mean arrival, as in sign-off, where each
+bank group is one block. On T13's netlists and S5's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - before
+     - after
+     - sign-off (S5)
+   * - func, SS, hold
+     - -43.2 ps
+     - -7.6 ps
+     - -9.1 ps on the same input path
+   * - func, FF, hold
+     - -20.2 ps
+     - -20.2 ps (the scan hop, not a port path)
+     - -20.2 ps
+
+Hold and slew before routing
+============================
+
+The flow's constraints now carry the shift-mode port budgets beside the
+functional ones, so the repair at the clock tree and at global route answers
+every mode's budgets at SS and FF. On T13 the routed clock arrivals moved by
+up to 39 ps from their placement estimates, and the worst functional hold
+miss at FF (a scan hop) lost 30 ps between the clock-tree stage and the
+extracted route.
+
+* Trial T14a repaired hold to 30 ps at the clock tree. The repair found 5,314
+  endpoints, inserted 6,812 buffers and stopped at the 20% cap::
+
+      [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+      [INFO RSZ-0032] Inserted 6812 hold buffers.
+      [ERROR RSZ-0060] Max buffer count reached.
+
+  That is about 14% of the cell area against the 8% limit.
+* The clock-tree stage now repairs to 12 ps (3,254 buffers, 6.16% of the cell
+  area, worst hold at FF +7.4 ps after the repair) and global route to 10 ps.
+  The routed ECO takes what routing moves further.
+* Register clock pins over 60 ps of slew at the slow corner get a buffer
+  beside them at the clock-tree stage. T14 buffered three nets: the five
+  shift-phase registers (70.1 to 70.5 ps), ``bank_stage_fp[1]`` (105.8 ps)
+  and ``answer_valid[3]`` (60.1 ps).
+* Global route repairs slew with a 20% margin instead of 10%.
+
+Trial T14b stopped in the first global route::
+
+    [ERROR GRT-0183] Net net140: heap underflow during 3D maze routing.
+
+The router had read 22,975,393 M6 resources against 2,464,979. The region
+adjustment that restores the bands' M6 capacity wrapped below zero in the
+gcells that straddle a bank group's edge, which the new abstract obstructs on
+M6 up to the edge. With the slabs one gcell clear of the outlines M6 reads
+-16.1% as on T13, and the route ends with no overflow.
+
+Routed ECO
+==========
+
+The ECO stage no longer holds other nets as special wires. It repairs on the
+routed database from its extracted parasitics, starts an incremental global
+route, destroys the wires of each net whose pins changed or moved, ends the
+incremental route and runs the detailed router, and it fails when a net that
+had wires, or one that it rerouted, has none. A trial on T13's database
+(new constraints on the old netlist, so its shift figures mean nothing)
+inserted 385 hold buffers and two clock leaf buffers and routed 774 nets
+again. The detailed router works on the whole die: at 4 threads its first
+pass reached 50% with 1,726 violations in 63 minutes, at 29.5 GB, and was
+stopped when the machine ran short of memory for the closure runs. The
+method has not yet been seen to converge.

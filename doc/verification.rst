@@ -298,6 +298,20 @@ an error on a missing file, an unparsed report or an unknown value.
    * - target
      - what it checks
      - seen to fail on
+   * - ``bg-check``
+     - the placed bank group against the floorplan and scan targets: outline,
+       utilization, keep-outs, pin sides and layers, the reserved M6 bands,
+       scan flops; and its abstract, written from the placed block, covers
+       the outline on M1 to M5 and on M6 outside the bands with obstructions
+       and pins, leaving every signal pin open. In CI.
+     - an abstract with one M3 rectangle removed (7,447 um2 open)
+   * - ``check-views``
+     - each level's hand-off views against its database: pin names, sides
+       and layers, outline, Liberty of SS, TT and FF with every signal pin,
+       SPEF per corner, SDC per mode, the netlist's ports; the top's copy of
+       the bank group abstract against the master it placed
+     - a top LEF with one pin moved to the other edge, a bank group LEF
+       without its clock pin, a missing SDC
    * - ``scan-sim-bank-group``, ``scan-sim-top``
      - Icarus on the netlists written from the databases, with the kit's cell
        models. From an unknown divider state and one parking pulse, two loads
@@ -328,16 +342,19 @@ an error on a missing file, an unparsed report or an unknown value.
    * - ``ir-bank-group``, ``ir-top``
      - static drop of the functional and the shift workloads per rail, at the
        workload's power against the level's share (the shares already carry
-       the factor of 1.25). The bank group is fed where the top's M7 straps
-       cross its M6 pins, the top at its bumps.
+       the factor of 1.25). Each macro takes the larger of its Liberty power
+       at the workload's activity and the specification's figure. The bank
+       group is fed where the top's M7 straps cross its M6 pins, the top at
+       its bumps.
      - a lowered limit, a removed M9 strap, cells on no supply net
    * - ``flat-timing``
      - sta with both levels' final netlists and each copy's extracted
        parasitics, one session for each mode and corner, under the top's
        constraints; every driver with a load must carry parasitics (drivers
        with no load, such as the tree builder's dummy loads, are listed and
-       passed over); the report names the register from which each clock's
-       port budgets count
+       passed over); the port budgets count from the top's own registers, as
+       in sign-off, and the report names the register from which each clock's
+       budgets count
      - parasitics of the wrong design (13,421 unannotated drivers; with the
        load filter, a report whose list and count disagree)
 

@@ -317,3 +317,51 @@ again. The detailed router works on the whole die: at 4 threads its first
 pass reached 50% with 1,726 violations in 63 minutes, at 29.5 GB, and was
 stopped when the machine ran short of memory for the closure runs. The
 method has not yet been seen to converge.
+
+Bank group route with the new grid and strip (R18)
+==================================================
+
+R18 took the bank group from synthesis through the new floorplan (M5 straps
+at 2.7 um, pin-strip blockages) to detailed routing. The clock tree closed
+with setup +21.9 ps and hold +9.1 ps (hold buffers 5.00% of the cell area),
+and global route with setup -1.7 ps at SS, hold +12.0 ps at FF and no
+overflow. The detailed router did not converge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - R16 (old grid, no strip)
+     - R18
+   * - 0
+     - 14,084
+     - 17,297
+   * - 1
+     - 3,804
+     - 5,995
+   * - 2
+     - 3,413
+     - 1,670
+   * - 3
+     - 272
+     - 1,622
+   * - 4
+     - 1
+     - 1,618
+
+It was stopped after the fifth pass. The router writes its marker report only
+at its end, so the markers' rules and places are not known. What was read:
+
+* Pin access is as on R16: every signal pin of the block has access points,
+  and the register files' pins have planar access only (208 points, as
+  before).
+* Global route shows the denser M5 grid's cost: M3 resources fell from
+  183,414 to 175,222, M4 from 183,498 to 178,833 and M5 from 179,969 to
+  167,632, at much the same demand (M3 65% used). Every M5 strap brings an
+  M2 to M5 via stack at each rail, which takes M3 and M4 tracks.
+
+The next run keeps the core M5 straps at 5.4 um and mends the drop where it
+builds up instead: in the rows inside the reserved bands, which only M5
+feeds, and at the pin edge, where pdngen dropped the via stacks of the last
+VDD strap in eight band rows (PDN-0195). It writes the router's markers after
+every pass, so that a pass that stalls shows its rules.

@@ -16,6 +16,11 @@ run from R15 and T7 on, and closure starts from it. A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded here with
 it. From the freeze on, CI runs coverage with the bench.
 
+The scan-order change of the closure moves the six clock muxes' shift inputs
+(bank group g on ``shift_clk{g+1}``, the top on ``shift_clk0``), because the
+chain now runs through the bank groups first and the top's own segment last
+(runs/closure.rst, "Scan order"). Runs from T14 on build that RTL.
+
 Run table
 =========
 
@@ -319,3 +324,47 @@ Run table
      - routing passes; LVS open: 12 shorts
      - as T13
      - top_signoff.rst
+   * - R17
+     - bank group
+     - 1dde9ff
+     - global route; stopped before detailed routing (scan_in budget counted from the clock pin)
+     - -16.2 ps (GR, scan_in into its first flop)
+     - -24.6 ps
+     - -10.4 ps (shift)
+     - 0
+     - not routed
+     - 3,536.0 um2 at the clock tree, hold buffers 5.35%
+     - closure.rst
+   * - R18
+     - bank group
+     - 1dde9ff
+     - detailed routing, stopped after five passes at 1,618 violations (17,297, 5,995, 1,670, 1,622, 1,618)
+     - -1.7 ps (GR)
+     - -1.7 ps
+     - +12.0 ps (GR)
+     - 0
+     - 1,618 (router, not converging)
+     - 3,523.2 um2 at the clock tree, hold buffers 5.00%
+     - closure.rst
+   * - T14a
+     - top
+     - 4823303
+     - clock tree, stopped by RSZ-0060 (hold margin 30 ps, 6,812 buffers)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst
+   * - T14b
+     - top
+     - 4823303
+     - first global route, stopped by GRT-0183 (M6 capacity wrapped below zero beside the bank groups)
+     - +15.9 ps (clock tree)
+     - 0
+     - +7.4 ps (clock tree)
+     - n/a
+     - n/a
+     - 3,849.7 um2, hold buffers 6.16%
+     - closure.rst

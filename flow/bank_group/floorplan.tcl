@@ -124,9 +124,12 @@ puts "M6 bands (um): $bands"
 
 # POWER GRID
 # pdngen cuts the M6 straps, and so the supply pins, at the band obstructions. The rows inside a
-# band are fed over M5 alone, so the M5 straps run at half the M6 pitch. At the full pitch the
-# worst functional drop sat at the pin edge in the south band (7.80 mV VDD, 5.23 mV VSS), and at
-# half the pitch it is 5.74 mV and 3.59 mV (own drop script, grid rebuilt on the S3 database).
+# band are fed over M5 alone, and the worst functional drop sat there at the pin edge, where
+# pdngen leaves out the last strap's via stacks in eight band rows (PDN-0195), and by the back
+# edge. One more M5 pair near each edge takes it from 7.80 to 5.07 mV VDD (own drop script, grid
+# rebuilt on the S3 database). M5 straps at half the pitch everywhere read 4.34 mV, but took 5% of
+# the M3 and 7% of the M5 routing resources with their via stacks, and the detailed route of R18
+# stalled at 1,618 violations.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -135,7 +138,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7 -number_of_straps 1
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 58.05 -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

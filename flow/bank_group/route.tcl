@@ -20,8 +20,10 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M6 -clock M4-M6
+# The markers are written after every pass, so that a pass that stalls shows its rules
 detailed_route \
   -output_drc $report_dir/5_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -save_guide_updates \
   -verbose 1
 

@@ -365,3 +365,37 @@ builds up instead: in the rows inside the reserved bands, which only M5
 feeds, and at the pin edge, where pdngen dropped the via stacks of the last
 VDD strap in eight band rows (PDN-0195). It writes the router's markers after
 every pass, so that a pass that stalls shows its rules.
+
+Grid variants after R18, own script, functional, on the S3 database with the
+new top feeds (M5 straps at 5.4 um unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD
+     - VSS
+   * - as built
+     - 7.80 mV (1.115%)
+     - 5.23 mV (0.747%)
+   * - M5 at 2.7 um everywhere (R18)
+     - 4.34 mV (0.620%)
+     - 3.29 mV (0.470%)
+   * - one more pair by the pin edge
+     - 5.11 mV (0.730%)
+     - 4.34 mV (0.620%)
+   * - three more pairs by the pin edge
+     - 5.10 mV (0.729%)
+     - 4.33 mV (0.619%)
+   * - one more pair by each edge (taken)
+     - 5.07 mV (0.725%)
+     - 4.22 mV (0.603%)
+   * - as taken, and one pair in the middle
+     - 5.04 mV (0.720%)
+     - 4.13 mV (0.590%)
+
+With a pair by each edge the worst nodes lie in band rows, by bank 1's
+register file and near the west edge. The own script reads about 20% more
+than sign-off on one database, so sign-off should read near 0.6%; that has
+not been run.
+

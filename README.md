@@ -13,22 +13,36 @@ and the bank-group partition `wbx_bank_group`, placed four times.
 
 ![Routed top level, run T13](runs/top_routed.png)
 
-The design is **not signed off**. The bank group is routed and its whole
-sign-off run (S3) ends SIGNOFF OPEN, with the static drop of its supply over
-its share. The top is routed with 0 router violations, and its final database
-keeps the router's patches (T13). Its whole sign-off run (S5) misses hold in
-every mode and slew on 22 pins, since the routed ECO that mends them has not
-converged yet, one clock pin's slew, 12 LVS shorts where the top's wires cross
-the bank groups' own metal in their pin strips, and the static drop; the
-failing drc markers lie on the same crossings. Three items are rows whose
-reason starts with 'tool:', since the sign-off command cannot serve them:
-bank group 3's scan inputs under equiv and rtl, where the scan shift
-simulation through every chain stands in, and the bank groups' n-wells under
-lvs, where the bank group's own run on the same GDS file stands in.
-`signoff/pending` lists every open item with its figure. S5 itself ends
-SIGNOFF FAIL on a stale pending row (routing, which passes all its own items)
-and on the top's figures not yet recorded in runs/signoff.csv.
-The RTL is frozen at commit 1dde9ff, from which closure starts.
+The design is **not signed off**. The last whole sign-off runs are S3 (bank
+group, SIGNOFF OPEN on static drop) and S5 (top, open on slack, electrical,
+clocks, LVS shorts, DRC, static drop and levels, and on equiv and rtl by
+'tool:' rows). Closure work since then has landed in the flow but not yet in
+a routed database:
+
+- the register files' power is counted once (Liberty's figure, which is above
+  the specification's), and the grid of both levels is mended where the drop
+  builds up;
+- the bank group's abstract covers its whole outline but the pins, and its
+  own routing keeps out of the strip along its pin edge, which removes the
+  cause of S5's LVS shorts and DRC markers;
+- the scan chains run through bank groups 3 to 0 first and the top's own
+  segment last, so stitching touches only the top's own flops (reviewed as
+  C1 to C5 in the design review);
+- the top's flow repairs hold against every mode's budgets with margins that
+  allow for routing, buffers long clock leaves at the tree, and its ECO
+  routes only the nets it changes;
+- flat timing counts the port budgets from the top's own registers;
+- `make views` builds and checks the hand-off views, and doc/integration.rst
+  holds the integration notes.
+
+The bank group's detailed route with M5 straps at half pitch (R18) stalled at
+1,618 violations, and the grid now adds a strap pair by each edge instead.
+The top was taken to the clock tree and global route on the new abstract
+(T14). Neither level has a new final database, so the figures below are still
+those of S3, S5 and T13 unless a row says otherwise. `signoff/pending` lists
+every open item with its figure, and runs/closure.rst records the closure
+work. The RTL is frozen at commit 1dde9ff except for the clock muxes' shift
+phases that the new scan order needs (commit 4823303).
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -49,13 +63,13 @@ The RTL is frozen at commit 1dde9ff, from which closure starts.
 | bank group starting utilization | 46% | 46.1% (55.8% routed) | own check on R16 |
 | SLVT share | at most 32% of cells | bank group 0%, top 14.0% | own check on R16 and T13 |
 | hold buffers | under 8% of cell area | bank group 5.34%, top 3.24% | own check on R16 and T13 |
-| static drop, functional, bank group share | 0.8% | 1.233% VDD (sign-off, fed at the top's straps), 0.751% VSS (own check) | S3, own check on R16 |
-| static drop, functional, top share | 1.6% | 1.629% VDD, 2.009% VSS (sign-off); 1.204% VDD, 1.771% VSS (own check) | S5, own check on T13 |
+| static drop, functional, bank group share | 0.8% | 1.233% VDD (sign-off, fed at the top's straps), 0.751% VSS (own check); with the new grid on the same database 0.725% VDD and 0.603% VSS (own script, not routed) | S3, own check on R16, runs/closure.rst |
+| static drop, functional, top share | 1.6% | 1.629% VDD, 2.009% VSS (sign-off); 1.204% VDD, 1.771% VSS (own check); with the new grid on the same database 1.500% VDD and 1.486% VSS (own script, not routed) | S5, own check on T13, runs/closure.rst |
 | static drop, shift | 0.8% and 1.6% | bank group 0.244%, top 0.241% VDD and 0.355% VSS | own check on R16 and T13 |
-| power of the throughput run, bank group | | 21.3 mW (15.0 mW in the register files, 2.5 mW each added to their Liberty power) | S3 |
+| power of the throughput run, bank group | | 21.3 mW with 2.5 mW a register file added to its Liberty power (S3); 16.26 mW with Liberty's figure alone, as sign-off now counts it | S3, ir run on S3's database (runs/closure.rst) |
 | scan shift, every chain | passes | passes on the routed bank group and on the final top with it (16 chains, 38,294 scan-out bits) | own check on T13, runs/own_checks.rst |
 | BIST on the netlists, ten macros, planted faults | passes | passes on the routed bank group and the final top | own check on T13, runs/own_checks.rst |
-| flat timing across both levels | no negative slack | setup passes (+7.1 ps func SS); hold -43.2 ps func SS (port budgets counted from a bank-group register, see runs/top_signoff.rst), -20.2 ps func FF, -11.1 ps shift FF | own check on T13 with S5's and S3's parasitics |
+| flat timing across both levels | no negative slack | setup passes (+7.1 ps func SS); hold -7.6 ps func SS and -20.2 ps func FF with the port budgets counted from the top's registers; shift, capture and mbist not rerun with that reference | own check on T13 with S5's and S3's parasitics, runs/closure.rst |
 
 Figures that rest on the macros' typical-only Liberty and the register files'
 stated power are estimates.
@@ -73,7 +87,7 @@ stated power are estimates.
 | `flow/checks/` | make rules of the own checks |
 | `scripts/` | the floorplan and scan check, the own checks' scripts, the CI driver |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the locked limits; `pending` lists every open item with its figure |
-| `doc/` | specification, interface, design review, protocol models, verification |
+| `doc/` | specification, interface, integration notes, design review, protocol models, verification |
 | `runs/` | run table and a record of each run that decided something |
 
 ## Tools
@@ -92,7 +106,8 @@ packages. Only the ASAP7 kit is used, read in place.
 | `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (nine runs, 3.7 s of simulation) |
 | `make model` | the Murphi models (outside CI, about 2.5 minutes) |
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |
-| `make bg-gds`, `make bg-views` | bank group to GDS, and its hand-off views (LEF, Liberty and SPEF per corner, netlist) |
+| `make bg-gds`, `make bg-views` | bank group to GDS, and its own views (LEF, Liberty and SPEF per corner, netlist) |
+| `make views`, `make check-views` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/views/`, and their check against the databases |
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-gds` | top level through the clock tree, its global route, detailed route, and final database and GDS |
 | `make scan-sim-bank-group`, `make scan-sim-top` | scan shift simulation of the netlists |
 | `make four-state`, `make bist-netlist` | four-state simulation after reset, BIST of all ten macros on the netlists |

@@ -9,9 +9,10 @@ register once and copying it to every port that asked. It is built in ASAP7
 for 900 MHz at the SS corner (0.63 V, 100 C), as the top level `squilla_wbx`
 and the bank-group partition `wbx_bank_group`, placed four times.
 
-![Routed bank group, run R16](runs/bank_group_routed.png)
+<img src="runs/top_routed.png" width="800" alt="Routed top level, run T13">
 
-![Routed top level, run T13](runs/top_routed.png)
+The routed top of run T13, with the four bank groups against the west and east
+edges; runs/ also holds the routed bank group (R16) and both placed levels.
 
 The design is **not signed off**. The last whole sign-off runs are S3 (bank
 group, SIGNOFF OPEN on static drop) and S5 (top, open on slack, electrical,

@@ -399,3 +399,26 @@ register file and near the west edge. The own script reads about 20% more
 than sign-off on one database, so sign-off should read near 0.6%; that has
 not been run.
 
+R19 took the bank group with that grid to global route: setup +10.4 ps at
+SS, hold +8.6 ps at FF, no overflow, and M3, M4 and M5 resources of 180,966,
+182,796 and 176,884 (R16: 183,414, 183,498 and 179,969; R18: 175,222,
+178,833 and 167,632). Its detailed route had not started when the session
+ended.
+
+Scan shift in the new order
+===========================
+
+The scan shift simulation ran on the stitched top of T14 with R18's stitched
+bank group in each of the four places, in the new segment order and phases
+(bank group g on phase g+1, the top on phase 0), from an unknown divider
+state with the parking pulse and two loads back to back::
+
+    load A: 1192 shifts, 0 stage mismatches
+    load B while A unloads: 2384 shifts, 0 stage mismatches
+    flush while B unloads: 3576 shifts, 0 stage mismatches
+    FIGURE scan_out_bits_checked 38294
+    SCAN SHIFT PASS
+
+These are stitched, not final, netlists: the clock tree and the routed
+delays are not in them.
+

@@ -368,3 +368,25 @@ Run table
      - n/a
      - 3,849.7 um2, hold buffers 6.16%
      - closure.rst
+   * - R19
+     - bank group
+     - 1dde9ff
+     - global route (M5 straps at 5.4 um with a pair by each edge); detailed routing not started
+     - +10.4 ps (GR)
+     - 0
+     - +8.6 ps (GR)
+     - 0
+     - not routed
+     - 3,524.1 um2 at the clock tree, hold buffers 5.02%
+     - closure.rst
+   * - T14
+     - top
+     - 4823303
+     - scan stitch in the new order (16 chains, 3,890 flops), clock tree (3 leaf buffers, hold repaired to 12 ps), global route with no overflow; hold top-up at global route still running at the end of the session
+     - +15.9 ps (clock tree)
+     - 0
+     - +7.4 ps (clock tree)
+     - 0 (before repair)
+     - not routed
+     - 3,849.7 um2 at the clock tree, hold buffers 6.16%
+     - closure.rst

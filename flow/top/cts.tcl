@@ -492,7 +492,7 @@ puts "cts: $leaf_buffers clock leaf buffers"
 # the clock arrivals moved by up to 39 ps from their placement estimates, a scan hop lost 30 ps of
 # hold at the fast corner and 154 endpoints missed there. A margin of 30 ps asked for more than
 # 6,812 buffers (RSZ-0060, trial T14a), about 14% of the cell area, so hold is repaired to 12 ps
-# here, to 10 ps again at global route, and the routed ECO takes the few that routing moves further.
+# here, to 3 ps again at global route, and the routed ECO takes the few that routing moves further.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 20

@@ -31,12 +31,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # Each hold buffer has the router route its nets again and legalise the die's rows over the whole
 # die: with a margin of 10 ps the repair ran 45 minutes on 680 endpoints and had not ended (stack
 # samples showed the router's overflow and congestion passes and the legaliser's grid set-up
-# under the repair's parasitics update). The clock-tree stage already repaired hold to 12 ps with
-# placement parasitics, so this stage mends what the routes' parasitics push below 10 ps, with two
-# router passes an update; the incremental route after the repair shows what overflow is left.
+# under the repair's parasitics update). With two router passes an update, a margin of 10 ps still
+# ran over two hours on 788 endpoints on T14, in one thread. The clock-tree stage already repaired
+# hold to 12 ps with placement parasitics, so this stage mends only what the routes' parasitics
+# push below 3 ps; the incremental route after the repair shows what overflow is left, and the
+# routed ECO takes the rest.
 puts "hold repair from [clock format [clock seconds] -format %H:%M:%S]"
 grt::set_congestion_iterations 2
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -hold -hold_margin 3 -max_buffer_percent 20
 grt::set_congestion_iterations 50
 puts "hold repair until [clock format [clock seconds] -format %H:%M:%S]"
 global_route -start_incremental

@@ -285,8 +285,11 @@ extracted route.
 
   That is about 14% of the cell area against the 8% limit.
 * The clock-tree stage now repairs to 12 ps (3,254 buffers, 6.16% of the cell
-  area, worst hold at FF +7.4 ps after the repair) and global route to 10 ps.
-  The routed ECO takes what routing moves further.
+  area, worst hold at FF +7.4 ps after the repair). At global route T14 found
+  788 endpoints under 10 ps, and that repair, which routes the design's dirty
+  nets again after each buffer in one thread, had run for over two hours when
+  the session ended. Global route now tops up to 3 ps, as on T13, and the
+  routed ECO takes what routing moves further.
 * Register clock pins over 60 ps of slew at the slow corner get a buffer
   beside them at the clock-tree stage. T14 buffered three nets: the five
   shift-phase registers (70.1 to 70.5 ps), ``bank_stage_fp[1]`` (105.8 ps)

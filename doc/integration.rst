@@ -298,16 +298,16 @@ order  segment                                  shift clock     flops in chain k
 2      bank group 2                             ``shift_clk3``  as bank group 3
 3      bank group 1                             ``shift_clk2``  as bank group 3
 4      bank group 0                             ``shift_clk1``  as bank group 3
-5      the top's own, core flops before AHB     ``shift_clk0``  set by the top's new stitch
+5      the top's own, core flops before AHB     ``shift_clk0``  242 to 252 (T14's stitch)
 =====  =======================================  ==============  ================================
 
-The bank-group lengths are those of the routed bank group (R16), as its stitch
-lists them in ``build/bank_group/scan_chains.txt``. The four groups are one
-netlist, so all four have them. The top's segment now sits between bank group
-0 and the ``scan_out`` ports. Its lengths come from the stitch in this order,
-which ``make top-stitch`` writes to ``build/top/scan_chains.txt``. The copy in
-``build/`` predates the change of order, so we give no top or total lengths
-here. The TAP and the divider ring are not scanned. Every stage takes the
+The bank-group lengths are those of the stitched bank group (R16 and R18
+alike), as its stitch lists them in ``build/bank_group/scan_chains.txt``. The
+four groups are one netlist, so all four have them. The top's segment sits
+between bank group 0 and the ``scan_out`` ports, and T14's stitch writes its
+lengths to ``build/top/scan_chains.txt``. The longest chain has 1,192 stages.
+These figures follow the stitch and may move by a few flops in the final
+databases. The TAP and the divider ring are not scanned. Every stage takes the
 previous stage's QN on its scan input, so the data is inverted at every stage,
 and the pattern files must follow this.
 
@@ -337,8 +337,8 @@ macros' read and write enables are held low while ``scan_en`` is high. The
 full rules are in "Squilla-WBX specification", section "Scan", and
 "Squilla-WBX interface", section "Scan shift". The scan shift simulation
 (``make scan-sim-top``) shifts two loads through every chain of the netlists
-from an unknown divider state. Its last pass, on T13, was on the earlier
-chain order.
+from an unknown divider state. In the new order it passed on the stitched
+netlists of T14 and R18 (38,294 ``scan_out`` bits), not yet on final ones.
 
 Memory BIST
 ===========

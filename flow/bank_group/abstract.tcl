@@ -56,13 +56,15 @@ if {![llength $bands]} {
 
 # PINS
 # Every pin stays open with one spacing around it, so that the top's wire onto it or its via onto a
-# supply pin meets no obstruction
+# supply pin meets no obstruction. The router counts an obstruction as wide metal, so the spacing is
+# the layer's wide-metal one (0.072 um on M4 to M6); the block's own metal stays as far away, since
+# its pin access strip keeps the same spacing around each pin.
 set openings {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      set spacing [$layer getSpacing]
+      set spacing [$layer getSpacing [expr {$width + $height}] [expr {$width + $height}]]
       if {[$bterm getSigType] ni {POWER GROUND} && [$box xMax] != [$die xMax]} {
         error "abstract: pin [$bterm getName] does not reach the east edge"
       }

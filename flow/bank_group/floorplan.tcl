@@ -262,7 +262,10 @@ foreach bterm [$block getBTerms] {
 # PIN ACCESS STRIP
 # The abstract blocks the whole outline up to the pins, so the top's wires stop at the pin edge.
 # Our own routing keeps out of a strip along that edge as well, except along each pin's own track
-# on its own layer, or the top's wire onto a pin would meet our metal beside it.
+# on its own layer, or the top's wire onto a pin would meet our metal beside it. The router counts a
+# blockage as wide metal, so each pin's corridor keeps the wide-metal spacing of its layer (0.072 um
+# on M4 to M6 against 0.024 to 0.032 for minimum metal): with the minimum spacing, every wire onto a
+# pin broke the spacing table against the strip (run R20, 1,557 markers along the pin edge).
 set strip_layers {M1 M2 M3 M4 M5 M6}
 set strip_depth 0.144
 set pin_edge $width
@@ -272,7 +275,8 @@ foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
-      set spacing [expr {double([$layer getSpacing]) / $dbu}]
+      set wide [expr {round(($width + $height) * $dbu)}]
+      set spacing [expr {double([$layer getSpacing $wide $wide]) / $dbu}]
       set pin_edge [expr {min($pin_edge, double([$box xMin]) / $dbu)}]
       dict lappend corridors [$layer getName] \
         [list [expr {double([$box yMin]) / $dbu - $spacing}] [expr {double([$box yMax]) / $dbu + $spacing}]]

@@ -229,6 +229,28 @@ survive:
        a run is granted only after all of them have, so no input sequence
        reaches it.
 
+The bank group's own sign-off runs draw their mutants from the bank group's
+modules and judge them through the top's bench (runs S6 and S7 on the routed
+database of R21). Both passed the mutant bars, and two mutants survived both
+draws. Neither has a better test yet; both stay open here:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - status
+   * - ``younger[k+1] | candidate[k+1]`` in the write queue's age chain
+       (``wbx_write_queue``, ``g_bank[1]``'s queue, ``younger[6]`` stuck
+       at 0)
+     - Survives the whole bench. Not analysed yet: a run that fills bank 1's
+       queue past position 6 with an older entry waiting behind a younger
+       one would be the test to write.
+   * - ``~running`` in the logic of ``bist_done`` of the March BIST
+       (``u_bist.running`` stuck at 0 there)
+     - Survives the BIST runs. Not analysed yet: a check of ``bist_done``
+       in the cycles while a run is still going would be the test to write.
+
 Known weaknesses
 ----------------
 

@@ -141,3 +141,87 @@ Every other check passed as in S1. The main figures are in
 ``runs/signoff.csv``. Setup slack is +6.1 ps at SS and hold +9.1 ps at FF,
 with little room for the 4 to 6 ps that flat timing may take from hold inside
 a block.
+
+S6 and S7: R21, after the closure
+=================================
+
+R21 is the bank group rebuilt from the committed files with the closure's
+grid, pin strip and abstract (runs/closure.rst, "R21"): detailed routing with
+no violation, no ECO repair, GDS by KLayout. ``signoff run
+signoff/wbx_bank_group.toml -j 8 --record``, 8 jobs, beside the top's global
+route in one thread.
+
+S6 (20 minutes) passed every check but ir, which failed only on its pending
+row: the static drop had fallen to 0.640% on VDD (4.48 mV, at a clock buffer
+of ``g_result[3]``, at 59.94, 16.47 um) and 0.408% on VSS (2.86 mV), against
+the bank group's share of 0.8%, with the register files counted once. The row
+was removed, and S7 ran the whole check again (18 minutes)::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        12 of 12 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   25 of 25 items passed
+    PASS  corners      17 of 17 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       20 of 20 items passed
+    PASS  constrained  33 of 33 items passed
+    PASS  sdc          38 of 38 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: setup_slack_ns=0.010745 hold_slack_ns=0.00994 power_mw=16.292
+      cell_area_um2=3542.7 die_area_um2=7446.9 wire_length_um=1.9592e+05
+    SIGNOFF PASS wbx_bank_group: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+Both runs wrote their figures to runs/signoff.csv; S7's stand there. The drc
+check ran its deck on 36 of the die's 91 windows, as it draws them, and left
+13,155 markers in 14 rules that stock blocks break too unjudged. The mutant
+check passed its bars with two survivors, which doc/verification.rst lists as
+open.
+
+Own checks on R21's final database, after S7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim-bank-group``
+     - SCAN SHIFT PASS: 16 chains, longest 236 stages, 708 shifts, 7,582
+       scan-out bits, 0 errors
+   * - ``make targets-bank-group``
+     - pass: starting utilization 46.1%, SLVT 0 cells, hold buffers 2,662
+       (194.2 um2, 5.48% of 3,542.7 um2), 22,568 logic cells, 55.9%
+   * - ``make ir-bank-group``, functional
+     - pass: VDD 5.24 mV (0.749%), VSS 4.33 mV (0.619%) at 24.66 mW; at 1.25
+       times the workload 0.936% and 0.774% against 1.0%
+   * - ``make ir-bank-group``, shift
+     - pass: VDD 1.34 mV (0.191%), VSS 1.39 mV (0.199%) at 6.27 mW
+
+The own drop script counts 24.66 mW where sign-off counts 16.29 mW on the same
+database, and reads the drop 17% higher on VDD (0.749% against 0.640%); its
+activity is its own functional workload of eight writes and ten reads a cycle
+on random data, while sign-off's comes from its bench run.

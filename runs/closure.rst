@@ -408,6 +408,99 @@ SS, hold +8.6 ps at FF, no overflow, and M3, M4 and M5 resources of 180,966,
 178,833 and 167,632). Its detailed route had not started when the session
 ended.
 
+R20: the stall's cause, the pin strip's spacing
+===============================================
+
+R20 rebuilt the bank group from the committed files on a new machine (commit
+d727255, 8 threads). Every stage up to global route repeated R19 exactly: 2,424
+hold buffers at the clock tree (5.02% of the cell area), setup +10.4 ps at SS
+and hold +8.6 ps at FF at global route, no overflow. Detailed routing again
+did not converge::
+
+    pass   violations
+    0      16,131
+    1       5,684
+    2       5,045
+    3       4,159 at half of the pass, stopped
+
+This time the router wrote its markers after every pass. After pass 2, 1,709
+of the 5,045 markers lay at x of 60 um or more, within 0.7 um of the pin edge
+(61.02 um), and 1,557 of those at x = 60.6 um, where the pin access strip
+begins: 1,200 M4 and 357 M6 spacing markers between a strip blockage and a
+signal wire onto a pin. The strip left each pin a corridor of the pin's width
+and the minimum spacing (0.024 um on M4) each side, but the router counts a
+blockage as wide metal, and the kit's spacing table wants 0.072 um between
+wide metal and any wire on M4, M5 and M6. No wire onto a pin could be legal,
+so the passes could not converge; R18 had the same strip and stalled the same
+way, which the denser M5 grid made look like a grid problem. The other markers
+near the edge (about 150) sit between wires onto the pins and the M2 to M5 via
+stacks of the last strap pair at 60.18 and 60.37 um, which R16 had as well and
+routed clean.
+
+The fix gives each pin's corridor the layer's wide-metal spacing (the
+layer's spacing for a block-wide width, 0.072 um on M4 to M6), so that only
+the pin's own track is open through the strip, and opens the abstract by the
+same spacing around each pin, since the abstract's obstructions carry no
+design-rule width, so the top's router also reads them at their drawn, wide
+width (commit 7d0a8fa). The abstract changes, so the
+top starts again from its floorplan.
+
+R21: the bank group routed clean
+================================
+
+R21 is R20 with the corridors widened (commit 7d0a8fa), 8 threads. The stages
+up to global route repeated R20 exactly (setup +10.4 ps at SS, hold +8.6 ps at
+FF). Detailed routing converged in six passes, against R16's on the old grid
+without the strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - R16
+     - R20
+     - R21
+     - R21 markers within 1 um of the pin edge
+   * - 0
+     - 14,084
+     - 16,131
+     - 14,237
+     - (no report after pass 0)
+   * - 1
+     - 3,804
+     - 5,684
+     - 4,006
+     - 101 (R20: 1,742)
+   * - 2
+     - 3,413
+     - 5,045
+     - 3,506
+     - 91 (R20: 1,709)
+   * - 3
+     - 272
+     - stopped
+     - 230
+     -
+   * - 4
+     - 1
+     -
+     - 10
+     -
+   * - 5
+     - 0
+     -
+     - 0
+     -
+
+1 h 54 min and 11.2 GB at peak; 195,921 um of wire, 302,935 vias, and no signal wire in a reserved
+M6 band. On the extracted SPEF the stage reads setup +10.7 ps at SS and hold
++6.8 ps at FF in the flow's merged mode.
+
+With the new abstract, the top's router finds access to every pin of the
+four bank groups: a pin-access run on the top's clock-tree database (T15)
+reported 6,948 planar access points on the pins of the bank groups and the two
+FP register files, and no macro pin without one (``#macroNoAp = 0``).
+
 Scan shift in the new order
 ===========================
 

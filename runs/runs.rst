@@ -390,3 +390,47 @@ Run table
      - not routed
      - 3,849.7 um2 at the clock tree, hold buffers 6.16%
      - closure.rst
+   * - R20
+     - bank group
+     - 1dde9ff
+     - rebuild from the committed files (d727255) to detailed routing; stopped in pass 3, since the pin strip's corridors kept only the minimum spacing from blockages that the router counts as wide metal
+     - +10.4 ps (GR)
+     - 0
+     - +8.6 ps (GR)
+     - 0
+     - 16,131, 5,684, 5,045 after passes 0 to 2 (1,557 at the strip's edge)
+     - 3,524.1 um2 at the clock tree, hold buffers 5.02%
+     - closure.rst
+   * - R21
+     - bank group
+     - 1dde9ff
+     - corridors at the wide-metal spacing (7d0a8fa); detailed route converged in six passes (1 h 54 min, 8 threads); final database and GDS
+     - +10.7 ps (extracted)
+     - 0
+     - +6.8 ps (extracted)
+     - 0
+     - 0 router violations
+     - 3,542.7 um2, 22,568 cells, 55.9%, hold buffers 5.48%
+     - closure.rst
+   * - S6
+     - bank group
+     - 1dde9ff
+     - whole sign-off run of R21 with --record: SIGNOFF FAIL, only on the pending row of the static drop, which no longer failed (VDD 0.640%, VSS 0.408% against 0.8%)
+     - +10.7 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0 (DRC and LVS pass)
+     - as R21
+     - closure.rst
+   * - S7
+     - bank group
+     - 1dde9ff
+     - whole sign-off run of R21 with --record, after the stale pending row was removed: SIGNOFF PASS, 28 checks pass
+     - +10.7 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0 (DRC and LVS pass)
+     - 3,542.7 um2, die 7,446.9 um2
+     - bank_group_signoff.rst

@@ -3,15 +3,15 @@ wbx_bank_group,bench_read_latency_cycles,5
 wbx_bank_group,bench_reads_per_cycle,10
 wbx_bank_group,bench_results_per_cycle,8
 wbx_bank_group,bench_write_to_read_cycles,0
-wbx_bank_group,cell_area_um2,3534.67
+wbx_bank_group,cell_area_um2,3542.74
 wbx_bank_group,core_area_um2,7250.34
 wbx_bank_group,die_area_um2,7446.88
 wbx_bank_group,excepted_endpoints,0
 wbx_bank_group,exceptions,6
-wbx_bank_group,hold_slack_ns,0.009102
+wbx_bank_group,hold_slack_ns,0.00994
 wbx_bank_group,period_ns,1.111
-wbx_bank_group,power_mw,21.2619
-wbx_bank_group,setup_slack_ns,0.006105
+wbx_bank_group,power_mw,16.2918
+wbx_bank_group,setup_slack_ns,0.010745
 wbx_bank_group,synth_cells,19195
-wbx_bank_group,timed_endpoints,31146
-wbx_bank_group,wire_length_um,195710
+wbx_bank_group,timed_endpoints,31148
+wbx_bank_group,wire_length_um,195922

@@ -15,9 +15,11 @@ global_connect
 check_placement -verbose
 
 # DETAILED ROUTE
+# The markers are written after every pass, so that a pass that stalls shows its rules and places
 set_routing_resources
 detailed_route \
   -output_drc $build/reports/5_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -save_guide_updates \
   -verbose 1
 

@@ -12,20 +12,23 @@ and the bank-group partition `wbx_bank_group`, placed four times.
 <img src="runs/top_routed.png" width="800" alt="Routed top level, run T13">
 
 The routed top of run T13, with the four bank groups against the west and east
-edges; runs/ also holds the routed bank group (R16) and both placed levels.
+edges; runs/ also holds the routed bank group (R21) and both placed levels.
 
-The design is **not signed off**. The last whole sign-off runs are S3 (bank
-group, SIGNOFF OPEN on static drop) and S5 (top, open on slack, electrical,
-clocks, LVS shorts, DRC, static drop and levels, and on equiv and rtl by
-'tool:' rows). Closure work since then has landed in the flow but not yet in
-a routed database:
+The design is **not signed off**. The bank group is: its whole sign-off run
+S7 on the routed database of R21 gives SIGNOFF PASS in all four modes
+(commit 070a0fd), and its own checks pass on the same database. The top is
+not: its last whole run, S5, is open on slack, electrical, clocks, LVS shorts,
+DRC, static drop and levels, and on equiv and rtl by 'tool:' rows, and the
+top has not been routed since. Closure work that has landed in the flow:
 
 - the register files' power is counted once (Liberty's figure, which is above
   the specification's), and the grid of both levels is mended where the drop
-  builds up;
-- the bank group's abstract covers its whole outline but the pins, and its
-  own routing keeps out of the strip along its pin edge, which removes the
-  cause of S5's LVS shorts and DRC markers;
+  builds up (bank group now 0.640% VDD, 0.408% VSS in S7);
+- the bank group's abstract covers its whole outline but the pins, with the
+  wide-metal spacing open around each pin, and its own routing keeps out of
+  the strip along its pin edge except on each pin's own track, which removes
+  the cause of S5's LVS shorts and DRC markers; R21 routed clean with it, and
+  the top's router finds access to every bank-group pin through it;
 - the scan chains run through bank groups 3 to 0 first and the top's own
   segment last, so stitching touches only the top's own flops (reviewed as
   C1 to C5 in the design review);
@@ -36,39 +39,38 @@ a routed database:
 - `make views` builds and checks the hand-off views, and doc/integration.rst
   holds the integration notes.
 
-The bank group's detailed route with M5 straps at half pitch (R18) stalled at
-1,618 violations, and the grid now adds a strap pair by each edge instead.
-The top was taken to the clock tree and global route on the new abstract
-(T14). Neither level has a new final database, so the figures below are still
-those of S3, S5 and T13 unless a row says otherwise. `signoff/pending` lists
-every open item with its figure, and runs/closure.rst records the closure
-work. The RTL is frozen at commit 1dde9ff except for the clock muxes' shift
-phases that the new scan order needs (commit 4823303).
+The top was rebuilt on the new abstract through the clock tree (T15); its
+global route's hold repair had run over two hours without ending when the
+session closed, so the top's figures below are still those of S5 and T13
+unless a row says otherwise. Release 1.0 has not been made. `signoff/pending`
+lists every open item with its figure, and runs/closure.rst records the
+closure work. The RTL is frozen at commit 1dde9ff except for the clock muxes'
+shift phases that the new scan order needs (commit 4823303).
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, ir open | S3, commit 4dccb40 |
+| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | S7 on R21, commit 070a0fd |
 | sign-off, top, four modes | SIGNOFF PASS | not signed off: S5 (whole run) open on slack, electrical, clocks, lvs, drc, ir and levels, and on equiv and rtl by a tool row; SIGNOFF FAIL on a stale routing row and the missing record | S5, commit c72b0db |
-| core clock at SS, bank group, signed-off timing | 1.111 ns, no negative slack in any mode | setup +6.1 ps (SS), hold +9.1 ps (FF), all 72 slack items pass | S3, commit 4dccb40 |
+| core clock at SS, bank group, signed-off timing | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF), all 72 slack items pass | S7, commit 070a0fd |
 | core clock at SS, top, signed-off timing | 1.111 ns, no negative slack in any mode | setup passes; hold -31.6 ps (shift, SS), -20.2 ps (func, FF) | S5, commit c72b0db |
 | top global route over the bank groups | no overflow | 0 (4 iterations, M6 bands at their real capacity) | T12, commit 277aed9 |
-| routing | no violations | bank group 0 (DRC and LVS pass); top 0 router violations and the routing check passes, LVS open (12 shorts in the bank groups' pin strips) | R16, S3; T12, S5 |
-| results written per cycle | 8 | 8.0 | S3 (bench `+test=throughput`) |
-| distinct registers read per cycle | 10 | 10.0 | S3 |
-| request to operand without conflict | at most 5 cycles | 5 | S3 |
-| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | S3 |
-| mutants caught, all modules and control logic | 85% and 70% | 96.7% and 95.0% (bank group run) | S3 |
-| RTL lines and branches covered | 90% each | top 98.2% and 92.1%, bank group 100% and 100% | CI and S3 |
-| bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,195 cells at WQ_DEPTH 20 (synthesis), 22,495 placed | S3 |
+| routing | no violations | bank group 0 router violations, DRC and LVS pass (R21, S7); top 0 router violations and the routing check passes, LVS open (12 shorts in the bank groups' pin strips) | R21, S7; T12, S5 |
+| results written per cycle | 8 | 8.0 | S7 (bench `+test=throughput`) |
+| distinct registers read per cycle | 10 | 10.0 | S7 |
+| request to operand without conflict | at most 5 cycles | 5 | S7 |
+| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | S7 |
+| mutants caught, all modules and control logic | 85% and 70% | 96.7% (29 of 30) and 95.0% (19 of 20) in the bank group's run; two survivors listed in doc/verification.rst | S7 |
+| RTL lines and branches covered | 90% each | top 98.2% and 92.1%, bank group 100% and 100% | CI and S7 |
+| bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,195 cells at WQ_DEPTH 20 (synthesis), 22,568 routed | S7, own check on R21 |
 | top's own size | about 17,000 cells | 18,727 cells (synthesis), 26,313 routed without fill and taps | T1, T12 |
-| bank group starting utilization | 46% | 46.1% (55.8% routed) | own check on R16 |
-| SLVT share | at most 32% of cells | bank group 0%, top 14.0% | own check on R16 and T13 |
-| hold buffers | under 8% of cell area | bank group 5.34%, top 3.24% | own check on R16 and T13 |
-| static drop, functional, bank group share | 0.8% | 1.233% VDD (sign-off, fed at the top's straps), 0.751% VSS (own check); with the new grid on the same database 0.725% VDD and 0.603% VSS (own script, not routed) | S3, own check on R16, runs/closure.rst |
+| bank group starting utilization | 46% | 46.1% (55.9% routed) | own check on R21 |
+| SLVT share | at most 32% of cells | bank group 0%, top 14.0% | own check on R21 and T13 |
+| hold buffers | under 8% of cell area | bank group 5.48%, top 3.24% (T13; 6.98% at the clock tree of T15) | own check on R21 and T13 |
+| static drop, functional, bank group share | 0.8% | 0.640% VDD, 0.408% VSS (sign-off, fed at the top's straps); own check 0.749% VDD, 0.619% VSS, and 0.936% and 0.774% at 1.25 times the workload | S7, own check on R21 |
 | static drop, functional, top share | 1.6% | 1.629% VDD, 2.009% VSS (sign-off); 1.204% VDD, 1.771% VSS (own check); with the new grid on the same database 1.500% VDD and 1.486% VSS (own script, not routed) | S5, own check on T13, runs/closure.rst |
-| static drop, shift | 0.8% and 1.6% | bank group 0.244%, top 0.241% VDD and 0.355% VSS | own check on R16 and T13 |
-| power of the throughput run, bank group | | 21.3 mW with 2.5 mW a register file added to its Liberty power (S3); 16.26 mW with Liberty's figure alone, as sign-off now counts it | S3, ir run on S3's database (runs/closure.rst) |
-| scan shift, every chain | passes | passes on the routed bank group and on the final top with it (16 chains, 38,294 scan-out bits) | own check on T13, runs/own_checks.rst |
+| static drop, shift | 0.8% and 1.6% | bank group 0.191% VDD, 0.199% VSS; top 0.241% VDD and 0.355% VSS | own check on R21 and T13 |
+| power of the throughput run, bank group | | 16.29 mW (sign-off, register files at Liberty's figure); 24.66 mW in the own drop script's functional workload | S7, own check on R21 |
+| scan shift, every chain | passes | bank group alone: pass on R21's final netlist (16 chains, 236 stages, 7,582 scan-out bits); top with the bank group: pass on T13's final netlists in the old order, and on T14's stitched netlist in the new order (38,294 bits) | own checks on R21, T13 and T14, runs/bank_group_signoff.rst, runs/closure.rst |
 | BIST on the netlists, ten macros, planted faults | passes | passes on the routed bank group and the final top | own check on T13, runs/own_checks.rst |
 | flat timing across both levels | no negative slack | setup passes (+7.1 ps func SS); hold -7.6 ps func SS and -20.2 ps func FF with the port budgets counted from the top's registers; shift, capture and mbist not rerun with that reference | own check on T13 with S5's and S3's parasitics, runs/closure.rst |
 

@@ -118,23 +118,27 @@ level            workload    power    current    x 1.25     drop VDD, VSS   run
 ===============  ==========  =======  =========  =========  ==============  =====
 top, whole       functional  105 mW   150 mA     188 mA     1.204%, 1.771%  T13
 top, whole       shift       18.8 mW  26.9 mA    33.6 mA    0.241%, 0.355%  T13
-one bank group   functional  19.7 mW  28.1 mA    35.2 mA    1.120%, 0.751%  R16
-one bank group   shift       3.97 mW  5.7 mA     7.1 mA     0.244%, 0.210%  R16
+one bank group   functional  24.7 mW  35.2 mA    44.0 mA    0.749%, 0.619%  R21
+one bank group   shift       6.27 mW  9.0 mA     11.2 mA    0.191%, 0.199%  R21
 ===============  ==========  =======  =========  =========  ==============  =====
 
 These come from our own drop analysis (``make ir-top`` and ``make
 ir-bank-group``) at the TT libraries and 0.70 V, as recorded in "Own checks on
 the routed netlists" (section "On the top's final database of T13") and "Bank
-group: first full sign-off run" (section "Static drop"). The current per rail
+group: first full sign-off run" (section "S6 and S7: R21, after the closure"). The current per rail
 is the power divided by 0.70 V, and the same current flows in ``VDD`` and
 ``VSS``. The top's figures include its four bank groups at their own run's
-power, and the register files count at the specification's figures (2.5 mW
-and 3.0 mW active, 0.1 mW in shift), so all of them are estimates. The bank
+power. In the bank group's rows (R21) each register file counts once, at the
+larger of its Liberty power and the specification's figure; the top's rows
+(T13) predate that change and add the specification's figures (2.5 mW and
+3.0 mW active, 0.1 mW in shift) to Liberty's. All of them are estimates. The bank
 group's drop is taken with the feed points of the top's M7 straps.
 
 Sign-off's own power check runs the functional workload only and adds the
 specification's register-file figures to the macros' Liberty power. It reads
-125.9 mW for the top (S5) and 21.3 mW for a bank group (S3). After a new build
+125.9 mW for the top (S5, with the specification's figures added) and
+16.29 mW for a bank group (S7, register files at Liberty's figure alone), where
+it finds the bank group's drop at 0.640% on VDD and 0.408% on VSS. After a new build
 the figures are measured again with ``make ir-bank-group`` and then ``make
 ir-top``, since the top takes the bank group's power from its own run.
 
@@ -412,14 +416,12 @@ without it.
 Open items
 ==========
 
-The list follows ``signoff/pending`` and will be brought up to date after the
-closure runs. Every row was written before the change of scan order.
+The list follows ``signoff/pending``. The bank group has none: its whole
+sign-off run S7 on R21 gives SIGNOFF PASS, and its own checks pass. The top's
+rows below were written on S5, before the change of scan order and the new
+abstract; the top was rebuilt on R21's abstract only through the clock tree
+(T15).
 
-* Bank group static drop: 1.233% VDD against its 0.8% share, at bank 0's
-  register file, fed where the top's M7 straps cross its M6 pins (S2, S3).
-  Fed over all its M6 pins it reads 0.813% (S1). The block's grid needs more
-  strength, which takes a new floorplan and route. Our own check reads
-  1.120% VDD with the same feed points, and 0.244% in shift, which passes.
 * Top static drop: 1.629% VDD and 2.009% VSS against the top's 1.6% share at
   125.9 mW (S5). Our own check reads 1.204% VDD and 1.771% VSS on T13, and
   the shift workload passes.
@@ -434,8 +436,8 @@ closure runs. Every row was written before the change of scan order.
   buffers these pins, but its route has not converged.
 * Top LVS: 12 shorts, where the top's wires cross the bank groups' own wires
   and vias in the 0.3 um strip along their pin edges (S5). The bank group's
-  view must block that metal, or its route keep out of the strip, and the
-  top be routed again.
+  abstract now covers its whole outline but the pins, and its own routing
+  keeps out of the strip (R21); the top has to be routed again on it.
 * Top DRC: 6 rules outside the stock list, every marker beside the bank
   groups' pin edges and of the same cause as the shorts (M5.AUX.3 193,
   M4.S.2 10, M5.S.2 4, V2.S.2 3, V4.S.1-2-3 3, V5.S.1-2-3 1, in 266 of 1,326
@@ -447,9 +449,11 @@ closure runs. Every row was written before the change of scan order.
   group 3 differ from the synthesized netlist and the RTL, and 12 registers
   of ``u_conflict_counters`` stay undecided in the RTL check (S5). The scan
   shift simulation stands in.
-* Flat timing across both levels misses hold by 43.2 ps in func at SS and
-  20.2 ps at FF, and by 1.8 ps at SS and 11.1 ps at FF in shift. Setup passes
-  with 7.1 ps.
-* The top's check of the levels below it fails while the bank group's run is
-  not a pass, and the top's sign-off figures are not yet recorded in the run
+* Flat timing across both levels (T13's netlists) misses hold by 7.6 ps in
+  func at SS and 20.2 ps at FF with the port budgets counted from the top's
+  own registers, as sign-off counts them; shift, capture and mbist were not
+  run again with that reference. Setup passes with 7.1 ps.
+* The top's check of the levels below it failed in S5 on the bank group's
+  run S3; the bank group's run S7 passes, and the top's next whole run
+  decides it. The top's sign-off figures are not yet recorded in the run
   table.

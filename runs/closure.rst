@@ -501,6 +501,38 @@ four bank groups: a pin-access run on the top's clock-tree database (T15)
 reported 6,948 planar access points on the pins of the bank groups and the two
 FP register files, and no macro pin without one (``#macroNoAp = 0``).
 
+T15: the top on the new abstract
+================================
+
+T15 rebuilt the top (RTL 4823303) on R21's abstract, with the bank group's
+timing views written from R21's clock-tree database, one corner a session
+(mean clock insertion 263.3 ps at SS, 189.8 ps at TT, 147.5 ps at FF). An
+earlier start on the abstract before commit 7d0a8fa was stopped at global
+route when the abstract changed.
+
+* Placement: setup +26.0 ps at SS with ideal clocks.
+* Clock tree: setup -28.0 ps at SS (TNS -77.2 ps), hold +9.7 ps at SS and
+  +9.2 ps at FF after repair to 12 ps; 3,716 hold buffers (6.98% of
+  3,883.0 um2; T14 had 3,254 and 6.16% on the old bank-group views); 28,603
+  cells, 593 clock buffers. The setup misses end at
+  ``u_conflict_counters.drop_increment[2]``, on a path from bank group 3's
+  ``err_drop[1]`` launched by ``shift_clk4`` into the functional D pin of a
+  flop clocked by ``shift_clk0``: the flow's merged mode leaves ``scan_en``
+  free, so it times this shift-clock path through the D pin. The functional
+  path to the same pin has +156 ps. Whether sign-off's shift mode times it
+  was not checked on this database.
+* Global route: no overflow; setup repair left -10.4 ps on the same endpoint.
+  The hold top-up to 3 ps started on 337 endpoints at 13:57 and was still
+  running, in one thread, when the session had to close more than two hours
+  later; it was stopped, and T15 has no global-route database.
+
+The top-up's cost is the resizer's parasitics update under global-route
+parasitics: each inserted buffer routes its nets again and legalises. T14's
+top-up at 10 ps ran over two hours on 788 endpoints, and T15's at 3 ps on 337
+endpoints as long. Repairing hold at the clock tree to a larger margin, so
+that fewer endpoints reach the top-up, or leaving the last few picoseconds to
+the routed ECO, are the next choices; neither has been run.
+
 Scan shift in the new order
 ===========================
 

@@ -434,3 +434,14 @@ Run table
      - 0 (DRC and LVS pass)
      - 3,542.7 um2, die 7,446.9 um2
      - bank_group_signoff.rst
+   * - T15
+     - top
+     - 4823303
+     - rebuild on R21's abstract (wide-metal openings) and its clock-tree views; clock tree; global route's hold top-up (337 endpoints) unfinished after two hours, stopped
+     - -28.0 ps (clock tree; a shift-clock path through a D pin in the merged mode), -10.4 ps after global route's setup repair
+     - -77.2 ps (clock tree)
+     - +9.2 ps (clock tree)
+     - 0 (before repair)
+     - not routed; pin access to every bank-group pin
+     - 3,883.0 um2 at the clock tree, hold buffers 6.98%
+     - closure.rst

@@ -501,6 +501,12 @@ four bank groups: a pin-access run on the top's clock-tree database (T15)
 reported 6,948 planar access points on the pins of the bank groups and the two
 FP register files, and no macro pin without one (``#macroNoAp = 0``).
 
+The floorplan check's coverage item allowed each pin only its minimum spacing
+open, so it failed on the wider openings (M4 20.04 um2 and M6 107.09 um2 open,
+in a CI run of commit cf89673). It now allows the same wide-metal spacing as
+the abstract, passes on R21's placed abstract, and still fails on an abstract
+with its first M4 obstruction taken out (7,408.8 um2 open).
+
 T15: the top on the new abstract
 ================================
 

@@ -257,7 +257,10 @@ if {[catch {
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         set layer [[$box getTechLayer] getName]
-        set spacing [[$box getTechLayer] getSpacing]
+        # The abstract opens each pin by its layer's wide-metal spacing, the spacing that a router
+        # keeps from an obstruction, and the block's pin strip keeps its own metal as far away
+        set wide [expr {[$die dx] + [$die dy]}]
+        set spacing [[$box getTechLayer] getSpacing $wide $wide]
         dict lappend shapes $layer [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
           [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}]]
         if {[$mterm getSigType] ni {POWER GROUND}} {

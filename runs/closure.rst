@@ -539,6 +539,13 @@ endpoints as long. Repairing hold at the clock tree to a larger margin, so
 that fewer endpoints reach the top-up, or leaving the last few picoseconds to
 the routed ECO, are the next choices; neither has been run.
 
+After S7 the bank group's timing views were written again from R21's final
+database, one corner a session, for the top's next build: the mean clock
+insertion reads 256.5 ps at SS, 181.2 ps at TT and 138.0 ps at FF, 6.8 to
+9.5 ps below the clock-tree views that T15 was built on. The top's flow
+rebuilds from placement when these views change, so its next run starts on
+them.
+
 Scan shift in the new order
 ===========================
 

@@ -497,7 +497,7 @@ M6 band. On the extracted SPEF the stage reads setup +10.7 ps at SS and hold
 +6.8 ps at FF in the flow's merged mode.
 
 With the new abstract, the top's router finds access to every pin of the
-four bank groups: a pin-access run on the top's clock-tree database (T15)
+four bank groups: a pin-access run (scripts/pin_access_probe.tcl) on the top's clock-tree database (T15)
 reported 6,948 planar access points on the pins of the bank groups and the two
 FP register files, and no macro pin without one (``#macroNoAp = 0``).
 

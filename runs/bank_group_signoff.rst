@@ -225,3 +225,12 @@ The own drop script counts 24.66 mW where sign-off counts 16.29 mW on the same
 database, and reads the drop 17% higher on VDD (0.749% against 0.640%); its
 activity is its own functional workload of eight writes and ten reads a cycle
 on random data, while sign-off's comes from its bench run.
+
+The bank group's hand-off views were built from R21's final database and GDS
+with the file rules of ``make views`` (the top has no final database, so the
+whole target was not run): GDS, LEF, netlist, Liberty and SPEF for SS, TT and
+FF, and SDC for func, shift, capture and mbist. Its Liberty views are the ones
+that the top was built on at that time, those of R21's clock-tree database.
+``scripts/check_views.tcl`` held them to the final database: 17 items pass
+(outline 61.02 x 122.04 um, 791 pins, 189 signal pins on M6 and 600 on M4 on
+the east edge, 15 VDD and 15 VSS shapes on M6, each corner present).

@@ -28,22 +28,67 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# Each hold buffer has the router route its nets again and legalise the die's rows over the whole
-# die: with a margin of 10 ps the repair ran 45 minutes on 680 endpoints and had not ended (stack
-# samples showed the router's overflow and congestion passes and the legaliser's grid set-up
-# under the repair's parasitics update). With two router passes an update, a margin of 10 ps still
-# ran over two hours on 788 endpoints on T14, in one thread. The clock-tree stage already repaired
-# hold to 12 ps with placement parasitics, so this stage mends only what the routes' parasitics
-# push below 3 ps; the incremental route after the repair shows what overflow is left, and the
-# routed ECO takes the rest.
-puts "hold repair from [clock format [clock seconds] -format %H:%M:%S]"
-grt::set_congestion_iterations 2
-repair_timing -hold -hold_margin 3 -max_buffer_percent 20
-grt::set_congestion_iterations 50
-puts "hold repair until [clock format [clock seconds] -format %H:%M:%S]"
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
+# HOLD TOP-UP
+# The clock-tree stage repaired hold to 12 ps on placement estimates; the routes' parasitics take
+# some of that back (T15: worst -4.5 ps on 337 endpoints after the slew repair above). The
+# resizer's own hold repair re-routes and re-legalises the die after every buffer it adds on
+# global-route parasitics: on T14 and T15 it ran over two hours in one thread and did not end.
+# Here each endpoint under the margin gets one delay buffer in front of its pin, all of them in one
+# batch, then one legalisation and one incremental route, and the parasitics are read again. An
+# endpoint takes a buffer only where its setup slack can pay for it. The loop ends when no
+# endpoint is under the margin, or after three batches.
+set hold_target 3.0
+set hold_setup_reserve 40.0
+set hold_cell BUFx2_ASAP7_75t_R
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set hold_added 0
+proc hold_endpoints {target} {
+  set found {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $target -sort_by_slack] {
+    lappend found [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  return $found
+}
+puts "hold top-up from [clock format [clock seconds] -format %H:%M:%S]"
+for {set batch 1} {$batch <= 3} {incr batch} {
+  set endpoints [hold_endpoints $hold_target]
+  puts [format "hold top-up batch %d: %d endpoints under %.1f ps%s" $batch [llength $endpoints] $hold_target \
+    [expr {[llength $endpoints] ? [format ", worst %.1f ps" [lindex $endpoints 0 1]] : ""}]]
+  if {![llength $endpoints]} break
+  global_route -start_incremental
+  set inserted 0
+  set skipped 0
+  foreach endpoint $endpoints {
+    lassign $endpoint pin slack
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      # An output port: its driver's budget, not a buffer at the top, answers it
+      incr skipped
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $hold_setup_reserve} {
+      puts [format "hold top-up: %s keeps %.1f ps hold, setup slack %.1f ps" $name $slack $setup]
+      incr skipped
+      continue
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    lassign [$db_pin getAvgXY] -> x y
+    insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_gr_${hold_added} -net_name hold_gr_net_${hold_added}
+    incr hold_added
+    incr inserted
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_hold_$batch.rpt
+  estimate_parasitics -global_routing
+  puts "hold top-up batch $batch: $inserted buffers, $skipped endpoints left"
+  if {!$inserted} break
+}
+puts "hold top-up until [clock format [clock seconds] -format %H:%M:%S], $hold_added buffers"
 check_placement -verbose
 
 # REPORTS

@@ -119,9 +119,11 @@ minute.
        twice behind a queue backlog, two results for one register in one
        cycle, reads around the drain edge into an empty queue, and three and
        four results for one bank in a cycle (one drop counted per
-       bank-cycle). All in both classes, then mixed traffic.
+       bank-cycle). All in both classes, then mixed traffic. In every
+       integer bank, a register written twice with six entries between
+       (see Mutants).
      - O4
-     - 1,600
+     - 1,700
    * - ``resets``
      - Core reset in mid-traffic with a counter read waiting. STATUS bit 0,
        ERROR on counters, ``ERR_FLAGS`` and every ``BIST_CTRL`` write, ID
@@ -204,52 +206,104 @@ The mutant check of ``squilla_wbx`` catches 28 of the 30 mutants drawn over
 all modules and 19 of the 20 in control logic. ``queues`` catches the
 placement, shift and load mutants of single queue entries and the two-credit
 limit of a single bank, and the short core reset of ``resets`` catches a
-core-reset flag that clears before the AHB side has answered it. Three
-survive:
+core-reset flag that clears before the AHB side has answered it. The bank
+group's own sign-off runs draw their mutants from the bank group's modules
+and judge them through the top's bench (runs S6 and S7 on the routed database
+of R21). Both passed the mutant bars.
+
+Five mutants survived these draws, three of the top and two of the bank
+group. We rebuilt each by hand in a copy of the RTL, each switched on by its
+own plusarg so that one Verilator build serves all five, and ran the nine
+runs with each. The copy also printed every output of ``squilla_wbx`` at
+every edge of its clock and counted the cycles in which each mutant could
+act, so that a mutant that no check caught could be compared with the
+unmutated design. The mutant check itself was not run again. Sign-off's
+bench check passed all nine runs with the longer ``hazards``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 25 45 30
 
    * - mutant
-     - why it survives
-   * - ``test_mode & scan_en`` of the shift divider with ``scan_en``
-       inverted
-     - No run enters shift mode (see below). In func and capture mode the
-       divider's output is not selected.
-   * - reset of the FP banks' input valid register lost
-     - The register loads the top's input valid, which is reset on the same
-       edge, so it differs for one edge only. That result reaches the FP
-       write select while the FP banks are held in reset, and results of
-       those cycles may be dropped anyway.
-   * - control state ``ISSUE`` merged with ``RUN`` for the collected
-       engine done flags
-     - It differs only when an engine reports done in the cycle after a run
-       was granted. Engines report done once, at the end of their run, and
-       a run is granted only after all of them have, so no input sequence
-       reaches it.
-
-The bank group's own sign-off runs draw their mutants from the bank group's
-modules and judge them through the top's bench (runs S6 and S7 on the routed
-database of R21). Both passed the mutant bars, and two mutants survived both
-draws. Neither has a better test yet; both stay open here:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - mutant
-     - status
+     - where it shows
+     - result
    * - ``younger[k+1] | candidate[k+1]`` in the write queue's age chain
-       (``wbx_write_queue``, ``g_bank[1]``'s queue, ``younger[6]`` stuck
-       at 0)
-     - Survives the whole bench. Not analysed yet: a run that fills bank 1's
-       queue past position 6 with an older entry waiting behind a younger
-       one would be the test to write.
+       (``g_bank[1]``'s queue of the bank group, ``younger[6]`` stuck at 0
+       where ``younger[5]`` is formed)
+     - A read of a register that is queued twice returns both values ORed
+       together when the older write is at place 4 or below (or has just
+       drained), the younger is at place 6 or above, and place 5 holds
+       another register. The backlog case of ``hazards`` writes the
+       register in adjacent places and never reaches this.
+     - Caught by ``hazards``. It now fills each integer bank's queue from
+       empty with a pair a cycle for 8 cycles, with the register as entries
+       8 and 15 and complementary values, and reads it in every cycle. With
+       the mutant, port 1 read all ones in cycle 616. The model counts reads
+       that find the register at place 0 or 1 with its second write six or
+       more places above, and the run fails for a bank with none (seen to
+       fail with the writes as entries 13 and 15).
    * - ``~running`` in the logic of ``bist_done`` of the March BIST
        (``u_bist.running`` stuck at 0 there)
-     - Survives the BIST runs. Not analysed yet: a check of ``bist_done``
-       in the cycles while a run is still going would be the test to write.
+     - The bank groups' engines pulse ``bist_done`` from the first cycles of
+       a run (the mutated term differs in 2,741 cycles of each engine over
+       ``bist`` and in 1,923 over ``ahb_tap``). At the top these
+       pulses only feed the collected done flags, and a run ends on the FP
+       engine's done, which comes 1,280 cycles after the bank groups' own.
+       The top's outputs were identical with and without the mutant in all
+       nine runs.
+     - No run of the top can catch it. The bank group's unit bench catches
+       it at the group's own ``bist_done`` (642 done pulses in each run,
+       Icarus), but sign-off does not run that bench.
+   * - control state ``ISSUE`` merged with ``RUN`` for the collected engine
+       done flags
+     - Only when an engine reports done while the control is in ``ISSUE``.
+       The flags are cleared in ``IDLE``, the start pulse follows ``ISSUE``,
+       and engines report done once, at the end of their run, which ends
+       only when all five have reported. No cycle in ``ISSUE`` had an engine
+       done in any of the nine runs or in the control unit bench, and the
+       top's outputs were identical in all nine runs.
+     - Equivalent at the ports. No test.
+   * - reset of the FP banks' input valid register lost
+     - The register differs at the first edge of a core reset only, and with
+       a reset of 2 cycles or more the FP banks are still in reset on the
+       next edge, when its result would be written. Only a one-cycle pulse
+       on ``core_rst_n`` shows it. The FP banks are then out of reset on
+       that next edge, write a result presented as the reset began, and
+       return a ``cr_free`` pulse on both FP banks while ``cr_ready`` is
+       still low.
+       The top's outputs were identical in all nine runs.
+     - Not caught. A trial run with a one-cycle pulse saw the FP pulses with
+       the mutant, but it also failed without it (below), and the interface
+       gives no outcome for such a pulse, so the trial was not kept.
+   * - ``test_mode & scan_en`` of the shift divider with ``scan_en``
+       inverted
+     - The ring then runs in capture mode and stays parked in shift mode, so
+       in shift every ``scan_clk`` pulse goes to ``shift_clk0`` and none to
+       the bank groups. ``test_mode`` was never high in any run. In shift the
+       RTL's flops take their functional inputs while the stitched netlist,
+       which the gate-level runs drive with the same bench, shifts its
+       chains, ``scan_out`` is tied to zero in the RTL, and the state after a
+       shift is undefined until a core reset has acted. No outcome at the
+       ports holds for both.
+     - Not reachable by the bench. The divider's unit bench catches it
+       (the setup pulse does not park the ring, and the first load pulse
+       reaches all five phases, Icarus). The scan shift simulation covers
+       the divider on the netlists.
+
+The trial pulsed ``core_rst_n`` low for one cycle in mid-traffic, with results
+on every bus in that cycle and the next. On the unmutated RTL, integer banks
+0 and 3 to 6 returned ``cr_free`` pulses while the outputs had to be low
+(cycle 2464). The top's credit register is then reset on one edge only, and
+on the next it loads the bank groups' credit flags, which their own reset,
+one edge later, has not cleared yet. The interface asks for a pulse of at
+least 2 cycles, so this is no fault of the design, but a one-cycle pulse that
+passes the synchronizer resets the block only in part.
+
+Neither ``make`` nor sign-off runs the unit benches under ``tb/unit``. We ran
+three of them with Icarus on the RTL and on the copy. The bank group's bench
+held a queue depth of 16 and failed on the RTL's 20 with 133 errors. At 20 it
+passes, and it also catches the age-chain mutant above. The divider's and the
+control's benches pass on the RTL as they stand.
 
 Known weaknesses
 ----------------
@@ -288,6 +342,9 @@ Known weaknesses
   If draining resumed a cycle later the checks would still hold, but the
   case of a write beside a drain at D-1 entries would not be reached, and
   nothing at the ports shows which.
+* A bank group's ``bist_done`` reaches the top's outputs only through the
+  collected done flags, where the FP engine's later done hides it. Its
+  timing is checked only by the bank group's unit bench.
 * Scan, shift and capture modes, the clock muxes and ``scan_clk`` are not
   exercised. The interface gives no outcome at the ports during shift that
   holds both for the RTL, whose flops take their functional inputs on the

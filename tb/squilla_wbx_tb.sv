@@ -1877,6 +1877,38 @@ module squilla_wbx_tb;
         fail("no read met a register queued twice");
     end
 
+    // a register written twice with six entries between, in every integer bank
+    // Pairs fill the queue from empty, and the register is entry 8 and entry 15, so in three reads the
+    // first value sits at place 1, at place 0 or in the drained entry while the second sits at place 8,
+    // 7 or 6. The two values are complements, so a read that merges them shows.
+    for (int half = 0; half < 2; half++) begin
+      int reused [INTEGER_BANKS];
+      bit [63:0] first_value [INTEGER_BANKS];
+      wait_idle();
+      y = last_step + lead;
+      for (int i = 0; i < 4; i++) begin
+        bank = 4 * half + i;
+        reused[bank] = random_index(bank);
+        first_value[bank] = random_data();
+        for (int e = 0; e < 16; e++) begin
+          if (e == 8)
+            directed_result(y + e / 2, 2 * i + e % 2, bank, reused[bank], first_value[bank]);
+          else if (e == 15)
+            directed_result(y + e / 2, 2 * i + e % 2, bank, reused[bank], ~first_value[bank]);
+          else
+            directed_result(y + e / 2, 2 * i + e % 2, bank, (reused[bank] + 1 + e) % 64, random_data());
+        end
+        for (int t = y + 4; t < y + 16; t++)
+          read_expect(t, bank, bank, reused[bank], t < y + 7 ? first_value[bank] : ~first_value[bank],
+                      t < y + 7 ? "request after the first of two writes far apart in the queue"
+                                : "request after the second of two writes far apart in the queue");
+      end
+      check_expectations();
+    end
+    for (int b = 0; b < INTEGER_BANKS; b++)
+      if (model.far_reuse_reads[b] == 0)
+        fail($sformatf("bank %0d: no read met a register queued twice with its writes six places apart", b));
+
     // two results for one register in one cycle: the higher bus wins
     for (int k = 0; k < 2; k++) begin
       wait_idle();

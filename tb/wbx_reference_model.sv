@@ -205,6 +205,7 @@ package wbx_reference_model;
     int previous_cycle_reads [2];
     int drain_edge_reads [2];
     int queued_reuse_reads [2];
+    int far_reuse_reads [BANKS];
     int write_to_read_min [2];
     int drained_latest_at [REGISTERS];
     int copy_reads;
@@ -238,6 +239,7 @@ package wbx_reference_model;
       end
       foreach (peak_occupancy[b]) begin
         peak_occupancy[b] = 0;
+        far_reuse_reads[b] = 0;
         single_credit_pairs[b] = 0;
         for (int i = 0; i < QUEUE_SLOTS; i++)
           forward_position_reads[b][i] = 0;
@@ -638,6 +640,8 @@ package wbx_reference_model;
           drain_edge_reads[k]++;
         if (queued_writes(r) >= 2)
           queued_reuse_reads[k]++;
+        if (exact[register_bank(r)] && far_reuse(r, cycle + QUEUE_JOIN_DELAY))
+          far_reuse_reads[register_bank(r)]++;
         if (exact[register_bank(r)] && queue_position(r, cycle + QUEUE_JOIN_DELAY) >= 0)
           forward_position_reads[register_bank(r)][queue_position(r, cycle + QUEUE_JOIN_DELAY)]++;
       end
@@ -656,6 +660,25 @@ package wbx_reference_model;
           position = i;
       end
       return position;
+    endfunction
+
+    // A write of the register at place 0 or 1 and a younger one six or more places above it
+    function bit far_reuse(int register_id, int compare_cycle);
+      int oldest;
+      int b;
+      oldest = -1;
+      b = register_bank(register_id);
+      for (int i = 0; i < queue_count[b]; i++) begin
+        int s;
+        s = (queue_head[b] + i) % QUEUE_SLOTS;
+        if (queue_register[b][s] != register_id || queue_join[b][s] > compare_cycle)
+          continue;
+        if (oldest < 0)
+          oldest = i;
+        else if (oldest <= 1 && i - oldest >= 6)
+          return 1;
+      end
+      return 0;
     endfunction
 
     function int queued_writes(int register_id);

@@ -3,7 +3,7 @@ module wbx_bank_group_tb;
 
   import wbx_macro_fault_pkg::*;
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 20;
   localparam logic [1:0] GROUP = 2'd2;
   localparam int BIST_CYCLES = 20 * 64 + 2;
 

@@ -119,6 +119,11 @@ if {$repair} {
   set_routing_resources
   global_route -start_incremental
 
+  # insert_buffer legalises each new cell against the placer's grid, which only exists once the
+  # legaliser has run in this session (signal 8 in Opendp::pointOffMacro without it); every cell is
+  # already legal, so nothing moves
+  detailed_placement
+
   # Clock pins at the far end of a long clock wire get a buffer beside them, one for each net
   set far_pins {}
   foreach pin [all_registers -clock_pins] {
@@ -143,10 +148,37 @@ if {$repair} {
 
   repair_design
 
-  # The platform bars the delay cells with every *xp* cell. Each gives a hold path about twice a
-  # buffer's delay, so the repair adds half as many cells and nets for the router.
-  unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-  repair_timing -hold -hold_margin $hold_target
+  # Each endpoint under the hold target gets one delay buffer in front of its pin, where its setup
+  # slack can pay for it. The resizer's own hold repair legalised and updated the parasitics after
+  # every buffer, two to three minutes each on this database (T16, 38 endpoints), and was stopped.
+  # One buffer adds about 12 ps at FF, against misses of a few picoseconds after routing.
+  set hold_setup_reserve 40.0
+  set hold_buffers 0
+  # The path ends go stale once the netlist changes, so the pins and slacks are read first
+  set hold_endpoints {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_target -sort_by_slack] {
+    lappend hold_endpoints [list [get_property $path_end endpoint] [get_property $path_end slack]]
+  }
+  foreach endpoint $hold_endpoints {
+    lassign $endpoint pin slack
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      puts [format "eco: output %s keeps %.1f ps hold" $name $slack]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < $hold_setup_reserve} {
+      puts [format "eco: %s keeps %.1f ps hold, setup slack %.1f ps" $name $slack $setup]
+      continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name hold_eco_$hold_buffers -net_name hold_eco_net_$hold_buffers
+    incr hold_buffers
+  }
+  puts "eco: $hold_buffers hold buffers"
 
   set locked {}
   foreach inst [$block getInsts] {

@@ -563,3 +563,94 @@ state with the parking pulse and two loads back to back::
 These are stitched, not final, netlists: the clock tree and the routed
 delays are not in them.
 
+
+T16: the top routed on the bank group's final views
+====================================================
+
+T16 rebuilt the top (RTL 4823303, commits 5ec1ec6 and after) from placement
+on R21's abstract and on the bank group's timing views written from R21's
+final database, one corner a session. Placement and the stitch repeated
+T15's floorplan; the stages ran on 6 threads, detailed routing and the ECO
+on 12.
+
+The hold top-up at global route is new. The resizer's own repair legalised
+the die and routed the changed nets again after every buffer it added: it
+ran over two hours on T14 and T15 and did not end. The stage now reads the
+endpoints under 3 ps with the routes' parasitics, puts one delay buffer
+(``BUFx2_ASAP7_75t_R``) in front of each endpoint whose setup slack is at
+least 40 ps, and then legalises and routes incrementally once a batch:
+
+::
+
+    hold top-up batch 1: 228 endpoints under 3.0 ps, worst -6.9 ps
+    hold top-up batch 1: 228 buffers, 0 endpoints left
+    hold top-up batch 2: 2 endpoints under 3.0 ps, worst -5.0 ps
+    hold top-up batch 3: 0 endpoints under 3.0 ps
+    hold top-up until 17:10:15, 230 buffers
+
+Three minutes in all, against more than two hours unfinished.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's merged mode)
+     - setup SS
+     - hold SS
+     - hold FF
+     - hold buffers
+     - other
+   * - clock tree (placement parasitics)
+     - +13.9 ps
+     - +16.3 ps
+     - +10.9 ps
+     - 3,658, 6.88% of 3,877.4 um2
+     - 28,528 cells, 583 clock buffers, 0 slew or capacitance violators
+   * - global route, after repair and top-up
+     - +8.3 ps
+     - +11.3 ps
+     - +3.0 ps
+     - 7.28% of 3,895.8 um2
+     - 28,592 cells, no overflow (M2 16.8%, M6 12.6%, M7 3.8% used), 0 violators
+   * - detailed route (extracted)
+     - +56.6 ps
+     - +9.2 ps
+     - -3.5 ps (TNS -11.1 ps)
+     -
+     - 1 slew violator
+
+T15's setup miss through ``drop_increment[2]``'s D pin did not come back:
+the clock tree's repair met it (+15.5 ps at that endpoint). The clock tree
+buffered three long leaves (``rd_en[8]`` at 95.9 ps, ``op_data[20]`` at 63.6
+ps, and the five shift-phase registers at about 70.6 ps slew at SS).
+
+Detailed routing took 2 hours 50 minutes on 12 threads, 33.1 GB at its peak,
+and converged in nine passes: 12,547, 1,612, 1,125, 22, 9, 9, 1, 1 and 0
+violations. Passes 4 to 7 held a cluster of M6 shorts and V5 cut-spacing
+markers at the west edge of the FP register files (x 248.5 to 249.4 um,
+y 116.9 to 121.2 um). Wire 942,571 um, 341,394 vias.
+
+On the extracted route the resizer counted 38 endpoints with hold
+violations against the ECO's 5 ps target.
+The resizer's hold repair took two to three minutes a buffer there too and
+was stopped after three. The stage now puts one delay buffer in front of
+each endpoint under the target, like the global route's top-up, and routes
+only the changed nets again. Its first run stopped on signal 11 in
+``sta::Properties::getProperty``, since path ends read after the first
+insertion had gone stale; the endpoints are now read first. The second run
+read 61 endpoints under 5 ps, added 61 buffers and routed 99 nets again.
+
+The ECO's detailed route had reached half of its first pass after 21.6
+minutes (199 markers so far, 30.7 GB), with every worker of the die
+checked again although only 99 nets had lost their wires. The rest of the
+session could not hold that and a whole sign-off run, so the ECO was stopped
+and the final database was written from the routed one with the repair off
+(``make top-eco TOP_ECO_REPAIR=0``): setup +56.6 ps at SS, hold +9.2 ps at
+SS and -3.5 ps at FF in the flow's merged mode, one slew violator, no router
+violations. 28,592 cells (45.0% RVT, 41.9% LVT, 13.1% SLVT) in 3,895.8 um2,
+hold buffers 7.28% of it.
+
+.. image:: top_routed.png
+   :width: 100%
+
+The routed top of T16, signal and clock wiring without the supply grid and
+the fill.

@@ -197,11 +197,8 @@ group's had, and the GDS stage first failed because KLayout takes the format
 from the file name (``final.gds.tmp``); both are mended and the routed
 database was not rebuilt.
 
-.. image:: top_routed.png
-   :width: 100%
-
-The picture shows the signal and clock wiring of the final database without
-the supply grid and the fill.
+The picture of T12's wiring that stood here has been replaced by T16's
+(runs/top_routed.png, runs/closure.rst).
 
 The own drop script on T12's final database (``make ir-top``, functional
 workload) gives 1.204% VDD (pass) and 1.771% VSS (over the 1.6% share), as
@@ -352,4 +349,5 @@ T13's final database is T12's routed database with its patches
    * - router patches kept
      - 50,019
 
-The picture (runs/top_routed.png) is of this database; its wiring is T12's.
+runs/top_routed.png showed this database (T12's wiring) until T16's final
+database replaced it (runs/closure.rst).

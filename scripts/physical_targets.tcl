@@ -8,9 +8,10 @@ set expected_macros {
   squilla_wbx {wbx_bank_group 4 fakeregfile_128x64 2}
 }
 
-# Hold repair names its buffers hold1, hold2 and on (RepairHold::makeHoldDelay in OpenROAD). A cell
-# of another kind under such a name counts as a miss, since the pattern would then be unsafe.
-set hold_pattern {^hold[0-9]+$}
+# Hold repair names its buffers hold1, hold2 and on (RepairHold::makeHoldDelay in OpenROAD), the
+# top's global-route top-up hold_gr_N and its ECO hold_eco_N. A cell of another kind under such a
+# name counts as a miss, since the pattern would then be unsafe.
+set hold_pattern {^hold(_gr_|_eco_)?[0-9]+$}
 set buffer_pattern {^(BUF|HB)[^_]*_ASAP7_75t_}
 
 set failures 0

@@ -445,3 +445,25 @@ Run table
      - not routed; pin access to every bank-group pin
      - 3,883.0 um2 at the clock tree, hold buffers 6.98%
      - closure.rst
+   * - T16
+     - top
+     - 4823303
+     - rebuild from placement on R21's final views; global route's hold top-up in batches; routed clean in nine passes; the routed ECO stopped in its detailed route, final database written with it off
+     - +56.6 ps (routed, extracted)
+     - 0
+     - -3.5 ps (routed, extracted; +3.0 ps at global route)
+     - 0
+     - 0 router violations
+     - 3,895.8 um2, 28,592 cells, hold buffers 7.28%
+     - closure.rst
+   * - S8
+     - top
+     - 4823303
+     - whole sign-off run of T16 with --record (commit b084452): SIGNOFF FAIL on stale pending rows and two unlisted crossings to scan_out; open on slack and electrical
+     - +41.5 ps
+     - 0
+     - -2.4 ps (every mode, FF, 3 endpoints)
+     - 0
+     - routing, DRC and LVS shorts pass; lvs wells a tool row
+     - 3,905.3 um2, die 127,730 um2, wire 942,571 um
+     - top_signoff.rst

@@ -1,6 +1,6 @@
-=================================
+==================================
 Top level: first sign-off run (S4)
-=================================
+==================================
 
 The routed top of T12 (RTL 1dde9ff, final database without ECO repair, GDS
 with the routed bank group's GDS in its four places) went through
@@ -264,3 +264,119 @@ ports therefore start later in flat timing, which explains why it reads
 was not measured. The top's constraints are written for the top's own
 registers, so flat timing is pessimistic on port paths by that offset, and
 paths between registers do not depend on it.
+
+Whole sign-off run of T16 (S8)
+==============================
+
+``signoff run signoff/squilla_wbx.toml -j 14 --record`` on T16's final
+database and GDS (commit b084452, the routed database with the ECO's repair
+off), one whole run of 45 minutes. Lines of the tool, shortened where
+marked::
+
+    PASS  size         2 of 2 items passed, 56 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  equiv        6 of 6 items passed, 166 s
+            note: nothing fails under the pending row squilla_wbx:equiv in signoff 1.6d:
+                 remove the row if its fault is mended
+    PASS  placement    4 of 4 items passed, 217 s
+    PASS  grid         7 of 7 items passed, 418 s
+    PASS  bench        15 of 15 items passed, 424 s
+    FAIL  crossings    15 of 18 items passed, 469 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_ahb_regs.hrdata[24] (hclk)
+                 to scan_out[2] (core_clk), u_ahb_regs.state[0] (hclk) to scan_out[1] (core_clk)
+            (the same in capture and mbist)
+    PASS  coverage     3 of 3 items passed, 488 s
+    PASS  gatesim      18 of 18 items passed, 505 s
+    PASS  macros       11 of 11 items passed, 510 s
+    PASS  rtl          6 of 6 items passed, 543 s
+    PASS  parasitics   3 of 3 items passed, 555 s
+    OPEN  electrical   21 of 25 items passed, 557 s
+            fail slew/func/SS: 1 pins over; worst place13531/Y 0.3223 ns (at most 0.32)
+            (the same in shift, capture and mbist)
+    OPEN  slack        92 of 96 items passed, 564 s
+            fail hold/func/FF: -0.00242 ns (at least 0), g_result[3].data_q[54]$_DFF_P_/QN to
+                 request_valid[4]$_SDFF_PN0_/SI; 3 of 10564 endpoints miss, by 0.003259 ns in all
+            (the same in shift, capture and mbist)
+    PASS  corners      17 of 17 items passed, 567 s
+    PASS  power        5 of 5 items passed, 726 s
+    PASS  mutants      2 of 2 items passed, 920 s
+    FAIL  lvs          6 of 8 items passed, 952 s
+            fail pending/shorts: nothing fails under the pending row squilla_wbx:lvs:shorts: remove the row
+            fail wells: 896 n-wells reach no tap (fill every row) ... [open: tool: ...]
+    PASS  exceptions   3 of 3 items passed, 1368 s
+    FAIL  clocks       41 of 42 items passed, 1369 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:clocks: remove the row
+    PASS  constrained  33 of 33 items passed, 1369 s
+    PASS  sdc          41 of 41 items passed, 1378 s
+    FAIL  ir           2 of 3 items passed, 1692 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:ir: remove the row
+    FAIL  drc          3 of 4 items passed, 2719 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:drc: remove the row
+            note: the deck ran on 266 of the die's 1326 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 2723 s
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:levels: remove the row
+    PASS  goals        5 of 5 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:record: remove the row
+            note: 17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL squilla_wbx (not signed off): 21 passed; failed: crossings, ir, drc, lvs, clocks,
+      levels, record; open: slack, electrical
+
+Against S5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - S5 (T13)
+     - S8 (T16)
+   * - hold, worst
+     - -31.6 ps (shift, SS), 272 endpoints; -20.2 ps (func, FF), 154
+     - -2.4 ps (every mode, FF), 3 endpoints, 3.3 ps in all
+   * - setup
+     - passes
+     - passes, +41.5 ps
+   * - slew over 0.32 ns at SS
+     - 22 pins, worst 0.424 ns
+     - 1 pin, 0.3223 ns
+   * - clock-pin slew at TT
+     - 104.29 ps
+     - passes (worst 50.8 ps)
+   * - LVS shorts
+     - 12
+     - 0
+   * - DRC markers outside the stock rules
+     - 214 in six rules
+     - 0 in the 266 windows drawn
+   * - static drop, VDD and VSS
+     - 1.629% and 2.009%
+     - 1.117% and 1.109% (at most 1.6%)
+   * - equiv and rtl
+     - open on bank group 3's scan inputs, 12 registers undecided
+     - pass
+   * - power of the throughput run
+     - not compared here
+     - 100.5 mW (register files and bank groups 75.1 mW)
+
+Every FAIL but crossings is a pending row whose fault is mended: the rows of
+equiv, rtl, lvs shorts, clocks, ir, drc, levels and record are gone from
+signoff/pending, and the rows of slack and electrical carry S8's figures.
+Stitching by place ended two chains of the top's segment on AHB registers,
+which drive ``scan_out`` and so cross from hclk to the core clock's port
+budget in every mode but shift. scan_out carries no data outside shift mode,
+and in shift mode both sides take ``shift_clk0``, so the two are listed as
+a crossing of scheme ``other`` for func, capture and mbist. Sign-off takes
+such an entry on its reason alone. A run of that check alone on the same
+database (``--only crossings``, its own ``--out``) then read::
+
+    PASS  crossings    19 of 19 items passed, 65 s
+            note: listed with a reason, and not verified: other/trst_n, other/u_ahb_regs.hrdata[24], static/test_mode
+
+The lvs ``wells`` item stays a 'tool:' row. The next whole run decides
+whether the top is left open only on slack, electrical and that row.
+
+The three hold misses and the slew pin are what the routed ECO repairs. Its
+delay buffers were placed on T16, but its detailed route checks the whole
+die again and was stopped for time (runs/closure.rst, T16).

@@ -654,3 +654,63 @@ hold buffers 7.28% of it.
 
 The routed top of T16, signal and clock wiring without the supply grid and
 the fill.
+
+Own checks on T16
+=================
+
+On T16's final database (commit b084452 and after):
+
+* Physical targets: 28,810 logic cells in 3,905.3 um2, 27.7% of the core;
+  SLVT 13.0%; hold buffers 3,888, 7.26% of the cell area (the global
+  route's ``hold_gr_`` buffers count since commit b084452; the pattern
+  before it missed 230); four bank groups and two FP register files. Pass.
+* Static drop (``make ir-top``), bumps as feed points:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - workload
+       - rail
+       - power
+       - drop
+       - at 1.25 times
+       - limit
+     * - func
+       - VDD
+       - 128.9 mW
+       - 1.503%
+       - 1.878%
+       - 1.6% (2.0% at 1.25 times)
+     * - func
+       - VSS
+       - 128.9 mW
+       - 1.486%
+       - 1.857%
+       - 1.6% (2.0%)
+     * - shift
+       - VDD
+       - 28.2 mW
+       - 0.380%
+       - 0.475%
+       - 1.6%
+     * - shift
+       - VSS
+       - 28.2 mW
+       - 0.375%
+       - 0.469%
+       - 1.6%
+
+  With the bank group's own 0.749% and 0.619% (R21) the functional sums are
+  2.252% VDD and 2.105% VSS against 2.4%, and at 1.25 times the workload
+  2.814% and 2.631% (with the bank group's 0.936% and 0.774%) against 3%.
+* Flat timing (``make flat-timing``) with the top's sign-off parasitics of
+  T16 and the bank group's of S7: func, capture and mbist read setup
+  +12.1 ps and hold +9.2 ps at SS, and hold -2.4 ps (TNS -3.3 ps) at FF on
+  the scan hop of sign-off's slack item. Both shift runs stopped on signal 11
+  in sta after reading the parasitics; the crash was not analysed. A first
+  try of these runs overlapped a new sign-off run, which empties its folder
+  and took the parasitics away from the runs still queued; those were run
+  again once the files were back.
+
+The scan shift, four-state and BIST simulations were not run on T16's final
+netlists in this session.

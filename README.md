@@ -81,7 +81,7 @@ order needs (commit 4823303).
 | power of the throughput run, top | | 100.5 mW at TT (sign-off), of which 75.1 mW in the register files and bank groups | S8 |
 | scan shift, every chain | passes | bank group alone: pass on R21's final netlist (16 chains, 236 stages, 7,582 scan-out bits); top with the bank group: pass on T13's final netlists in the old order, and on T14's stitched netlist in the new order (38,294 bits) | own checks on R21, T13 and T14, runs/bank_group_signoff.rst, runs/closure.rst |
 | BIST on the netlists, ten macros, planted faults | passes | passes on the routed bank group and the final top | own check on T13, runs/own_checks.rst |
-| flat timing across both levels | no negative slack | setup passes (+7.1 ps func SS); hold -7.6 ps func SS and -20.2 ps func FF with the port budgets counted from the top's registers; shift, capture and mbist not rerun with that reference | own check on T13 with S5's and S3's parasitics, runs/closure.rst |
+| flat timing across both levels | no negative slack | func, capture and mbist: setup +12.1 ps and hold +9.2 ps at SS, hold -2.4 ps at FF (the scan hop of sign-off's slack row); shift stopped on signal 11 in sta at both corners | own check on T16 with the top's sign-off parasitics of T16 and the bank group's of S7 |
 
 Figures that rest on the macros' typical-only Liberty and the register files'
 stated power are estimates.

@@ -467,3 +467,14 @@ Run table
      - routing, DRC and LVS shorts pass; lvs wells a tool row
      - 3,905.3 um2, die 127,730 um2, wire 942,571 um
      - top_signoff.rst
+   * - S9
+     - top
+     - 4823303
+     - whole sign-off run of T16 with --record after the crossing listing and the pending cleanup (commit 76a0d8b): SIGNOFF OPEN, 26 checks pass; open on slack, electrical and the lvs wells tool row
+     - +41.5 ps
+     - 0
+     - -2.4 ps (every mode, FF, 3 endpoints)
+     - 0
+     - routing, DRC pass; LVS open on the wells tool row only
+     - as S8
+     - top_signoff.rst

@@ -380,3 +380,35 @@ whether the top is left open only on slack, electrical and that row.
 The three hold misses and the slew pin are what the routed ECO repairs. Its
 delay buffers were placed on T16, but its detailed route checks the whole
 die again and was stopped for time (runs/closure.rst, T16).
+
+Whole sign-off run after the listing (S9)
+=========================================
+
+``signoff run signoff/squilla_wbx.toml -j 10 --record`` on the same database
+and GDS as S8, after the crossing entry and the pending list's cleanup
+(commit 76a0d8b), one whole run of 59 minutes (it shared the machine with
+CI and the flat timing)::
+
+    PASS  equiv        6 of 6 items passed, 207 s
+    PASS  crossings    19 of 19 items passed, 323 s
+    OPEN  electrical   21 of 25 items passed, 495 s
+            fail slew/func/SS: 1 pins over; worst place13531/Y 0.3223 ns (at most 0.32) [open: ...]
+    OPEN  slack        92 of 96 items passed, 499 s
+            fail hold/func/FF: -0.00242 ns (at least 0), g_result[3].data_q[54]$_DFF_P_/QN to
+                 request_valid[4]$_SDFF_PN0_/SI; 3 of 10564 endpoints miss, by 0.003259 ns in all [open: ...]
+    PASS  rtl          6 of 6 items passed, 774 s
+    OPEN  lvs          6 of 7 items passed, 1105 s
+            fail wells: 896 n-wells reach no tap ... [open: tool: ...]
+    PASS  clocks       41 of 41 items passed, 1409 s
+    PASS  ir           2 of 2 items passed, 1959 s
+    PASS  mutants      2 of 2 items passed, 2705 s
+    PASS  routing      6 of 6 items passed, 2852 s
+    PASS  drc          3 of 3 items passed, 3558 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN squilla_wbx (not signed off): 26 passed; open: lvs, slack, electrical;
+      not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passes (lock, size, structure, design, bench, parasitics,
+corners, placement, grid, coverage, gatesim, power, macros, exceptions,
+constrained, sdc, goals). The figures (slack, drop, power, mutants caught) equal S8's.

@@ -17,17 +17,13 @@ edges; runs/ also holds the routed bank group (R21) and both placed levels.
 The design is **not signed off**. The bank group is: its whole sign-off run
 S7 on the routed database of R21 gives SIGNOFF PASS in all four modes
 (commit 070a0fd), and its own checks pass on the same database. The top is
-not. Its whole run S8 on T16 (commit b084452, with `--record`) gives
-SIGNOFF FAIL: it is open on hold (-2.4 ps at FF in every mode, three
-endpoints), on one pin's slew at SS (0.3223 ns against 0.32) and on the
-'tool:' row of lvs `wells`. It also failed crossings on two chain ends that
-drive `scan_out` from AHB registers, now listed (that check alone passes on
-the same database), and on pending rows whose faults are mended (equiv, rtl,
-LVS shorts, clocks, static drop, DRC, levels, record), now removed. No whole
-run has been made since those two changes. The three hold endpoints and the
-slew pin are what the routed ECO repairs; its delay buffers were placed on
-T16, but its detailed route was stopped for time, so the final database is
-the routed one.
+not. Its last whole run, S9 on T16 (commit 76a0d8b, with `--record`), gives
+SIGNOFF OPEN with 26 checks passing: it is open on hold (-2.4 ps at FF in
+every mode, three endpoints, 3.3 ps in all), on one pin's slew at SS
+(0.3223 ns against 0.32) and on the 'tool:' row of lvs `wells`. The three
+hold endpoints and the slew pin are what the routed ECO repairs; its delay
+buffers were placed on T16, but its detailed route was stopped for time, so
+the final database is the routed one.
 
 Closure work that has landed in the flow:
 
@@ -58,7 +54,7 @@ order needs (commit 4823303).
 | target | required | measured | run |
 |---|---|---|---|
 | sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass | S7 on R21, commit 070a0fd |
-| sign-off, top, four modes | SIGNOFF PASS | not signed off: S8 (whole run) open on slack, electrical and the lvs wells tool row; SIGNOFF FAIL on two unlisted crossings (now listed) and on stale pending rows (now removed) | S8 on T16, commit b084452 |
+| sign-off, top, four modes | SIGNOFF PASS | not signed off: SIGNOFF OPEN, 26 checks pass; open on slack, electrical and the lvs wells tool row | S9 on T16, commit 76a0d8b |
 | core clock at SS, bank group, signed-off timing | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF), all 72 slack items pass | S7, commit 070a0fd |
 | core clock at SS, top, signed-off timing | 1.111 ns, no negative slack in any mode | setup +41.5 ps; hold -2.4 ps at FF in every mode, 3 of 10,564 endpoints | S8, commit b084452 |
 | top global route over the bank groups | no overflow | 0, after the hold top-up too | T16, commit 5ec1ec6 |

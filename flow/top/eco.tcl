@@ -91,6 +91,139 @@ proc clear_pin_access {} {
   }
 }
 
+# THRESHOLD SWAP
+# The cells' three threshold flavors (R, L, SL, slowest first) share one footprint and one set of
+# pin shapes, so a swap keeps every wire as routed and needs no routing. A hold miss takes a slower
+# flavor on a cell of its path, the launching register first, where that cell's setup slack can
+# pay for it; a driver near the slew limit takes a faster flavor. Each swap is read again on the
+# timer and undone if it costs setup under the reserve or drives a slew over the margin.
+set flavor_order {R L SL}
+set swap_hold_target 5.0
+set swap_setup_reserve 40.0
+# The libraries' max_transition is 320 ps; a driver over 95% of it takes a faster flavor
+set slew_limit 320.0
+set slew_margin 0.95
+
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [list [$mterm getName] [lsort $boxes]]
+  }
+  return [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+}
+
+# The master of the same cell one flavor slower (-1) or faster (+1), if it exists and matches
+proc flavor_twin {master_name step} {
+  global flavor_order
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> stem flavor]} {
+    return ""
+  }
+  set index [expr {[lsearch $flavor_order $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $flavor_order]} {
+    return ""
+  }
+  set db [ord::get_db]
+  set twin [$db findMaster $stem[lindex $flavor_order $index]]
+  if {$twin eq "NULL" || [pin_shapes $twin] ne [pin_shapes [$db findMaster $master_name]]} {
+    return ""
+  }
+  return [$twin getName]
+}
+
+proc output_pins {cell} {
+  get_pins -of_objects $cell -filter "direction == output"
+}
+
+proc worst_output {cell property} {
+  set worst ""
+  foreach pin [output_pins $cell] {
+    set value [get_property $pin $property]
+    if {$worst eq "" || ($property eq "slew_max" ? $value > $worst : $value < $worst)} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+set swaps {}
+proc swap {cell twin reason} {
+  global swaps
+  set old [get_property $cell ref_name]
+  replace_cell $cell $twin
+  lappend swaps [list [get_full_name $cell] $old $twin $reason]
+}
+proc unswap {cell} {
+  global swaps
+  lassign [lindex $swaps end] name old
+  replace_cell $cell $old
+  set swaps [lrange $swaps 0 end-1]
+}
+
+if {$::env(TOP_ECO_REPAIR)} {
+  # Hold. Endpoints and their paths are read first, since path ends go stale with the netlist.
+  set hold_paths {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $swap_hold_target -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend hold_paths [list [get_full_name [get_property $path_end endpoint]] $cells]
+  }
+  foreach hold_path $hold_paths {
+    lassign $hold_path endpoint_name cells
+    foreach name $cells {
+      set endpoint [get_pins $endpoint_name]
+      if {[get_property $endpoint slack_min] >= $swap_hold_target} break
+      set cell [get_cells $name]
+      set twin [flavor_twin [get_property $cell ref_name] -1]
+      if {$twin eq "" || [worst_output $cell slack_max] < $swap_setup_reserve} continue
+      swap $cell $twin "hold $endpoint_name"
+      if {[worst_output $cell slack_max] < $swap_setup_reserve
+          || [worst_output $cell slew_max] > $slew_margin * $slew_limit} {
+        unswap $cell
+      }
+    }
+    puts [format "eco: hold %s %.1f ps after swaps" $endpoint_name [get_property [get_pins $endpoint_name] slack_min]]
+  }
+
+  # Slew
+  foreach pin [get_pins -filter "direction == output" */*] {
+    if {[get_property $pin slew_max] <= $slew_margin * $slew_limit} continue
+    set cell [get_cells -of_objects $pin]
+    set before_slew [get_property $pin slew_max]
+    set twin [flavor_twin [get_property $cell ref_name] 1]
+    if {$twin ne ""} {
+      swap $cell $twin [format "slew %s %.1f ps" [get_full_name $pin] $before_slew]
+    }
+    puts [format "eco: slew %s %.1f ps, %.1f ps after" [get_full_name $pin] $before_slew [get_property $pin slew_max]]
+  }
+
+  set swap_file [open $build/reports/6_eco_swaps.rpt w]
+  puts $swap_file "# instance  from  to  reason"
+  foreach entry $swaps {
+    puts $swap_file [join $entry "  "]
+  }
+  close $swap_file
+  puts "eco: [llength $swaps] threshold swaps"
+
+  # After the swaps the timer read setup at -2.8 ns on T16, where the extraction of the same wires
+  # read +56.6 ps, so the routed parasitics, still exact for unchanged wires, are read again
+  read_spef $build/reports/5_route.spef
+}
+set swapped [slacks]
+set swapped_electrical [electrical_violations]
+puts [format "swapped: setup slow %.1f, hold slow %.1f, setup fast %.1f, hold fast %.1f ps, %d electrical" \
+  {*}$swapped $swapped_electrical]
+
 # REPAIR
 # Hold, slew and clock slew are mended on the routed database from its extracted parasitics.
 # Unchanged cells stay where they are, only the nets whose pins changed or moved lose their wires,
@@ -98,9 +231,11 @@ proc clear_pin_access {} {
 # difference between this extraction and sign-off's own.
 set hold_target 5.0
 set clock_slew_limit 60
-lassign $before setup_slow hold_slow setup_fast hold_fast
-set repair [expr {$::env(TOP_ECO_REPAIR) && (min($setup_slow, $setup_fast) < 0
-  || min($hold_slow, $hold_fast) < $hold_target || $electrical > 0)}]
+# Buffers cost a detailed route of the whole die (about 45 minutes a pass on T16), so they come
+# only with TOP_ECO_BUFFERS=1, for what the swaps left.
+lassign $swapped setup_slow hold_slow setup_fast hold_fast
+set repair [expr {$::env(TOP_ECO_REPAIR) && $::env(TOP_ECO_BUFFERS) && (min($setup_slow, $setup_fast) < 0
+  || min($hold_slow, $hold_fast) < $hold_target || $swapped_electrical > 0)}]
 
 set placed {}
 set wired {}
@@ -277,7 +412,8 @@ foreach inst [$block getInsts] {
   dict incr flavor_counts $flavor
 }
 set summary [open $build/reports/6_final_summary.rpt w]
-puts $summary "eco repair      [expr {$repair ? "yes" : "no"}]"
+puts $summary "threshold swaps [llength $swaps]"
+puts $summary "eco buffers     [expr {$repair ? "yes" : "no"}]"
 puts $summary "nets rerouted   [llength $reroute]"
 foreach label {"setup wns slow" "hold wns slow " "setup wns fast" "hold wns fast "} old $before new $after {
   puts $summary [format "%s  %.1f ps routed, %.1f ps final" $label $old $new]

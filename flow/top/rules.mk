@@ -17,7 +17,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_ORFS_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) TOP_ECO_REPAIR=$(TOP_ECO_REPAIR) TOP_ECO_BUFFERS=$(TOP_ECO_BUFFERS) TOP_BUILD=$(TOP_BUILD) TOP_VIEWS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
   TOP_NETLIST=$(TOP_BUILD)/synth.v SIGNOFF_MODE=flow QT_QPA_PLATFORM=offscreen
 
 top_openroad = mkdir -p $(TOP_BUILD)/logs && $(TOP_ENV) openroad -no_init -no_splash -threads $(or $(3),$(TOP_THREADS)) \
@@ -116,10 +116,13 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl f
 
 # ECO
 # The last repair runs on the routed database from its extracted parasitics and routes only the
-# nets that it changed. TOP_ECO_REPAIR=0 keeps the routed database as it is.
+# nets that it changed. Threshold swaps come first and keep every wire; delay buffers, which need
+# a detailed route, come only with TOP_ECO_BUFFERS=1. TOP_ECO_REPAIR=0 keeps the routed database
+# as it is.
 top-eco: $(TOP_BUILD)/final.odb
 
 TOP_ECO_REPAIR ?= 1
+TOP_ECO_BUFFERS ?= 0
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/fill.tcl $(TOP_SDC)
 	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))
 

@@ -39,7 +39,7 @@ bench-bank-group:
 # Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
 # checks. Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_STEPS := bg-gds bg-views bg-image signoff-bank-group top-gds top-image signoff-top \
-  scan-sim-bank-group scan-sim-top four-state bist-netlist targets-bank-group targets-top \
+  scan-sim-bank-group scan-sim-top four-state-netlist bist-netlist targets-bank-group targets-top \
   ir-bank-group ir-top flat-timing
 
 .PHONY: signoff signoff-bank-group signoff-top

@@ -444,3 +444,13 @@ so the LVT and SLVT names are copies of them. The fault package faults every
 macro of a size, so the single-macro runs set a bit of one model's memory
 from the bench instead. In the chain-order check a swap of two flops an even
 distance apart is missed with a chance of one in four a load.
+
+The BIST runs come from the list ``tests/cases/bist_planted_faults.txt``,
+which ``bist-rtl`` and ``bist-netlist`` pass to the bench as ``+faults=``.
+Each line is one run, taken in order: a name, where the fault goes
+(``none``, ``every-64x64``, ``every-128x64`` or ``bank-N``), the stuck entry
+(``-`` without a fault) and the expected ``BIST_FAIL`` in hex. Lines starting
+with ``#`` are comments. The bench prints ``BIST FAIL`` without the plusarg,
+on a list it cannot open, a line it cannot parse or a list without runs. On
+RTL it was seen to fail on a copy of the list with one expected mask wrong
+and on one with a line missing its mask.

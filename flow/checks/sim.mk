@@ -32,15 +32,17 @@ four-state-netlist: $(SIM_GATE_SOURCES) tb/gate/four_state_tb.sv
 	  +stitched_chains,FOUR-STATE PASS)
 
 # BIST SIMULATION
-bist-rtl:
+BIST_FAULTS := tests/cases/bist_planted_faults.txt
+
+bist-rtl: $(BIST_FAULTS)
 	mkdir -p build/bist_sim/rtl
 	tclsh scripts/bist_macro_paths.tcl build/bist_sim/rtl/bist_macros.svh
 	$(call sim_run,build/bist_sim/rtl,bist_tb,$(SIM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(SIM_RTL) \
-	  build/bist_sim/rtl/bist_macros.svh tb/gate/bist_tb.sv,,BIST PASS)
+	  build/bist_sim/rtl/bist_macros.svh tb/gate/bist_tb.sv,+faults=$(BIST_FAULTS),BIST PASS)
 
-bist-netlist: $(SIM_GATE_SOURCES) build/bist_sim/$(SIM_STAGES)/bist_macros.svh tb/gate/bist_tb.sv
+bist-netlist: $(SIM_GATE_SOURCES) build/bist_sim/$(SIM_STAGES)/bist_macros.svh tb/gate/bist_tb.sv $(BIST_FAULTS)
 	$(call sim_run,build/bist_sim/$(SIM_STAGES),bist_tb,$(SIM_GATE_SOURCES) \
-	  build/bist_sim/$(SIM_STAGES)/bist_macros.svh tb/gate/bist_tb.sv,,BIST PASS)
+	  build/bist_sim/$(SIM_STAGES)/bist_macros.svh tb/gate/bist_tb.sv,+faults=$(BIST_FAULTS),BIST PASS)
 
 build/bist_sim/%/bist_macros.svh: $(SIM_GROUP_NETLIST) $(SIM_TOP_NETLIST) scripts/bist_macro_paths.tcl
 	mkdir -p $(dir $@)

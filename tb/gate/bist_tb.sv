@@ -1,3 +1,4 @@
+// March BIST of the ten macros through the AHB registers, with faults planted from a run list.
 `timescale 1ns / 1ps
 
 module bist_tb;
@@ -13,9 +14,7 @@ module bist_tb;
   localparam int RUN_LIMIT = 4000;         // core cycles from a start to done
   localparam int WINDOW_CYCLES = 2566;
   localparam int AHB_WAIT_LIMIT = 64;
-  localparam int STUCK_ENTRY_64 = 63;
-  localparam int STUCK_ENTRY_128 = 127;
-  localparam int WATCHDOG_NS = 40000;
+  localparam int WATCHDOG_RUN_NS = 8000;   // per run of the list, power-up included
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
@@ -159,19 +158,20 @@ module bist_tb;
   // planted here. Bit 0 of one entry is set again on every falling edge, so that every read of the
   // entry returns it as 1, like the package's fault.
   int stuck_bank = -1;
+  int stuck_entry = 0;
 
   always @(negedge core_clk) begin
     case (stuck_bank)
-      0: `BIST_MACRO_BANK0(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      1: `BIST_MACRO_BANK1(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      2: `BIST_MACRO_BANK2(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      3: `BIST_MACRO_BANK3(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      4: `BIST_MACRO_BANK4(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      5: `BIST_MACRO_BANK5(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      6: `BIST_MACRO_BANK6(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      7: `BIST_MACRO_BANK7(memory[STUCK_ENTRY_64][0]) = 1'b1;
-      8: `BIST_MACRO_BANK8(memory[STUCK_ENTRY_128][0]) = 1'b1;
-      9: `BIST_MACRO_BANK9(memory[STUCK_ENTRY_128][0]) = 1'b1;
+      0: `BIST_MACRO_BANK0(memory[stuck_entry][0]) = 1'b1;
+      1: `BIST_MACRO_BANK1(memory[stuck_entry][0]) = 1'b1;
+      2: `BIST_MACRO_BANK2(memory[stuck_entry][0]) = 1'b1;
+      3: `BIST_MACRO_BANK3(memory[stuck_entry][0]) = 1'b1;
+      4: `BIST_MACRO_BANK4(memory[stuck_entry][0]) = 1'b1;
+      5: `BIST_MACRO_BANK5(memory[stuck_entry][0]) = 1'b1;
+      6: `BIST_MACRO_BANK6(memory[stuck_entry][0]) = 1'b1;
+      7: `BIST_MACRO_BANK7(memory[stuck_entry][0]) = 1'b1;
+      8: `BIST_MACRO_BANK8(memory[stuck_entry][0]) = 1'b1;
+      9: `BIST_MACRO_BANK9(memory[stuck_entry][0]) = 1'b1;
       default: ;
     endcase
   end
@@ -292,6 +292,135 @@ module bist_tb;
       fail($sformatf("%s: cr_ready low for %0d cycles, %0d expected", name, window, WINDOW_CYCLES));
   endtask
 
+  // RUN LIST
+  // One run a line: name, fault (none, every-64x64, every-128x64 or bank-N), stuck entry or -,
+  // and the expected BIST_FAIL as 0x and up to three hex digits
+  localparam int FAULT_NONE = 0;
+  localparam int FAULT_EVERY_64 = 1;
+  localparam int FAULT_EVERY_128 = 2;
+  localparam int FAULT_BANK = 3;
+
+  string run_names[$];
+  int run_faults[$];
+  int run_banks[$];
+  int run_entries[$];
+  logic [9:0] run_masks[$];
+  bit list_read;
+
+  function automatic bit is_number(string text, bit hex);
+    byte character;
+    if (text.len() == 0)
+      return 0;
+    for (int i = 0; i < text.len(); i++) begin
+      character = text[i];
+      if (!(character >= "0" && character <= "9") &&
+          !(hex && ((character >= "a" && character <= "f") || (character >= "A" && character <= "F"))))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  task automatic read_run_list();
+    string path;
+    string line;
+    string name;
+    string fault_text;
+    string entry_text;
+    string mask_text;
+    string extra;
+    string digits;
+    string where;
+    int file;
+    int line_number;
+    int fields;
+    int fault;
+    int bank;
+    int entry;
+    int entry_limit;
+    int mask;
+    if (!$value$plusargs("faults=%s", path)) begin
+      fail("no run list given, +faults=PATH expected");
+      return;
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open the run list %s", path));
+      return;
+    end
+
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      where = $sformatf("%s line %0d", path, line_number);
+      name = "";
+      extra = "";
+      fields = $sscanf(line, "%s %s %s %s %s", name, fault_text, entry_text, mask_text, extra);
+      if (fields <= 0 || name[0] == "#")
+        continue;
+      if (fields != 4) begin
+        fail($sformatf("%s has %0d fields, 4 expected", where, fields));
+        continue;
+      end
+
+      // Fault and its entry limit
+      bank = -1;
+      digits = "";
+      if (fault_text.len() > 5)
+        digits = fault_text.substr(5, fault_text.len() - 1);
+      if (fault_text == "none") begin
+        fault = FAULT_NONE;
+        entry_limit = 0;
+      end else if (fault_text == "every-64x64") begin
+        fault = FAULT_EVERY_64;
+        entry_limit = 64;
+      end else if (fault_text == "every-128x64") begin
+        fault = FAULT_EVERY_128;
+        entry_limit = 128;
+      end else if (fault_text.substr(0, 4) == "bank-" && is_number(digits, 0) && digits.atoi() <= 9) begin
+        fault = FAULT_BANK;
+        bank = digits.atoi();
+        entry_limit = bank < 8 ? 64 : 128;
+      end else begin
+        fail($sformatf("%s: fault %s is none, every-64x64, every-128x64 or bank-0 to bank-9", where, fault_text));
+        continue;
+      end
+
+      // Entry
+      entry = 0;
+      if (fault == FAULT_NONE) begin
+        if (entry_text != "-") begin
+          fail($sformatf("%s: entry %s given without a fault, - expected", where, entry_text));
+          continue;
+        end
+      end else if (is_number(entry_text, 0) && entry_text.len() <= 3 && entry_text.atoi() < entry_limit) begin
+        entry = entry_text.atoi();
+      end else begin
+        fail($sformatf("%s: entry %s is not 0 to %0d", where, entry_text, entry_limit - 1));
+        continue;
+      end
+
+      // Expected fail mask
+      digits = "";
+      if (mask_text.len() > 2)
+        digits = mask_text.substr(2, mask_text.len() - 1);
+      if (mask_text.substr(0, 1) != "0x" || !is_number(digits, 1) || digits.len() > 3 || digits.atohex() > 'h3FF) begin
+        fail($sformatf("%s: expected mask %s is not 0x000 to 0x3FF", where, mask_text));
+        continue;
+      end
+      mask = digits.atohex();
+
+      run_names.push_back(name);
+      run_faults.push_back(fault);
+      run_banks.push_back(bank);
+      run_entries.push_back(entry);
+      run_masks.push_back(mask[9:0]);
+    end
+    $fclose(file);
+
+    if (run_names.size() == 0)
+      fail($sformatf("the run list %s holds no run", path));
+  endtask
+
   // RUNS
   task automatic finish_runs();
     $display("bist_tb ends in cycle %0d with %0d errors", cycle, errors);
@@ -322,32 +451,37 @@ module bist_tb;
     tdi = 1'b0;
     hwdata = '0;
     ahb_idle();
+    read_run_list();
+    if (errors > 0)
+      finish_runs();
+    list_read = 1;
+
     power_up();
     if (errors > 0)
       finish_runs();
 
-    run_bist("good", 10'h000);
-
-    fault_64x64_entry = STUCK_ENTRY_64;
-    run_bist("package 64x64", 10'h0FF);
-    fault_64x64_entry = 32'hFFFF_FFFF;
-
-    fault_128x64_entry = STUCK_ENTRY_128;
-    run_bist("package 128x64", 10'h300);
-    fault_128x64_entry = 32'hFFFF_FFFF;
-
-    stuck_bank = 5;
-    run_bist("bank 5 only", 10'h020);
-
-    stuck_bank = 9;
-    run_bist("bank 9 only", 10'h200);
-    stuck_bank = -1;
+    for (int i = 0; i < run_names.size(); i++) begin
+      case (run_faults[i])
+        FAULT_EVERY_64: fault_64x64_entry = run_entries[i];
+        FAULT_EVERY_128: fault_128x64_entry = run_entries[i];
+        FAULT_BANK: begin
+          stuck_entry = run_entries[i];
+          stuck_bank = run_banks[i];
+        end
+        default: ;
+      endcase
+      run_bist(run_names[i], run_masks[i]);
+      fault_64x64_entry = 32'hFFFF_FFFF;
+      fault_128x64_entry = 32'hFFFF_FFFF;
+      stuck_bank = -1;
+    end
     finish_runs();
   end
 
   initial begin
-    #(WATCHDOG_NS);
-    fail($sformatf("watchdog: the runs did not finish in %0d ns", WATCHDOG_NS));
+    wait (list_read);
+    #(WATCHDOG_RUN_NS * run_names.size());
+    fail($sformatf("watchdog: %0d runs did not finish in %0d ns", run_names.size(), WATCHDOG_RUN_NS * run_names.size()));
     finish_runs();
   end
 

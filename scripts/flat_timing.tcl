@@ -64,9 +64,52 @@ proc ::sta::all_registers {args} {
     expr {[string match {u_bank_group[0-3]/*} [get_full_name $object]] ? [continue] : $object}
   }
 }
+
+# The scan inputs count from bank group 3's clock pin. In sign-off that is a leaf pin of the hard
+# block, but here it is hierarchical and has no timing vertex, and OpenSTA crashes on it at the next
+# timing update. The nearest leaf pins stand in, so that the flat result is never better than the
+# pin's own. Minimum delays count from the top's driver of the net and maximum delays from the
+# latest clock input behind the pin.
+set references {}
+rename ::set_input_delay ::set_input_delay_flat
+proc ::set_input_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0 || ![get_property [lindex $args $at+1] is_hierarchical]} {
+    return [::set_input_delay_flat {*}$args]
+  }
+  set pin [lindex $args $at+1]
+  set name [get_full_name $pin]
+  set min [expr {"-min" in $args}]
+  if {$min == ("-max" in $args)} {
+    error "flat timing: an input delay on hierarchical reference pin $name needs exactly one of -min and -max"
+  }
+
+  if {$min} {
+    set side min
+    set leaves [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+  } else {
+    set side max
+    # OpenSTA crashes on an arrival query made before its first timing update
+    sta::find_timing
+    set ranked [lmap leaf [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"] {
+      list [get_property $leaf arrival_max_rise] $leaf
+    }]
+    set leaves [lmap entry [lrange [lsort -real -index 0 $ranked] end end] {lindex $entry 1}]
+  }
+  if {[llength $leaves] != 1 || [get_property [lindex $leaves 0] is_hierarchical]} {
+    error "flat timing: no single leaf pin stands in for reference pin $name ($side delays)"
+  }
+
+  lappend ::references [list $name $side [get_full_name [lindex $leaves 0]]]
+  lset args $at+1 [lindex $leaves 0]
+  ::set_input_delay_flat {*}$args
+}
+
 read_sdc [file dirname [info script]]/../sdc/squilla_wbx.sdc
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
+rename ::set_input_delay {}
+rename ::set_input_delay_flat ::set_input_delay
 
 # The register files inside the bank groups have a typical view only, as in the bank group's own constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
@@ -124,6 +167,10 @@ puts $report [format "hold wns %.1f ps tns %.1f ps" $hold $hold_total]
 # The port budgets count from a top register near each clock's mean arrival
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts $report "budget reference $key"
+}
+foreach reference [lsort -unique $references] {
+  lassign $reference name side leaf
+  puts $report "reference pin $name, $side delays at $leaf"
 }
 close $report
 

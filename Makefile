@@ -36,9 +36,11 @@ bench-bank-group:
 -include $(sort $(wildcard flow/checks/*.mk))
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each, and the project's own
-# checks. Every step runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_STEPS := bg-gds bg-views bg-image signoff-bank-group top-gds top-image signoff-top \
+# Both levels from a clean checkout to GDS, the sign-off command on each with --record, the hand-off
+# views, and the project's own checks. Every step runs even when an earlier one fails, and the target
+# fails if any did. build/signoff_steps/summary.txt keeps each step's result and minutes.
+SIGNOFF_THREADS ?= 10
+SIGNOFF_STEPS := bg-gds bg-views bg-image signoff-bank-group top-gds top-image signoff-top views \
   scan-sim-bank-group scan-sim-top four-state-netlist bist-netlist targets-bank-group targets-top \
   ir-bank-group ir-top flat-timing
 
@@ -46,20 +48,25 @@ SIGNOFF_STEPS := bg-gds bg-views bg-image signoff-bank-group top-gds top-image s
 
 signoff:
 	mkdir -p $(BUILD)/signoff_steps
-	failed=0; \
+	summary=$(BUILD)/signoff_steps/summary.txt; \
+	echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M') UTC" > $$summary; \
+	failed=0; total_start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then echo "ok: $$step"; \
-	  else echo "FAILED: $$step (build/signoff_steps/$$step.log)"; failed=$$((failed + 1)); fi; \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then result=ok; \
+	  else result=FAILED; failed=$$((failed + 1)); fi; \
+	  minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+	  echo "$$result: $$step ($$minutes min, build/signoff_steps/$$step.log)"; \
+	  printf '%-20s %-7s %5d min\n' $$step $$result $$minutes >> $$summary; \
 	done; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed, $$(( ($$(date +%s) - total_start + 30) / 60 )) min in all" | tee -a $$summary; \
 	test $$failed -eq 0
 
 signoff-bank-group:
-	$(SIGNOFF) run signoff/wbx_bank_group.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/wbx_bank_group.toml -j $(SIGNOFF_THREADS) --record
 
 signoff-top:
-	$(SIGNOFF) run signoff/squilla_wbx.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/squilla_wbx.toml -j $(SIGNOFF_THREADS) --record
 
 # CONTINUOUS INTEGRATION
 test ci:

@@ -234,3 +234,24 @@ that the top was built on at that time, those of R21's clock-tree database.
 ``scripts/check_views.tcl`` held them to the final database: 17 items pass
 (outline 61.02 x 122.04 um, 791 pins, 189 signal pins on M6 and 600 on M4 on
 the east edge, 15 VDD and 15 VSS shapes on M6, each corner present).
+
+S10: R21 on the stronger bench
+==============================
+
+The bench's hazards test gained a check that catches the write queue's
+age-chain mutant (commit ea956de), after S7. S10 ran the whole check again
+on R21's unchanged database and GDS, ``signoff run signoff/wbx_bank_group.toml
+-j 4 --record`` at commit cb4e6f6, in 37 minutes beside the top's ECO::
+
+    PASS  lvs          7 of 7 items passed, 153 s
+    PASS  slack        72 of 72 items passed, 1214 s
+    PASS  ir           2 of 2 items passed, 1799 s
+    PASS  drc          3 of 3 items passed, 2134 s
+    PASS  mutants      2 of 2 items passed, 2216 s
+    SIGNOFF PASS wbx_bank_group: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+Every figure that runs/signoff.csv records equals S7's (setup +10.7 ps at SS,
+hold +9.9 ps at FF, 16.29 mW, drop 0.640%), so the file is unchanged. The
+mutant check now catches 30 of 30 mutants in all modules (29 in S7) and 19 of
+20 in the control logic, with two set aside by rule.

@@ -714,3 +714,72 @@ On T16's final database (commit b084452 and after):
 
 The scan shift, four-state and BIST simulations were not run on T16's final
 netlists in this session.
+
+Routed ECO by threshold swaps
+=============================
+
+T16's routed database missed sign-off's hold by 2.4 ps at FF on three scan
+hops and its slew limit by 2.3 ps on one buffer (S9). A delay buffer mends
+either, but then its detailed route checks the whole die again, about 45
+minutes a pass. Every ASAP7 cell comes in three threshold flavours (R, L and
+SL, slowest first) with the same footprint and the same pin shapes, so a
+swap changes no wire. The three launching registers were LVT
+(``SDFHx1_ASAP7_75t_L``) with RVT hold buffers behind them, and the slew
+pin was an LVT buffer. A what-if in OpenROAD's timer on S9's own database, libraries and
+parasitics read, for the three registers in RVT, hold +6.2, +8.2 and
++8.4 ps at FF and their setup 9 ps lower (668 ps and more left), and for
+the buffer in SLVT 275.0 ps of slew at SS against 322.3 ps.
+
+The ECO stage (``flow/top/eco.tcl``) now swaps before it buffers. Each
+endpoint under 5 ps of hold takes a slower flavour on a cell of its path,
+the launching register first, wherever that cell keeps 40 ps of setup, and
+each driver over 95% of the 320 ps slew limit takes a faster one. A swap is
+undone if the timer then reads less setup than the reserve or a slew over
+the margin, and only masters with equal pin shapes are swapped. Delay
+buffers and their detailed route now come only with ``TOP_ECO_BUFFERS=1``,
+and stay off. The swaps are listed in ``build/top/reports/6_eco_swaps.rpt``.
+
+After the swaps the timer read setup at -2.8 ns, where a fresh extraction of
+the same wires read +56.6 ps, so the stage now reads the routed SPEF again
+once the swaps are done. Wires are unchanged, so that SPEF still fits them.
+
+On T16 (commit be3f306), in 8 minutes on 12 threads, the stage made 41
+swaps: 23 launching registers and 15 input buffers from LVT to RVT for hold,
+and three drivers for slew (``place13531`` LVT to SLVT, ``place13516`` RVT
+to LVT, ``u_read_crossbar.op_data[449]`` LVT to SLVT). No net was routed
+again, and every net kept its wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed (T16)
+     - after the swaps
+   * - flow, setup at SS
+     - +56.6 ps
+     - +56.6 ps
+   * - flow, hold at SS
+     - +9.2 ps
+     - +15.7 ps
+   * - flow, hold at FF (merged mode)
+     - -3.5 ps
+     - -0.3 ps (``rq_tag[53]`` on the shift clock's port budget)
+   * - flow, slew and capacitance violators
+     - 1
+     - 0
+   * - sign-off, hold at FF, every mode
+     - -2.4 ps, 3 endpoints (S9)
+     - +6.2 ps (S11)
+   * - sign-off, setup at SS
+     - +41.5 ps (S9)
+     - +41.5 ps (S11)
+   * - sign-off, worst slew at SS
+     - 0.3223 ns on ``place13531/Y`` (S9)
+     - 0.3065 ns on ``_20875_/B1`` (S11)
+   * - cells R, L, SL
+     - 12,864, 11,976, 3,752
+     - 12,901, 11,937, 3,754
+
+S11 (``signoff run --only slack,electrical``) passed every item of both
+checks and failed only on their two pending rows, which nothing failed
+under any more; the rows were then removed.

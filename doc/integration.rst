@@ -116,29 +116,30 @@ chain with every clock gate enabled.
 ===============  ==========  =======  =========  =========  ==============  =====
 level            workload    power    current    x 1.25     drop VDD, VSS   run
 ===============  ==========  =======  =========  =========  ==============  =====
-top, whole       functional  105 mW   150 mA     188 mA     1.204%, 1.771%  T13
-top, whole       shift       18.8 mW  26.9 mA    33.6 mA    0.241%, 0.355%  T13
+top, whole       functional  129 mW   184 mA     230 mA     1.503%, 1.486%  T16
+top, whole       shift       28.2 mW  40.3 mA    50.4 mA    0.380%, 0.375%  T16
 one bank group   functional  24.7 mW  35.2 mA    44.0 mA    0.749%, 0.619%  R21
 one bank group   shift       6.27 mW  9.0 mA     11.2 mA    0.191%, 0.199%  R21
 ===============  ==========  =======  =========  =========  ==============  =====
 
 These come from our own drop analysis (``make ir-top`` and ``make
-ir-bank-group``) at the TT libraries and 0.70 V, as recorded in "Own checks on
-the routed netlists" (section "On the top's final database of T13") and "Bank
-group: first full sign-off run" (section "S6 and S7: R21, after the closure"). The current per rail
-is the power divided by 0.70 V, and the same current flows in ``VDD`` and
-``VSS``. The top's figures include its four bank groups at their own run's
-power. In the bank group's rows (R21) each register file counts once, at the
-larger of its Liberty power and the specification's figure; the top's rows
-(T13) predate that change and add the specification's figures (2.5 mW and
-3.0 mW active, 0.1 mW in shift) to Liberty's. All of them are estimates. The bank
-group's drop is taken with the feed points of the top's M7 straps.
+ir-bank-group``) at the TT libraries and 0.70 V, as recorded in "Closure
+after S3 and S5" (section "Own checks on the final databases") and "Bank
+group: first full sign-off run" (section "S6 and S7: R21, after the closure").
+The current per rail is the power divided by 0.70 V, and the same current
+flows in ``VDD`` and ``VSS``. The top's figures include its four bank groups
+at their own run's power. Each register file counts once, at the larger of
+its Liberty power and the specification's figure. All of them are estimates.
+The bank group's drop is taken with the feed points of the top's M7 straps.
+With the bank group's own drop on top, the functional sums are 2.252% on
+``VDD`` and 2.105% on ``VSS`` against 2.4%, and 2.814% and 2.631% at 1.25
+times the workload against 3%.
 
-Sign-off's own power check runs the functional workload only and adds the
-specification's register-file figures to the macros' Liberty power. It reads
-125.9 mW for the top (S5, with the specification's figures added) and
-16.29 mW for a bank group (S7, register files at Liberty's figure alone), where
-it finds the bank group's drop at 0.640% on VDD and 0.408% on VSS. After a new build
+Sign-off's own power check runs the functional workload only, with its
+activity from the bench's throughput run and the register files at
+Liberty's figure. It reads 100.5 mW for the top (S13), where it finds
+the top's drop at 1.117% on VDD and 1.109% on VSS, and 16.29 mW for a
+bank group (S10), where it finds 0.640% on VDD and 0.408% on VSS. After a new build
 the figures are measured again with ``make ir-bank-group`` and then ``make
 ir-top``, since the top takes the bank group's power from its own run.
 
@@ -171,10 +172,10 @@ top's core-domain flops and for its AHB-domain flops, with
 Port budgets count from the mean clock arrival at the block's port registers,
 as for a block whose clock the chip balances with its neighbours. The chip
 therefore delivers ``core_clk`` and ``hclk`` early by the block's own
-insertion delay. On the tree of T10, which T12 rebuilt with the same result,
-it was 721 ps at SS and 326 ps at FF to the core registers and 725 ps at SS to
-the AHB registers ("Top level: scan, clock tree and first global routes",
-section "T10"). A new clock tree changes these figures.
+insertion delay. On T16's final database sign-off reads a mean arrival of
+555 ps at SS and 314 ps at FF at the core port registers, and 539 ps at SS
+and 290 ps at FF at the AHB registers (S13). A new clock tree changes these
+figures.
 
 ========  =============  ===========  ===========================================
 mode      ``test_mode``  ``scan_en``  clocks in use
@@ -302,16 +303,16 @@ order  segment                                  shift clock     flops in chain k
 2      bank group 2                             ``shift_clk3``  as bank group 3
 3      bank group 1                             ``shift_clk2``  as bank group 3
 4      bank group 0                             ``shift_clk1``  as bank group 3
-5      the top's own, core flops before AHB     ``shift_clk0``  242 to 252 (T14's stitch)
+5      the top's own, core flops before AHB     ``shift_clk0``  242 to 252 (T16's stitch)
 =====  =======================================  ==============  ================================
 
 The bank-group lengths are those of the stitched bank group (R16 and R18
 alike), as its stitch lists them in ``build/bank_group/scan_chains.txt``. The
 four groups are one netlist, so all four have them. The top's segment sits
-between bank group 0 and the ``scan_out`` ports, and T14's stitch writes its
-lengths to ``build/top/scan_chains.txt``. The longest chain has 1,192 stages.
-These figures follow the stitch and may move by a few flops in the final
-databases. The TAP and the divider ring are not scanned. Every stage takes the
+between bank group 0 and the ``scan_out`` ports, and the top's stitch writes
+its lengths to ``build/top/scan_chains.txt``. The longest chain has 1,192
+stages. These figures follow the stitch and move by a few flops when the top
+is placed again. The TAP and the divider ring are not scanned. Every stage takes the
 previous stage's QN on its scan input, so the data is inverted at every stage,
 and the pattern files must follow this.
 
@@ -341,8 +342,8 @@ macros' read and write enables are held low while ``scan_en`` is high. The
 full rules are in "Squilla-WBX specification", section "Scan", and
 "Squilla-WBX interface", section "Scan shift". The scan shift simulation
 (``make scan-sim-top``) shifts two loads through every chain of the netlists
-from an unknown divider state. In the new order it passed on the stitched
-netlists of T14 and R18 (38,294 ``scan_out`` bits), not yet on final ones.
+from an unknown divider state. It passes on the final netlists of T16 and R21
+(38,294 ``scan_out`` bits, 56,814 stage values).
 
 Memory BIST
 ===========
@@ -374,8 +375,10 @@ IDCODE (4'b0001) reads 32'h1A57_E001, and every other code selects BYPASS.
 Registers shift least significant bit first, and ``tdo`` changes on the
 falling edge of ``tck``. AHB and TAP starts that meet share a run or wait for
 the next one, and each side reads a run that began after its own start. The
-netlist BIST simulation (``make bist-netlist``) passed on T13 with faults
-planted in every macro.
+netlist BIST simulation (``make bist-netlist``) passes on the final netlists
+of T16 and R21 with the planted faults of
+``tests/cases/bist_planted_faults.txt``, a stuck bit in every macro of each
+size and in one macro of each size alone.
 
 Views
 =====
@@ -417,43 +420,15 @@ Open items
 ==========
 
 The list follows ``signoff/pending``. The bank group has none: its whole
-sign-off run S7 on R21 gives SIGNOFF PASS, and its own checks pass. The top's
-rows below were written on S5, before the change of scan order and the new
-abstract; the top was rebuilt on R21's abstract only through the clock tree
-(T15).
+sign-off run S10 on R21 gives SIGNOFF PASS, and its own checks pass. The top's
+whole run S13 on T16 gives SIGNOFF OPEN, with every check passing but one
+item of ``lvs``:
 
-* Top static drop: 1.629% VDD and 2.009% VSS against the top's 1.6% share at
-  125.9 mW (S5). Our own check reads 1.204% VDD and 1.771% VSS on T13, and
-  the shift workload passes.
-* Top hold misses in every mode. The worst is -31.6 ps in shift at SS
-  (``wb_data[349]`` to ``g_result[5].data_q[29]``, 272 endpoints), and
-  -20.2 ps in func at FF on a scan hop between two FP result registers (S5).
-  Setup passes. The routed ECO that mends them stalled at 84 router
-  violations (T13), so it is off.
-* Top slew over 0.32 ns on 22 pins at SS (worst 0.424 ns) and on 3 to 4 pins
-  at TT and FF, in every mode (S5). Clock slew reads 104.29 ps at TT against
-  60 ps at one clock pin in func and at six in shift (S5). The ECO stage
-  buffers these pins, but its route has not converged.
-* Top LVS: 12 shorts, where the top's wires cross the bank groups' own wires
-  and vias in the 0.3 um strip along their pin edges (S5). The bank group's
-  abstract now covers its whole outline but the pins, and its own routing
-  keeps out of the strip (R21); the top has to be routed again on it.
-* Top DRC: 6 rules outside the stock list, every marker beside the bank
-  groups' pin edges and of the same cause as the shorts (M5.AUX.3 193,
-  M4.S.2 10, M5.S.2 4, V2.S.2 3, V4.S.1-2-3 3, V5.S.1-2-3 1, in 266 of 1,326
-  windows, S5).
 * Top LVS wells, a tool limit: the 896 n-wells of the four bank groups count
   as without taps, because the top traces the bank group only to its pins.
-  The bank group's own run passed wells on the same GDS (S3).
-* Top equivalence and RTL checks, a tool limit: the 16 scan inputs of bank
-  group 3 differ from the synthesized netlist and the RTL, and 12 registers
-  of ``u_conflict_counters`` stay undecided in the RTL check (S5). The scan
-  shift simulation stands in.
-* Flat timing across both levels (T13's netlists) misses hold by 7.6 ps in
-  func at SS and 20.2 ps at FF with the port budgets counted from the top's
-  own registers, as sign-off counts them; shift, capture and mbist were not
-  run again with that reference. Setup passes with 7.1 ps.
-* The top's check of the levels below it failed in S5 on the bank group's
-  run S3; the bank group's run S7 passes, and the top's next whole run
-  decides it. The top's sign-off figures are not yet recorded in the run
-  table.
+  The bank group's own run passed wells on the same GDS (S10).
+
+The top's own checks pass on its final database: scan shift, four-state and
+BIST on the final netlists, physical targets, the static drop of both
+workloads and flat timing in every mode at SS and FF (hold +6.2 ps at FF).
+Release 1.0 has not been made.

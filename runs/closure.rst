@@ -783,3 +783,65 @@ again, and every net kept its wires.
 S11 (``signoff run --only slack,electrical``) passed every item of both
 checks and failed only on their two pending rows, which nothing failed
 under any more; the rows were then removed.
+
+Own checks on the final databases
+=================================
+
+Every own check ran on the final databases: T16 after its threshold swaps
+(commit be3f306 and after) and R21. The simulations read the netlists that
+the checks write from those databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim-top``
+     - SCAN SHIFT PASS: 16 chains through bank groups 3 to 0 and the top's
+       segment, longest 1,192 stages, 3,576 shifts (two loads back to back
+       and a flush) from an unknown divider state, 38,294 scan-out bits and
+       56,814 stage values, 0 errors; least margin at a segment boundary
+       1.01 ns of hold and 3.25 ns of setup
+   * - ``make scan-sim-bank-group``
+     - SCAN SHIFT PASS: 16 chains, longest 236 stages, 7,582 scan-out bits,
+       0 errors
+   * - ``make four-state-netlist``
+     - FOUR-STATE PASS: 6,309 core cycles, no unknown sample of a control
+       output after any reset; ``scan_out`` is not checked on stitched chains
+   * - ``make bist-netlist``
+     - BIST PASS: the five runs of ``tests/cases/bist_planted_faults.txt``
+       give their expected ``BIST_FAIL`` (0x000 good, 0x0FF and 0x300 with
+       every macro of a size faulted, 0x020 and 0x200 with bank 5 or bank 9
+       alone), each run 2,566 cycles
+   * - ``make targets-top``
+     - pass: 28,810 logic cells in 3,905.3 um2, 27.7% of the core; SLVT 3,754
+       cells, 13.0% (at most 32%); hold buffers 3,888, 283.4 um2, 7.26% of the
+       cell area (under 8%)
+   * - ``make ir-top``, functional
+     - pass: VDD 1.503%, VSS 1.486% at 128.9 mW, of which 108.6 mW in the
+       macros and bank groups; 1.878% and 1.857% at 1.25 times (against 2.0%)
+   * - ``make ir-top``, shift
+     - pass: VDD 0.380%, VSS 0.375% at 28.2 mW
+   * - ``make flat-timing``
+     - pass in every mode: func, capture and mbist setup +12.1 ps and hold
+       +22.7 ps at SS, hold +6.2 ps at FF; shift setup +102.0 ps and hold
+       +18.0 ps at SS, hold +9.0 ps at FF
+
+The bank group's targets and drop stand as measured on R21 after S7, since
+its database is unchanged.
+
+With the bank group's own drop (0.749% VDD, 0.619% VSS; 0.936% and 0.774% at
+1.25 times) the functional sums are 2.252% and 2.105% against 2.4%, and 2.814%
+and 2.631% at 1.25 times against 3%. The shift sums are 0.571% and 0.574%.
+
+Flat timing's shift runs had stopped on signal 11 in sta. The scan inputs'
+``set_input_delay`` names bank group 3's clock pin as ``-reference_pin``. In
+sign-off that pin is a leaf pin of the hardened block, but in the flat
+netlist it is hierarchical and has no timing vertex, and OpenSTA dereferences
+the missing vertex at the next timing update (``Search::seedInputDelayArrival``).
+A ten-line netlist with one flop behind a hierarchical clock pin shows the
+same crash. The script now gives such a delay the nearest leaf pins: the
+top's driver of the net for ``-min`` and the latest clock input behind the
+pin for ``-max``, 8 ps apart at FF, so that the flat figure is never better
+than the pin's own. It stops when no single leaf pin fits, and it was seen to
+stop on a small netlist whose submodule clock comes straight from a port.

@@ -478,3 +478,58 @@ Run table
      - routing, DRC pass; LVS open on the wells tool row only
      - as S8
      - top_signoff.rst
+   * - S10
+     - bank group
+     - 1dde9ff
+     - whole sign-off run of R21 with --record on the stronger bench (commit cb4e6f6): SIGNOFF PASS, 28 checks pass, 30 of 30 mutants caught
+     - +10.7 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - 0 (DRC and LVS pass)
+     - as S7
+     - bank_group_signoff.rst
+   * - T16 ECO
+     - top
+     - 4823303
+     - the ECO stage's threshold swaps on T16's routed database (commit be3f306): 41 swaps, no net routed again
+     - +56.6 ps (extracted)
+     - 0
+     - -0.3 ps (extracted, merged mode; +15.7 ps at SS)
+     - 0
+     - 0 router violations, no electrical violator
+     - 3,895.8 um2, 28,592 cells, hold buffers 7.28%
+     - closure.rst
+   * - S11
+     - top
+     - 4823303
+     - slack and electrical only (--only), on T16 after the ECO: every item passes, both checks fail on their pending rows alone
+     - +41.5 ps
+     - 0
+     - +6.2 ps (every mode, FF)
+     - 0
+     - not run
+     - as S8
+     - top_signoff.rst
+   * - S12
+     - top
+     - 4823303
+     - whole run with --record on T16 after the ECO (commit e5641c5), started while the bank group's S10 had emptied its folder: levels failed and the bank groups' power was left out; not counted
+     - +41.5 ps
+     - 0
+     - +6.2 ps
+     - 0
+     - routing, DRC pass; lvs wells a tool row
+     - as S8
+     - top_signoff.rst
+   * - S13
+     - top
+     - 4823303
+     - whole sign-off run of T16 after the ECO with --record (commit e5641c5): SIGNOFF OPEN, 28 checks pass, open only on the lvs wells tool row
+     - +41.5 ps
+     - 0
+     - +6.2 ps (every mode, FF)
+     - 0
+     - routing, DRC pass; LVS open on the wells tool row only
+     - as S8
+     - top_signoff.rst

@@ -8,10 +8,10 @@ squilla_wbx,core_area_um2,124478
 squilla_wbx,die_area_um2,127735
 squilla_wbx,excepted_endpoints,654
 squilla_wbx,exceptions,9
-squilla_wbx,hold_slack_ns,-0.00242
+squilla_wbx,hold_slack_ns,0.006232
 squilla_wbx,max_delays_ns,8.111
 squilla_wbx,period_ns,1.111
-squilla_wbx,power_mw,100.515
+squilla_wbx,power_mw,100.513
 squilla_wbx,setup_slack_ns,0.041476
 squilla_wbx,synth_cells,18341
 squilla_wbx,timed_endpoints,45645

@@ -412,3 +412,87 @@ CI and the flat timing)::
 Every other check passes (lock, size, structure, design, bench, parasitics,
 corners, placement, grid, coverage, gatesim, power, macros, exceptions,
 constrained, sdc, goals). The figures (slack, drop, power, mutants caught) equal S8's.
+
+Slack and electrical after the ECO (S11)
+========================================
+
+After the ECO's threshold swaps (runs/closure.rst, "Routed ECO by threshold
+swaps"), ``signoff run signoff/squilla_wbx.toml --only slack,electrical``
+with its own ``--out`` ran on the new final database (commit 8ebbcc5, 4
+minutes)::
+
+    FAIL  electrical   25 of 26 items passed, 259 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:electrical: remove the row
+    FAIL  slack        96 of 97 items passed, 260 s
+            fail pending/*: nothing fails under the pending row squilla_wbx:slack: remove the row
+    figures: period_ns=1.111 setup_slack_ns=0.041476 hold_slack_ns=0.006232
+
+Hold at FF is +6.2 ps in every mode, still on the scan hop from
+``g_result[3].data_q[54]`` to ``request_valid[4]``, and the worst slew at SS
+is 0.3065 ns (``_20875_/B1``). Both rows were removed (commit e5641c5).
+
+S12, not counted
+================
+
+The whole run S12 (commit e5641c5) started while the bank group's S10 was
+still running. A sign-off run empties its folder first, so S12 found no
+report of the bank group: ``levels`` failed ("no run of its own has judged
+this GDS"), and the power check counted the bank groups at nothing (35.35 mW
+against 100.5 mW in S9), which also lowered the drop. Its other figures
+equal S13's. S12's runs/signoff.csv changes were dropped and the run was
+repeated as S13 once S10 had ended. The two levels' runs must not overlap.
+
+Whole sign-off run after the ECO (S13)
+======================================
+
+``signoff run signoff/squilla_wbx.toml -j 10 --record`` on T16's final
+database after the ECO and its GDS (commit e5641c5), once S10 had ended, in
+62 minutes beside the bank group's detailed route of the release build::
+
+    PASS  electrical   25 of 25 items passed, 405 s
+    PASS  slack        96 of 96 items passed, 411 s
+    PASS  crossings    19 of 19 items passed, 430 s
+    PASS  power        5 of 5 items passed, 834 s
+    OPEN  lvs          6 of 7 items passed, 913 s
+            fail wells: 896 n-wells reach no tap (fill every row): 472.77,188.31 um, ... [open: tool: ...]
+    PASS  ir           2 of 2 items passed, 1656 s
+    PASS  routing      6 of 6 items passed, 2924 s
+    PASS  mutants      2 of 2 items passed, 3072 s
+    PASS  drc          3 of 3 items passed, 3726 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: ... power_mw=100.51 period_ns=1.111 setup_slack_ns=0.041476 hold_slack_ns=0.006232 ...
+    SIGNOFF OPEN squilla_wbx (not signed off): 28 passed; open: lvs; not applicable:
+      frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S9 (T16 routed)
+     - S13 (T16 after the ECO)
+   * - setup slack at SS
+     - +41.5 ps
+     - +41.5 ps
+   * - hold slack at FF, every mode
+     - -2.4 ps, 3 endpoints
+     - +6.2 ps
+   * - pins over the slew limit at SS
+     - 1 (0.3223 ns)
+     - 0 (worst 0.3065 ns)
+   * - static drop, VDD and VSS
+     - 1.117%, 1.109%
+     - 1.117%, 1.109%
+   * - power of the throughput run at TT
+     - 100.5 mW
+     - 100.5 mW
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - verdict
+     - SIGNOFF OPEN on lvs, slack, electrical
+     - SIGNOFF OPEN on lvs
+
+The one open item is the 'tool:' row of lvs ``wells``: the top counts the
+bank groups' 896 n-wells without their taps, which it does not trace inside
+the block, and the bank group's own runs S3 and S10 pass ``wells`` on the same
+GDS file. The design is not signed off. runs/signoff.csv holds S13's figures.

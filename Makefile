@@ -42,7 +42,7 @@ bench-bank-group:
 SIGNOFF_THREADS ?= 10
 SIGNOFF_STEPS := bg-gds bg-views bg-image signoff-bank-group top-gds top-image signoff-top views \
   scan-sim-bank-group scan-sim-top four-state-netlist bist-netlist targets-bank-group targets-top \
-  ir-bank-group ir-top flat-timing
+  ir-bank-group ir-top wells-bank-group wells-top flat-timing
 
 .PHONY: signoff signoff-bank-group signoff-top
 

@@ -426,7 +426,8 @@ item of ``lvs``:
 
 * Top LVS wells, a tool limit: the 896 n-wells of the four bank groups count
   as without taps, because the top traces the bank group only to its pins.
-  The bank group's own run passed wells on the same GDS (S10).
+  The bank group's own run passed wells on the same GDS (S10), and our own
+  check of the top's GDS finds a tap in every n-well.
 
 The top's own checks pass on its final database: scan shift, four-state and
 BIST on the final netlists, physical targets, the static drop of both

@@ -426,6 +426,13 @@ an error on a missing file, an unparsed report or an unknown value.
        group is fed where the top's M7 straps cross its M6 pins, the top at
        its bumps.
      - a lowered limit, a removed M9 strap, cells on no supply net
+   * - ``wells-bank-group``, ``wells-top``
+     - KLayout on each level's final GDS: every merged n-well, those inside
+       the bank groups at the top too, holds the n-well of a tap cell. It
+       stands in at the top for sign-off's lvs ``wells`` item, which counts
+       the bank groups' n-wells without their taps.
+     - the top's GDS with the bank group's 1,350 tap cells removed (904
+       n-wells without a tap), a GDS that does not read
    * - ``flat-timing``
      - sta with both levels' final netlists and each copy's extracted
        parasitics, one session for each mode and corner, under the top's
@@ -435,7 +442,9 @@ an error on a missing file, an unparsed report or an unknown value.
        in sign-off, and the report names the register from which each clock's
        budgets count
      - parasitics of the wrong design (13,421 unannotated drivers; with the
-       load filter, a report whose list and count disagree)
+       load filter, a report whose list and count disagree); a small netlist
+       whose submodule clock comes from a port, where no leaf pin can stand
+       in for a hierarchical reference pin
 
 The gate-level benches run without delays, and their cell models give flops
 10 ps from clock to output so that a zero-delay clock tree cannot race the

@@ -822,6 +822,10 @@ the checks write from those databases.
        macros and bank groups; 1.878% and 1.857% at 1.25 times (against 2.0%)
    * - ``make ir-top``, shift
      - pass: VDD 0.380%, VSS 0.375% at 28.2 mW
+   * - ``make wells-top``, ``make wells-bank-group``
+     - pass: the top's GDS holds 1,496 merged n-wells and 14,593 tap cells,
+       and every n-well holds a tap's n-well, the 224 of each bank group
+       among them; the bank group's own GDS, 224 n-wells, passes too
    * - ``make flat-timing``
      - pass in every mode: func, capture and mbist setup +12.1 ps and hold
        +22.7 ps at SS, hold +6.2 ps at FF; shift setup +102.0 ps and hold
@@ -845,3 +849,12 @@ top's driver of the net for ``-min`` and the latest clock input behind the
 pin for ``-max``, 8 ps apart at FF, so that the flat figure is never better
 than the pin's own. It stops when no single leaf pin fits, and it was seen to
 stop on a small netlist whose submodule clock comes straight from a port.
+
+Sign-off's lvs ``wells`` item stays a 'tool:' row at the top: it counts the
+896 n-wells of the four bank groups as without a tap, though it traces the
+bank group only to its pins. The own check ``make wells-top``
+(``scripts/well_taps.py``) stands in. It merges every n-well of the top's
+GDS, the bank groups' inside it too, and requires each to touch the n-well of
+a ``TAPCELL*`` cell. On T16 it passes in 18 seconds, and on a copy of the GDS
+with the bank group's 1,350 tap cells removed it fails with 904 n-wells
+without a tap, every bank group's 226 among them.

@@ -52,6 +52,7 @@ own checks on the same final databases (commits 8ebbcc5 to a7abb67).
 | scan shift, every chain | passes | pass on the final netlists: 16 chains through bank groups 3 to 0 and the top, longest 1,192 stages, 38,294 scan-out bits; bank group alone 7,582 bits | own checks on T16 and R21 |
 | four-state after each reset | no unknown control output | pass on the final netlists, 6,309 cycles | own check on T16 and R21 |
 | BIST, ten macros, planted faults | each fault found | pass on the final netlists: the five runs of tests/cases/bist_planted_faults.txt | own check on T16 and R21 |
+| n-well taps | every n-well tied | bank group: lvs `wells` passes (S10); top: lvs `wells` open as a 'tool:' row (S13), own check `make wells-top` passes (1,496 n-wells, 0 without a tap) | S10, S13, own checks on R21 and T16 |
 | hand-off views | built and held to their databases | both levels pass `make check-views` (17 and 18 items) | own check on T16 and R21 |
 
 Figures that rest on the register files' typical-only Liberty are estimates.
@@ -82,7 +83,9 @@ Open:
   as without taps, because sign-off traces the bank group only to its pins at
   the top; the bank group's own run passes `wells` on the same GDS (S10).
   This is a limit of the sign-off command and stays a 'tool:' row in
-  `signoff/pending`;
+  `signoff/pending`. The own check `make wells-top` stands in: each of the
+  top GDS's 1,496 n-wells, the bank groups' 896 among them, holds a tap
+  cell's n-well;
 - release 1.0: a clean `make signoff` from an empty build has not finished.
   It takes about seven hours, most of it in the two detailed routes.
 
@@ -128,7 +131,7 @@ packages. Only the ASAP7 kit is used, read in place.
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | top level through the clock tree, its global route, detailed route, the routed ECO (threshold swaps; delay buffers only with `TOP_ECO_BUFFERS=1`), and final GDS |
 | `make scan-sim-bank-group`, `make scan-sim-top` | scan shift simulation of the netlists |
 | `make four-state`, `make four-state-netlist`, `make bist-rtl`, `make bist-netlist` | four-state simulation after each reset on the RTL and on the final netlists, BIST of all ten macros with the planted faults of `tests/cases/bist_planted_faults.txt` |
-| `make targets-bank-group`, `make ir-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, and static drop of both workloads |
+| `make targets-bank-group`, `make ir-bank-group`, `make wells-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, static drop of both workloads, and a tap in every n-well |
 | `make flat-timing` | flat timing of both levels' final netlists in every mode at SS and FF |
 
 `build/` holds every result. It is made anew from committed files.

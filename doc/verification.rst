@@ -208,8 +208,10 @@ placement, shift and load mutants of single queue entries and the two-credit
 limit of a single bank, and the short core reset of ``resets`` catches a
 core-reset flag that clears before the AHB side has answered it. The bank
 group's own sign-off runs draw their mutants from the bank group's modules
-and judge them through the top's bench (runs S6 and S7 on the routed database
-of R21). Both passed the mutant bars.
+and judge them through the top's bench (runs S6, S7 and S10 on the routed
+database of R21). All passed the mutant bars. S10 ran after the stronger
+``hazards`` and caught 30 of the 30 mutants over all the bank group's
+modules (29 in S7) and 19 of the 20 in its control logic.
 
 Five mutants survived these draws, three of the top and two of the bank
 group. We rebuilt each by hand in a copy of the RTL, each switched on by its

@@ -38,9 +38,11 @@ bench-bank-group:
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command on each with --record, the hand-off
 # views, and the project's own checks. Every step runs even when an earlier one fails, and the target
-# fails if any did. build/signoff_steps/summary.txt keeps each step's result and minutes.
+# fails if any did. build/signoff_steps/summary.txt keeps each step's result and minutes. The top's
+# flow needs only the bank group's views, so both sign-off runs follow the two layouts. They must not
+# overlap, since a run empties its folder first and the top's run reads the bank group's report.
 SIGNOFF_THREADS ?= 10
-SIGNOFF_STEPS := bg-gds bg-views bg-image signoff-bank-group top-gds top-image signoff-top views \
+SIGNOFF_STEPS := bg-gds bg-views bg-image top-gds top-image signoff-bank-group signoff-top views \
   scan-sim-bank-group scan-sim-top four-state-netlist bist-netlist targets-bank-group targets-top \
   ir-bank-group ir-top wells-bank-group wells-top flat-timing
 

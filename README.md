@@ -21,7 +21,7 @@ The design is **not signed off**: the top's last whole run gives SIGNOFF OPEN
 on one 'tool:' row (below), and release 1.0 has not been made. The figures
 come from the last whole sign-off runs, S10 of the bank group (R21, commit
 cb4e6f6) and S13 of the top (T16 after its ECO, commit e5641c5), and from the
-own checks on the same final databases (commits 8ebbcc5 to a7abb67).
+own checks on the same final databases (commits 8ebbcc5 to a085bcf).
 
 | target | required | measured | run |
 |---|---|---|---|

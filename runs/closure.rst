@@ -832,7 +832,38 @@ the checks write from those databases.
        +18.0 ps at SS, hold +9.0 ps at FF
 
 The bank group's targets and drop stand as measured on R21 after S7, since
-its database is unchanged.
+its database is unchanged. Each register file takes the larger of its
+Liberty power at the workload's activity and the specification's figure, and
+Liberty's is the larger in every case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - workload
+     - Liberty
+     - specification
+     - taken
+   * - 64x64 (bank group)
+     - functional
+     - 4.983 mW
+     - 2.5 mW
+     - 4.983 mW
+   * - 64x64 (bank group)
+     - shift
+     - 1.205 mW
+     - 0.1 mW
+     - 1.205 mW
+   * - 128x64 (top)
+     - functional
+     - 4.992 to 4.993 mW
+     - 3.0 mW
+     - 4.992 to 4.993 mW
+   * - 128x64 (top)
+     - shift
+     - 0.129 mW
+     - 0.1 mW
+     - 0.129 mW
 
 With the bank group's own drop (0.749% VDD, 0.619% VSS; 0.936% and 0.774% at
 1.25 times) the functional sums are 2.252% and 2.105% against 2.4%, and 2.814%

@@ -137,7 +137,8 @@ TOP_LIBRARY_GDS := $(foreach flavor,R L SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(
 TOP_GROUP_GDS := $(wildcard $(CURDIR)/build/bank_group/final.gds)
 TOP_GDS_EMPTY := $(if $(TOP_GROUP_GDS),fake.*,fake.*|wbx_bank_group)
 
-top-gds: $(TOP_BUILD)/final.gds
+# The typical view serves the top's sign-off run and the hand-off views, which follow the GDS
+top-gds: $(TOP_BUILD)/final.gds $(TOP_VIEWS)/wbx_bank_group_typical.lib
 
 # The bank group's GDS carries its own copies of the library cells, which KLayout would add to the
 # library's and so draw every shape twice, so a copy of it goes in with those cells emptied.

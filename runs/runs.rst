@@ -533,3 +533,25 @@ Run table
      - routing, DRC pass; LVS open on the wells tool row only
      - as S8
      - top_signoff.rst
+   * - S14
+     - bank group
+     - 16db18a
+     - release 1.0: whole run with --record on the rebuilt R21 from a clean make signoff: SIGNOFF PASS, 28 checks
+     - +10.7 ps
+     - 0
+     - +9.9 ps (FF)
+     - 0
+     - routing, DRC, LVS pass
+     - as S10
+     - release.rst
+   * - S15
+     - top
+     - 16db18a
+     - release 1.0: whole run with --record on T17 (the rebuilt top after its ECO, 38 threshold swaps) from a clean make signoff: SIGNOFF OPEN, 28 checks pass, open only on the lvs wells tool row
+     - +37.2 ps
+     - 0
+     - +6.2 ps (every mode, FF)
+     - 0
+     - routing, DRC pass; LVS open on the wells tool row only
+     - 28,586 cells, 3,903.7 um2 (sign-off), hold buffers 7.27%
+     - release.rst

@@ -9,51 +9,54 @@ register once and copying it to every port that asked. It is built in ASAP7
 for 900 MHz at the SS corner (0.63 V, 100 C), as the top level `squilla_wbx`
 and the bank-group partition `wbx_bank_group`, placed four times.
 
-<img src="runs/top_routed.png" width="800" alt="Routed top level, run T16 after its ECO">
+<img src="runs/top_routed.png" width="800" alt="Routed top level of release 1.0">
 
-The routed top of run T16 after its ECO, with the four bank groups against
-the west and east edges; runs/ also holds the routed bank group (R21) and both
-placed levels.
+The routed top of release 1.0 (the rebuilt top T17 after its ECO), with the
+four bank groups against the west and east edges; runs/ also holds the routed
+bank group (R21, which the rebuild repeated exactly) and both placed levels.
 
 ## Targets and results
 
-The design is **not signed off**: the top's last whole run gives SIGNOFF OPEN
-on one 'tool:' row (below), and release 1.0 has not been made. The figures
-come from the last whole sign-off runs, S10 of the bank group (R21, commit
-cb4e6f6) and S13 of the top (T16 after its ECO, commit e5641c5), and from the
-own checks on the same final databases (commits 8ebbcc5 to a085bcf).
+**Release 1.0, commit 16db18a.** It was made by `make signoff` in a clean
+clone with an empty `build/` (runs/release.rst: 0 of 19 steps failed in the
+last start). The design is **not signed off**: the bank group gives SIGNOFF
+PASS (S14), the top SIGNOFF OPEN (S15) on one item, the lvs `wells` 'tool:'
+row below, so `signoff run --release` was not run. The figures come from the
+release's sign-off runs S14 (bank group R21 rebuilt) and S15 (top T17, the
+rebuilt top after its ECO), both at commit 16db18a with `--record`, and from
+the own checks of the same `make signoff` on the same databases.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | S10 |
-| sign-off, top, four modes | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open only on the lvs `wells` item, a 'tool:' row | S13 |
-| core clock at SS, bank group | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF), 72 slack items pass | S10 |
-| core clock at SS, top | 1.111 ns, no negative slack in any mode | setup +41.5 ps (SS), hold +6.2 ps (FF), 96 slack items pass | S13 |
-| flat timing across both levels | no negative slack | func, capture, mbist: setup +12.1 ps, hold +22.7 ps (SS) and +6.2 ps (FF); shift: setup +102.0 ps, hold +18.0 ps (SS) and +9.0 ps (FF) | own check on S13's and S10's parasitics |
-| slew and capacitance | within the libraries' limits | bank group and top: no pin over (top's worst slew 0.3065 ns against 0.32 at SS) | S10, S13 |
-| routing | no violations | 0 router violations, DRC and LVS shorts pass at both levels; the top's lvs `wells` is a 'tool:' row | S10, S13 |
-| top global route over the bank groups | no overflow | 0, after the hold top-up too | T16 |
-| results written per cycle | 8 | 8.0 | S13 (bench `+test=throughput`) |
-| distinct registers read per cycle | 10 | 10.0 | S13 |
-| request to operand without conflict | at most 5 cycles | 5 | S13 |
-| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | S13 |
-| mutants caught, all modules and control logic | 85% and 70% | bank group 100% (30 of 30) and 95.0% (19 of 20); top 93.3% (28 of 30) and 95.0% (19 of 20); survivors in doc/verification.rst | S10, S13 |
-| RTL lines and branches covered | 90% each | top 98.2% and 92.1%, bank group 100% and 100% | S10, S13 |
-| bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,195 cells at WQ_DEPTH 20 (synthesis), 22,568 routed | S10, own check on R21 |
-| top's own size | about 17,000 cells | 18,341 cells (synthesis), 28,810 routed without fill and taps | S13, own check on T16 |
+| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | S14 |
+| sign-off, top, four modes | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open only on the lvs `wells` item, a 'tool:' row | S15 |
+| core clock at SS, bank group | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF), 72 slack items pass | S14 |
+| core clock at SS, top | 1.111 ns, no negative slack in any mode | setup +37.2 ps (SS), hold +6.2 ps (FF), 96 slack items pass | S15 |
+| flat timing across both levels | no negative slack | func, capture, mbist: setup +12.1 ps, hold +21.7 ps (SS) and +6.2 ps (FF); shift: setup +105.0 ps, hold +17.3 ps (SS) and +7.2 ps (FF) | own check on S15's and S14's parasitics |
+| slew and capacitance | within the libraries' limits | bank group and top: no pin over (top's worst slew 0.3077 ns against 0.32 at SS) | S14, S15 |
+| routing | no violations | 0 router violations, DRC and LVS shorts pass at both levels; the top's lvs `wells` is a 'tool:' row | S14, S15 |
+| top global route over the bank groups | no overflow | 0, after the hold top-up too (233 top-up buffers) | T17 |
+| results written per cycle | 8 | 8.0 | S15 (bench `+test=throughput`) |
+| distinct registers read per cycle | 10 | 10.0 | S15 |
+| request to operand without conflict | at most 5 cycles | 5 | S15 |
+| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | S15 |
+| mutants caught, all modules and control logic | 85% and 70% | bank group 100% (30 of 30) and 95.0% (19 of 20); top 93.3% (28 of 30) and 95.0% (19 of 20); survivors in doc/verification.rst | S14, S15 |
+| RTL lines and branches covered | 90% each | top 98.2% and 92.1%, bank group 100% and 100% | S14, S15 |
+| bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,195 cells at WQ_DEPTH 20 (synthesis), 22,568 routed | S14, own check on R21 |
+| top's own size | about 17,000 cells | 18,341 cells (synthesis), 28,804 routed without fill and taps | S15, own check on T17 |
 | bank group starting utilization | 46% | 46.1% (55.9% routed) | own check on R21 |
-| SLVT share | at most 32% of cells | bank group 0%, top 13.0% | own checks on R21 and T16 |
-| hold buffers | under 8% of cell area | bank group 5.48%, top 7.26% | own checks on R21 and T16 |
-| static drop, functional, bank group share | 0.8% | sign-off 0.640% VDD, 0.408% VSS (fed at the top's straps); own check 0.749% and 0.619%, 0.936% and 0.774% at 1.25 times | S10, own check on R21 |
-| static drop, functional, top share | 1.6% | sign-off 1.117% VDD, 1.109% VSS at 100.5 mW; own check 1.503% and 1.486% at 128.9 mW, 1.878% and 1.857% at 1.25 times (against 2.0%) | S13, own check on T16 |
-| static drop, functional, sum of both levels | 2.4% (3% at 1.25 times) | 2.252% VDD, 2.105% VSS; 2.814% and 2.631% at 1.25 times | own checks on R21 and T16 |
-| static drop, shift | 0.8% and 1.6% | bank group 0.191% VDD, 0.199% VSS at 6.27 mW; top 0.380% and 0.375% at 28.2 mW | own checks on R21 and T16 |
-| power of the throughput run | | bank group 16.29 mW, top 100.5 mW at TT (sign-off, register files at Liberty's figure) | S10, S13 |
+| SLVT share | at most 32% of cells | bank group 0%, top 13.0% | own checks on R21 and T17 |
+| hold buffers | under 8% of cell area | bank group 5.48%, top 7.27% | own checks on R21 and T17 |
+| static drop, functional, bank group share | 0.8% | sign-off 0.640% VDD, 0.408% VSS (fed at the top's straps); own check 0.749% and 0.619%, 0.936% and 0.774% at 1.25 times | S14, own check on R21 |
+| static drop, functional, top share | 1.6% | sign-off 1.117% VDD, 1.109% VSS at 100.54 mW; own check 1.503% and 1.486% at 128.9 mW, 1.878% and 1.857% at 1.25 times (against 2.0%) | S15, own check on T17 |
+| static drop, functional, sum of both levels | 2.4% (3% at 1.25 times) | 2.252% VDD, 2.105% VSS; 2.814% and 2.631% at 1.25 times | own checks on R21 and T17 |
+| static drop, shift | 0.8% and 1.6% | bank group 0.191% VDD, 0.199% VSS at 6.27 mW; top 0.380% and 0.375% at 28.2 mW | own checks on R21 and T17 |
+| power of the throughput run | | bank group 16.29 mW, top 100.5 mW at TT (sign-off, register files at Liberty's figure) | S14, S15 |
 | scan shift, every chain | passes | pass on the final netlists: 16 chains through bank groups 3 to 0 and the top, longest 1,192 stages, 38,294 scan-out bits; bank group alone 7,582 bits | own checks on T16 and R21 |
-| four-state after each reset | no unknown control output | pass on the final netlists, 6,309 cycles | own check on T16 and R21 |
-| BIST, ten macros, planted faults | each fault found | pass on the final netlists: the five runs of tests/cases/bist_planted_faults.txt | own check on T16 and R21 |
-| n-well taps | every n-well tied | bank group: lvs `wells` passes (S10); top: lvs `wells` open as a 'tool:' row (S13), own check `make wells-top` passes (1,496 n-wells, 0 without a tap) | S10, S13, own checks on R21 and T16 |
-| hand-off views | built and held to their databases | both levels pass `make check-views` (17 and 18 items) | own check on T16 and R21 |
+| four-state after each reset | no unknown control output | pass on the final netlists, 6,309 cycles | own check on T17 and R21 |
+| BIST, ten macros, planted faults | each fault found | pass on the final netlists: the five runs of tests/cases/bist_planted_faults.txt | own check on T17 and R21 |
+| n-well taps | every n-well tied | bank group: lvs `wells` passes (S14); top: lvs `wells` open as a 'tool:' row (S15), own check `make wells-top` passes (1,496 n-wells, 0 without a tap) | S14, S15, own checks on R21 and T17 |
+| hand-off views | built and held to their databases | both levels pass `make check-views` (17 and 18 items) | own check on T17 and R21 |
 
 Figures that rest on the register files' typical-only Liberty are estimates.
 
@@ -81,13 +84,19 @@ Open:
 
 - the top's lvs `wells` item: the 896 n-wells of the four bank groups count
   as without taps, because sign-off traces the bank group only to its pins at
-  the top; the bank group's own run passes `wells` on the same GDS (S10).
+  the top; the bank group's own run passes `wells` on the same GDS (S14).
   This is a limit of the sign-off command and stays a 'tool:' row in
   `signoff/pending`. The own check `make wells-top` stands in: each of the
   top GDS's 1,496 n-wells, the bank groups' 896 among them, holds a tap
   cell's n-well;
-- release 1.0: a clean `make signoff` from an empty build has not finished.
-  It takes about seven hours, most of it in the two detailed routes.
+- every `make` call reruns the bank group's final stage (two minutes),
+  because its copy of the routed database keeps the source's date; no result
+  changes.
+
+Release 1.0 took about 8 hours 40 minutes of run time from an empty build,
+most of it in the two detailed routes; runs/release.rst gives each step, what
+failed on the way (the top's sign-off read a timing view that only
+`make top-place` built, mended in 16db18a) and every figure.
 
 `signoff/pending` lists the open item with its figure, and runs/closure.rst
 records the closure work. The RTL is frozen at commit 1dde9ff except for the
@@ -122,7 +131,7 @@ packages. Only the ASAP7 kit is used, read in place.
 | command | what it does |
 |---|---|
 | `make test` | the CI run: lock, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, the hand-off views, then the scan, four-state, BIST, physical-target, static-drop and flat-timing checks; about seven hours, with each step's result and minutes in `build/signoff_steps/summary.txt` |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, the hand-off views, then the scan, four-state, BIST, physical-target, static-drop, well-tap and flat-timing checks; about eight to nine hours, with each step's result and minutes in `build/signoff_steps/summary.txt` |
 | `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (nine runs, 3.7 s of simulation) |
 | `make model` | the Murphi models (outside CI, about 2.5 minutes) |
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |

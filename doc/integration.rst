@@ -424,9 +424,9 @@ sign-off run S10 on R21 gives SIGNOFF PASS, and its own checks pass. The top's
 whole run S13 on T16 gives SIGNOFF OPEN, with every check passing but one
 item of ``lvs``. Release 1.0's rebuild (runs S14 and S15 at commit 16db18a,
 runs/release.rst) gives the same verdicts: the bank group repeats R21 exactly,
-and the rebuilt top T17 matches T16 through the clock tree, so the clock
-arrivals and drop figures above stand for it; its sign-off reads setup
-+37.2 ps and hold +6.2 ps:
+and the rebuilt top T17 matches T16 through the clock tree (its clock
+arrivals were not read again); the own drop checks on T17 give the same
+figures as above, and its sign-off reads setup +37.2 ps and hold +6.2 ps:
 
 * Top LVS wells, a tool limit: the 896 n-wells of the four bank groups count
   as without taps, because the top traces the bank group only to its pins.

@@ -41,12 +41,19 @@ bench-bank-group:
 # fails if any did. build/signoff_steps/summary.txt keeps each step's result and minutes. The top's
 # flow needs only the bank group's views, so both sign-off runs follow the two layouts. They must not
 # overlap, since a run empties its folder first and the top's run reads the bank group's report.
+# A release also runs the sign-off command with --release on each level, in a folder of its own
+# (build/signoff_release/NAME), after both recorded runs.
 SIGNOFF_THREADS ?= 10
-SIGNOFF_STEPS := bg-gds bg-views bg-image top-gds top-image signoff-bank-group signoff-top views \
+SIGNOFF_STEPS := bg-gds bg-views bg-image top-gds top-image signoff-bank-group signoff-top \
+  release-bank-group release-top views \
   scan-sim-bank-group scan-sim-top four-state-netlist bist-netlist targets-bank-group targets-top \
-  ir-bank-group ir-top wells-bank-group wells-top flat-timing
+  ir-bank-group ir-top flat-timing
 
-.PHONY: signoff signoff-bank-group signoff-top
+.PHONY: signoff signoff-bank-group signoff-top release-bank-group release-top
+
+# The steps' sub-makes are not written as $(MAKE) on the recipe's line, since make runs such a line
+# even under -n: 'make -n signoff' prints the loop and runs nothing.
+SIGNOFF_SUBMAKE = $(MAKE)
 
 signoff:
 	mkdir -p $(BUILD)/signoff_steps
@@ -55,7 +62,7 @@ signoff:
 	failed=0; total_start=$$(date +%s); \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(MAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then result=ok; \
+	  if $(SIGNOFF_SUBMAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then result=ok; \
 	  else result=FAILED; failed=$$((failed + 1)); fi; \
 	  minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
 	  echo "$$result: $$step ($$minutes min, build/signoff_steps/$$step.log)"; \
@@ -69,6 +76,12 @@ signoff-bank-group:
 
 signoff-top:
 	$(SIGNOFF) run signoff/squilla_wbx.toml -j $(SIGNOFF_THREADS) --record
+
+release-bank-group:
+	$(SIGNOFF) run signoff/wbx_bank_group.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff_release/wbx_bank_group
+
+release-top:
+	$(SIGNOFF) run signoff/squilla_wbx.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff_release/squilla_wbx
 
 # CONTINUOUS INTEGRATION
 test ci:

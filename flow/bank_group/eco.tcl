@@ -143,8 +143,13 @@ if {$repair} {
   write_db $build_dir/final.odb.tmp
   write_def $build_dir/final.def
 } else {
+  # A copy keeps its source's date, cut to whole seconds, which leaves it older than the routed
+  # database and makes every later make call run this stage again, so both copies are dated now,
+  # the DEF after the database
   file copy -force $build_dir/5_route.odb $build_dir/final.odb.tmp
   file copy -force $build_dir/5_route.def $build_dir/final.def
+  exec touch $build_dir/final.odb.tmp
+  exec touch $build_dir/final.def
 }
 
 set half_width [expr {[[[ord::get_db_tech] findLayer M6] getWidth] / 2}]

@@ -70,11 +70,11 @@ $(BANK_GROUP_BUILD)/2_floorplan.odb: $(BANK_GROUP_BUILD)/synth.v $(BANK_GROUP_FL
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/2_floorplan.log $(BANK_GROUP_FLOW)/floorplan.tcl
 
 # SCAN FLOPS
-$(BANK_GROUP_BUILD)/2_scan.odb: $(BANK_GROUP_BUILD)/2_floorplan.odb $(BANK_GROUP_FLOW)/scan_swap.tcl
+$(BANK_GROUP_BUILD)/2_scan.odb: $(BANK_GROUP_BUILD)/2_floorplan.odb $(BANK_GROUP_FLOW)/scan_swap.tcl $(BANK_GROUP_FLOW)/libraries.tcl
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/2_scan.log $(BANK_GROUP_FLOW)/scan_swap.tcl
 
 # PLACEMENT
-$(BANK_GROUP_BUILD)/3_place.odb: $(BANK_GROUP_BUILD)/2_scan.odb $(BANK_GROUP_FLOW)/place.tcl $(BANK_GROUP_SDC)
+$(BANK_GROUP_BUILD)/3_place.odb: $(BANK_GROUP_BUILD)/2_scan.odb $(BANK_GROUP_FLOW)/place.tcl $(BANK_GROUP_SDC) $(BANK_GROUP_FLOW)/libraries.tcl
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/3_place.log $(BANK_GROUP_FLOW)/place.tcl
 
 # FLOORPLAN AND SCAN CHECK
@@ -89,18 +89,19 @@ bg-check: $(BANK_GROUP_BUILD)/3_place.odb scripts/check_floorplan.tcl $(BANK_GRO
 	  openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
 
 # SCAN STITCHING
-$(BANK_GROUP_BUILD)/3_stitch.odb: $(BANK_GROUP_BUILD)/3_place.odb $(BANK_GROUP_FLOW)/stitch.tcl
+$(BANK_GROUP_BUILD)/3_stitch.odb: $(BANK_GROUP_BUILD)/3_place.odb $(BANK_GROUP_FLOW)/stitch.tcl $(BANK_GROUP_SDC) $(BANK_GROUP_FLOW)/libraries.tcl
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/3_stitch.log $(BANK_GROUP_FLOW)/stitch.tcl
 
 # CLOCK TREE
-$(BANK_GROUP_BUILD)/4_cts.odb: $(BANK_GROUP_BUILD)/3_stitch.odb $(BANK_GROUP_FLOW)/cts.tcl $(BANK_GROUP_SDC)
+$(BANK_GROUP_BUILD)/4_cts.odb: $(BANK_GROUP_BUILD)/3_stitch.odb $(BANK_GROUP_FLOW)/cts.tcl $(BANK_GROUP_SDC) $(BANK_GROUP_FLOW)/libraries.tcl
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/4_cts.log $(BANK_GROUP_FLOW)/cts.tcl
 
 # ROUTING
-$(BANK_GROUP_BUILD)/5_1_global_route.odb: $(BANK_GROUP_BUILD)/4_cts.odb $(BANK_GROUP_FLOW)/global_route.tcl
+$(BANK_GROUP_BUILD)/5_1_global_route.odb: $(BANK_GROUP_BUILD)/4_cts.odb $(BANK_GROUP_FLOW)/global_route.tcl $(BANK_GROUP_SDC) $(BANK_GROUP_FLOW)/libraries.tcl
 	$(BANK_GROUP_OPENROAD) -log $(BANK_GROUP_BUILD)/logs/5_1_global_route.log $(BANK_GROUP_FLOW)/global_route.tcl
 
-$(BANK_GROUP_BUILD)/5_route.odb: $(BANK_GROUP_BUILD)/5_1_global_route.odb $(BANK_GROUP_FLOW)/route.tcl
+$(BANK_GROUP_BUILD)/5_route.odb: $(BANK_GROUP_BUILD)/5_1_global_route.odb $(BANK_GROUP_FLOW)/route.tcl $(BANK_GROUP_SDC) $(BANK_GROUP_FLOW)/libraries.tcl \
+    $(BANK_GROUP_FLOW)/bands.tcl
 	$(BANK_GROUP_ENV) openroad -no_init -no_splash -threads $(BANK_GROUP_ROUTE_THREADS) -exit \
 	  -log $(BANK_GROUP_BUILD)/logs/5_route.log $(BANK_GROUP_FLOW)/route.tcl
 
@@ -108,7 +109,7 @@ $(BANK_GROUP_BUILD)/5_route.odb: $(BANK_GROUP_BUILD)/5_1_global_route.odb $(BANK
 # The last timing repair runs on the routed database and routes only what it changed. Its routing
 # does not converge yet, so the repair is off unless BANK_GROUP_ECO_REPAIR=1.
 BANK_GROUP_ECO_REPAIR ?= 0
-$(BANK_GROUP_BUILD)/final.odb: $(BANK_GROUP_BUILD)/5_route.odb $(BANK_GROUP_FLOW)/eco.tcl $(BANK_GROUP_SDC)
+$(BANK_GROUP_BUILD)/final.odb: $(BANK_GROUP_BUILD)/5_route.odb $(BANK_GROUP_FLOW)/eco.tcl $(BANK_GROUP_SDC) $(BANK_GROUP_FLOW)/libraries.tcl $(BANK_GROUP_FLOW)/bands.tcl
 	$(BANK_GROUP_ENV) BANK_GROUP_ECO_REPAIR=$(BANK_GROUP_ECO_REPAIR) \
 	  openroad -no_init -no_splash -threads $(BANK_GROUP_ROUTE_THREADS) -exit \
 	  -log $(BANK_GROUP_BUILD)/logs/6_eco.log $(BANK_GROUP_FLOW)/eco.tcl

@@ -54,18 +54,3 @@ ir-top:
 	    $(PHYSICAL_OPENROAD) -log $(PHYSICAL_BUILD)/ir_top_$$workload.log scripts/ir_drop.tcl || status=1; \
 	done; \
 	exit $$status
-
-# WELL TAPS
-# Every n-well of the GDS, the bank groups' inside the top too, must hold a tap cell's n-well. The
-# script needs a Python with KLayout's module.
-PYTHON_EXE ?= python3
-
-.PHONY: wells-bank-group wells-top
-
-wells-bank-group:
-	mkdir -p $(PHYSICAL_BUILD)
-	$(PYTHON_EXE) scripts/well_taps.py build/bank_group/final.gds wbx_bank_group $(PHYSICAL_BUILD)/wells_bank_group.rpt
-
-wells-top:
-	mkdir -p $(PHYSICAL_BUILD)
-	$(PYTHON_EXE) scripts/well_taps.py build/top/final.gds squilla_wbx $(PHYSICAL_BUILD)/wells_top.rpt

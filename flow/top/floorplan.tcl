@@ -256,8 +256,11 @@ if {[llength $unplaced]} {
 }
 
 # ROWS AND TAPS
+# The bank group's tap master, so that one tap cell serves the whole hierarchy: the layout check
+# takes as taps the cells of the masters that a level places, and the bank groups' n-wells are
+# tied by their own TAPCELL_ASAP7_75t_R cells. Both masters have the same footprint.
 cut_rows -halo_width_x $halo -halo_width_y $halo
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
 write_stage 2_1_floorplan

@@ -55,13 +55,27 @@ $(TOP_VIEWS)/wbx_bank_group.lef: $(TOP_BANK_GROUP_ODB) flow/bank_group/abstract.
 	  -log $(TOP_BUILD)/logs/abstract.log flow/bank_group/abstract.tcl
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# One corner a session, each with the bank group's mean clock insertion delay beside it
+# One corner a session, each with the bank group's mean clock insertion delay and its parasitics
+# beside it. The three files are written in a folder of their own and moved in together, the
+# Liberty last, so that a stopped session leaves no view that a later start takes as current.
 $(TOP_VIEWS)/wbx_bank_group_%.lib: $(TOP_BANK_GROUP_ODB) $(TOP_BANK_GROUP_SDC) flow/top/timing_view.tcl
 	mkdir -p $(TOP_VIEWS) $(TOP_BUILD)/logs
-	$(TOP_VIEW_ENV) VIEW=$* VIEW_FILE=$@ openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
+	rm -rf $(TOP_VIEWS)/.new_$*
+	mkdir -p $(TOP_VIEWS)/.new_$*
+	$(TOP_VIEW_ENV) VIEW=$* VIEW_FILE=$(TOP_VIEWS)/.new_$*/wbx_bank_group_$*.lib \
+	  openroad -no_init -no_splash -exit -threads $(TOP_THREADS) \
 	  -log $(TOP_BUILD)/logs/timing_view_$*.log flow/top/timing_view.tcl
+	for suffix in spef insertion lib; do \
+	  mv $(TOP_VIEWS)/.new_$*/wbx_bank_group_$*.$$suffix $(TOP_VIEWS)/wbx_bank_group_$*.$$suffix || exit 1; \
+	done
+	rm -rf $(TOP_VIEWS)/.new_$*
 
-TOP_VIEW_FILES := $(TOP_VIEWS)/wbx_bank_group.lef $(TOP_VIEWS)/wbx_bank_group_slow.lib $(TOP_VIEWS)/wbx_bank_group_fast.lib
+$(TOP_VIEWS)/wbx_bank_group_%.insertion: $(TOP_VIEWS)/wbx_bank_group_%.lib ;
+
+# Every stage that times the design reads the views and the insertion delays beside them, and each
+# is a prerequisite of such a stage, so that a new view starts the top again from its placement
+TOP_VIEW_FILES := $(TOP_VIEWS)/wbx_bank_group.lef \
+  $(foreach corner,slow fast,$(TOP_VIEWS)/wbx_bank_group_$(corner).lib $(TOP_VIEWS)/wbx_bank_group_$(corner).insertion)
 
 # FLOORPLAN AND POWER GRID
 top-floorplan: $(TOP_BUILD)/2_2_grid.odb
@@ -93,7 +107,7 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/top/image.tcl
 # SCAN STITCHING
 top-stitch: $(TOP_BUILD)/3_stitch.odb
 
-$(TOP_BUILD)/3_stitch.odb: $(TOP_BUILD)/3_place.odb flow/top/stitch.tcl
+$(TOP_BUILD)/3_stitch.odb: $(TOP_BUILD)/3_place.odb $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/stitch.tcl flow/top/load.tcl
 	$(call top_openroad,stitch,-exit)
 
 $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/3_stitch.odb
@@ -101,17 +115,19 @@ $(TOP_BUILD)/scan_chains.txt: $(TOP_BUILD)/3_stitch.odb
 # CLOCK TREES
 top-cts: $(TOP_BUILD)/4_cts.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_stitch.odb $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/cts.tcl
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_stitch.odb $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/cts.tcl flow/top/load.tcl
 	$(call top_openroad,cts,-exit)
 
 # ROUTING
 top-grt: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_route.odb
 
-$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/band_capacity.tcl
+$(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/global_route.tcl \
+    flow/top/band_capacity.tcl flow/top/load.tcl
 	$(call top_openroad,global_route,-exit)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb flow/top/route.tcl flow/top/fill.tcl
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/route.tcl \
+    flow/top/fill.tcl flow/top/load.tcl
 	$(call top_openroad,route,-exit,$(TOP_ROUTE_THREADS))
 
 # ECO
@@ -123,7 +139,8 @@ top-eco: $(TOP_BUILD)/final.odb
 
 TOP_ECO_REPAIR ?= 1
 TOP_ECO_BUFFERS ?= 0
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb flow/top/eco.tcl flow/top/fill.tcl $(TOP_SDC)
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb $(TOP_VIEW_FILES) flow/top/eco.tcl flow/top/fill.tcl \
+    flow/top/load.tcl $(TOP_SDC)
 	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb

@@ -32,6 +32,9 @@ bench-bank-group:
 # HAND-OFF VIEWS
 -include flow/views.mk
 
+# ECO
+-include eco/eco1.mk
+
 # OWN CHECKS
 -include $(sort $(wildcard flow/checks/*.mk))
 

@@ -301,3 +301,125 @@ The review also checked and found sound the pipeline timing at SS with the
 typical-only macro derated, the 350 um spine crossings, the bank-group outline
 at 46%, the pin counts against the pitches, the scan phase order and its
 margins, the IR split, and the cell total.
+
+ECO 1 review
+============
+
+The counter clear of ECO 1 (specification, ECO 1: counter clear) reaches the
+register interface. One reviewer who had no part in it saw only the
+requirements and the changed plan, the specification's and the interface
+document's new text, before any patch was written, and worked concrete cases
+through it. The plan text was fixed as below. The bench runs named here
+belong to the ECO's bench, which has not been written yet, so none of them
+has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A write to ``CNT_COPY`` waits, and the core has seen its request.
+       ``hresetn`` resets the AHB side's address, write bit and data at an
+       ``hclk`` edge inside the core cycle in which the core takes the
+       write, while the core still sees the request for two more edges. The
+       core decodes fields that have just changed, so it may clear
+       ``CNT_CONFLICT``, take an ``ERR_FLAGS`` write, or clear part of the
+       counter's bits. Before the ECO a counter code never acted in the
+       core.
+     - serious
+     - ``hresetn`` no longer resets the address, write bit and data of a
+       core access, which load only while the request is low, so the core
+       never sees them change while it can see the request (specification,
+       Resets and ECO 1).
+     - ECO bench (not yet run): ``hresetn`` at every ``hclk`` cycle of a
+       waiting clear, every counter then read; an assertion that the fields
+       never change while the request is high
+   * - E2
+     - An RTL in which the clear wins over the increment loses the events of
+       the clear's cycle, yet every value it shows at the pins is one that
+       the intended RTL shows with the clear one core cycle later, so a
+       pin-level test cannot tell them apart. The clear's cycle was defined
+       by an internal edge without saying which cycle it ends.
+     - moderate
+     - The interface defines the clear's cycle by the counter register. At
+       the edge that raises the acknowledge the counter loads the registered
+       event count instead of adding it, and the events it holds are those
+       of the clear's cycle.
+     - ECO bench (not yet run): an assertion on ``wbx_conflict_counters``
+       at every edge that takes a clear, and seven losers a cycle across a
+       clear at the pins
+   * - E3
+     - The register table still gave the counters as read-only, a write to
+       a read-only register was said to be ignored, and the counters were
+       said to be cleared only by core reset.
+     - moderate
+     - Each of these names the release it holds for, and the ECO section
+       says that a clear changes no flag and no other counter.
+     - ECO bench (not yet run): each counter written with 0, all ones and a
+       random value, and as a byte write, every other counter and
+       ``ERR_FLAGS`` read back
+   * - E4
+     - The bounds of the clear's cycle need the pin cycle in which each
+       event is decided, which the interface does not give per counter, and
+       "after the address phase" could count from either end of it.
+     - minor
+     - The clear's cycle now begins after the ``hclk`` edge that ends the
+       address phase. The decision cycle of each counter's events is still
+       to be given from the pipelines (open).
+     - ECO bench (not yet run): single events at each core cycle from four
+       before to four after the end of the address phase
+   * - E5
+     - A clear that the core takes one or two cycles before its reset acts
+       raises the acknowledge, which can reach AHB before the reset flag,
+       so the write ends with OKAY although the text said ERROR.
+     - minor
+     - Either response is allowed, and every counter reads 0 after the
+       reset in both cases.
+     - ECO bench (not yet run): ``core_rst_n`` at each core cycle of a
+       waiting clear
+   * - E6
+     - A clear abandoned by an AHB reset had no upper bound on its cycle,
+       since the bound ended with ``hreadyout`` rising.
+     - minor
+     - If the clear acts, its cycle lies before the core sees the AHB side's
+       link go down, so before the first access after the reset.
+     - ECO bench (not yet run): the sweep of E1 with traffic and a read in
+       the first cycle after ``hresetn`` rises
+   * - E7
+     - The clear behaves as an ``ERR_FLAGS`` write, but no text gave what an
+       AHB reset does to a waiting ``ERR_FLAGS`` write.
+     - minor
+     - An abandoned ``ERR_FLAGS`` write clears the bits of its data in one
+       cycle, or none, and no other bit.
+     - ECO bench (not yet run): in the sweep of E1, ``ERR_FLAGS`` written
+       with 0x1 while all three flags are set
+   * - E8
+     - The ECO names release 1.1 as its base, which the README and the
+       integration notes did not yet describe.
+     - minor
+     - The release 1.1 records name its commit and runs, and the ECO's
+       frozen table will name the same database.
+     - the ECO's sign-off configuration (not yet written)
+   * - E9
+     - The new text strung clauses together with semicolons and a colon.
+     - minor
+     - Rewritten in separate sentences.
+     - none
+
+The reviewer also found these sound:
+
+* A clear and a read never meet in the core, since accesses go one at a time.
+* The clear's cycle lies within the stated bounds in simulation and in the
+  chip.
+* Seven losers in the clear's cycle add 7 after it, and wrap at 2^32 is
+  unchanged.
+* A clear leaves the other counters alone, the pair that counts a malformed
+  request among them.
+* Any data, ``hsize`` or ``haddr[1:0]`` clears the whole counter.
+* A write in the first cycle after either reset behaves as the text says.
+* Back-to-back clears stay within the stated maximum wait.

@@ -554,40 +554,41 @@ Every register is 32 bits wide and word aligned.
    * - 0x020
      - ``CNT_CONFLICT``
      - core
-     - RO
+     - RO, a write clears (from release 1.2)
      - 0
      - requests answered with ``op_retry`` because another register of the
        same bank won
    * - 0x024
      - ``CNT_RETRY``
      - core
-     - RO
+     - RO, a write clears (from release 1.2)
      - 0
      - every ``op_retry`` answer, for conflicts, malformed requests and
        BIST windows
    * - 0x028
      - ``CNT_DROP``
      - core
-     - RO
+     - RO, a write clears (from release 1.2)
      - 0
      - bank-cycles in which a bank dropped at least one well-formed result
    * - 0x02C
      - ``CNT_MALFORMED``
      - core
-     - RO
+     - RO, a write clears (from release 1.2)
      - 0
      - malformed results plus malformed requests
    * - 0x030
      - ``CNT_COPY``
      - core
-     - RO
+     - RO, a write clears (from release 1.2)
      - 0
      - for each bank read that serves k ports with data, k-1
 
 Every other address reads 0 and ignores writes, with OKAY and no wait state.
 Unused bits read 0. The counters are 32 bits, count every event of a cycle
 (seven losers in one cycle add 7), wrap modulo 2^32 and are cleared only by
-core reset. A count belongs to the cycle in which the answer or the drop is
+core reset up to release 1.1 (from release 1.2 also by a write, see Counter
+clear (ECO 1)). A count belongs to the cycle in which the answer or the drop is
 decided.
 
 Transfers
@@ -597,13 +598,15 @@ Transfers
   ``htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY get OKAY with no wait
   state.
 * AHB-domain registers and unused addresses answer with no wait state and
-  OKAY. A write to a read-only register is ignored.
+  OKAY. A write to a read-only register is ignored, except a counter's
+  from release 1.2 (see Counter clear (ECO 1)).
 * ``ERR_FLAGS`` and the counters are in the core domain. While the AHB side
   sees the core-reset flag clear, a read of either and a write of
   ``ERR_FLAGS`` are passed to the core clock, and ``hreadyout`` stays low
   until the acknowledge arrives. The response is OKAY. A read returns the
   value that the core side copied into the holding register for this access.
-* A write to a counter answers OKAY with no wait state and has no effect.
+* A write to a counter answers OKAY with no wait state and has no effect
+  (up to release 1.1; from release 1.2 see Counter clear (ECO 1) below).
 * While the AHB side sees the flag set, every access to these registers gets
   the two-cycle ERROR response and a write is ignored.
 * If the core domain enters reset while such an access waits, the access ends
@@ -640,6 +643,59 @@ clock. In the chip a synchronizer can take one edge more.
 
 No access waits more than 11 cycles in simulation or more than 17 in the
 chip.
+
+Counter clear (ECO 1)
+---------------------
+
+Release 1.2 changes one case by ECO 1 on release 1.1's layout. Release 1.1
+and earlier behave as the rest of this document says, and there a write to a
+counter answers OKAY with no wait state and has no effect. From release 1.2
+the following holds.
+
+* A write to ``CNT_CONFLICT``, ``CNT_RETRY``, ``CNT_DROP``,
+  ``CNT_MALFORMED`` or ``CNT_COPY`` clears that counter, whatever its data,
+  ``hsize`` or ``haddr[1:0]``. No other counter and no flag changes.
+* The write is passed to the core clock as a write of ``ERR_FLAGS`` is, with
+  the same wait states (table above), and answers OKAY when the acknowledge
+  arrives.
+* While the AHB side sees the core-reset flag, the write gets the two-cycle
+  ERROR response and clears nothing, as a write of ``ERR_FLAGS`` does.
+* The core domain registers each cycle's event counts once before its
+  counters add them. At the edge at which it takes the write (the edge that
+  raises its acknowledge), the cleared counter loads that register instead
+  of adding it. The register holds the events decided in the cycle before
+  the one that this edge ends, and that cycle is the clear's cycle C.
+* C begins after the ``hclk`` edge that ends the write's address phase and
+  ends before ``hreadyout`` rises at the end of its data phase. Where it
+  falls within these bounds is free, as for a read.
+* The counter after the clear counts the events decided in C and in every
+  later cycle, and none decided before C. An event decided in C is counted
+  after the clear, as a flag raised in the cycle of an ``ERR_FLAGS`` clear
+  stays set. Every event of a cycle still counts, so seven losers in C add 7
+  after the clear.
+* A read of the counter whose address phase follows the write, even one in
+  the write's data phase, waits as usual. It returns the events decided from
+  C up to the cycle in which the core side copies it, and never a count that
+  holds an event decided before the write's address phase.
+* An AHB reset while the write waits abandons it. The counter is cleared in
+  one cycle C, or not at all, and never in part. If it is cleared, C lies
+  after the write's address phase and before the core domain sees the AHB
+  side's link go down, so before the first access after the reset is taken.
+  No other counter and no flag changes. The address, the write bit and the
+  data of a waiting access are not reset by ``hresetn``, so the core never
+  sees them change while it can still see the request.
+* If the core domain enters reset while the write waits, the write ends
+  with ERROR, or with OKAY where the core took it just before its reset
+  acted. Every counter reads 0 after the reset in both cases.
+* A write whose address phase is in the first ``hclk`` cycle after
+  ``hresetn`` rises is taken and waits until the link is up (8 to 11 wait
+  states in simulation), then clears as above. A write while ``STATUS`` bit 0
+  still shows the flag after a core reset gets ERROR. The first write after
+  the flag is seen clear waits for the link, up to 7 wait states in
+  simulation, and then clears as above.
+* The same rules hold for an ``ERR_FLAGS`` write from release 1.2. One that
+  an AHB reset abandons clears the bits of its data in one cycle, or none,
+  and no other bit.
 
 BIST control from AHB
 ---------------------
@@ -814,8 +870,9 @@ Where requests meet
    * - ``STATUS`` read in the data phase of a ``BIST_CTRL`` start
      - Busy 1, done 0 and pass 0.
    * - write to a counter
-     - OKAY with no wait state and no effect, or ERROR while the AHB side
-       sees the core-reset flag.
+     - Up to release 1.1: OKAY with no wait state and no effect, or ERROR
+       while the AHB side sees the core-reset flag. From release 1.2: see
+       Counter clear (ECO 1).
    * - AHB reset during a pending counter read
      - The read is abandoned. The next counter read after the reset returns
        a value that the core side copied for that read.

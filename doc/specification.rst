@@ -438,8 +438,9 @@ ASAP7 scan flop has an asynchronous reset. The one exception is the TAP, which
    * - ``hresetn``
      - every AHB-domain flop (``STATUS`` busy, done and pass,
        ``BIST_FAIL``, the holding register, the AHB side of every
-       handshake), and through its synchronized copy the core side of the
-       AHB handshakes
+       handshake, from release 1.2 except the address, write bit and data
+       of a core access), and through its synchronized copy the core side
+       of the AHB handshakes
      - all traffic, counters, flags, a BIST run in progress, the TAP
      - A pending transfer is abandoned. The first transfer after release is
        taken, and an access to a core-domain register waits until the link
@@ -518,7 +519,8 @@ Errors
      - none
      - none
    * - AHB write to a counter
-     - OKAY, no effect
+     - up to release 1.1: OKAY, no effect; from release 1.2 (ECO 1): clears
+       the counter, below
      - none
      - none
    * - macro fault found by BIST
@@ -527,7 +529,36 @@ Errors
      - none
 
 The flags are sticky and cleared by writing 1, or by core reset. The counters
-wrap and are cleared only by core reset.
+wrap and, up to release 1.1, are cleared only by core reset.
+
+ECO 1: counter clear
+--------------------
+
+Software needs to clear the five event counters without a core reset, to
+measure one phase of a program. From release 1.2 a write to a counter clears
+it, whatever its data. The change is made as an ECO on release 1.1's
+signed-off top. Release 1.1's RTL and flow scripts stay as they are. The RTL
+and bench changes are patches applied to a copy, and a scripted stage brings
+the changed registers' fan-in cones into the routed database. The bank
+groups are untouched.
+
+* ``wbx_ahb_regs`` passes a counter write to the core clock through the
+  access handshake that ``ERR_FLAGS`` writes use, so it has their wait
+  states and their ERROR while the AHB side sees the core-reset flag.
+* ``wbx_ahb_regs`` no longer resets the address, write bit and data of a
+  core access on ``hresetn``, and loads them only while the request is low.
+  The core side reads these fields without a synchronizer while it sees the
+  request, which an AHB reset can leave high for two more core edges. A
+  reset that changed them then could clear another counter, or a counter in
+  part.
+* ``wbx_conflict_counters`` registers each cycle's event counts once, as
+  before. At the edge at which it takes the write, the selected counter
+  loads that register instead of adding it, so the events of the cycle
+  before count after the clear. A flag raised in the cycle of an
+  ``ERR_FLAGS`` clear stays set by the same rule.
+
+The interface document (AHB-Lite registers, Counter clear (ECO 1)) gives
+the cycle in which the clear takes effect and each case.
 
 Memory BIST
 ===========

@@ -428,13 +428,6 @@ an error on a missing file, an unparsed report or an unknown value.
        group is fed where the top's M7 straps cross its M6 pins, the top at
        its bumps.
      - a lowered limit, a removed M9 strap, cells on no supply net
-   * - ``wells-bank-group``, ``wells-top``
-     - KLayout on each level's final GDS: every merged n-well, those inside
-       the bank groups at the top too, holds the n-well of a tap cell. It
-       stands in at the top for sign-off's lvs ``wells`` item, which counts
-       the bank groups' n-wells without their taps.
-     - the top's GDS with the bank group's 1,350 tap cells removed (904
-       n-wells without a tap), a GDS that does not read
    * - ``flat-timing``
      - sta with both levels' final netlists and each copy's extracted
        parasitics, one session for each mode and corner, under the top's
@@ -465,3 +458,84 @@ with ``#`` are comments. The bench prints ``BIST FAIL`` without the plusarg,
 on a list it cannot open, a line it cannot parse or a list without runs. On
 RTL it was seen to fail on a copy of the list with one expected mask wrong
 and on one with a line missing its mask.
+
+ECO 1 bench
+===========
+
+ECO 1 (a write to a counter clears it, from release 1.2) changes the bench by
+patches in ``eco/eco1/``, which ``make eco1-sources`` applies to a copy with
+the RTL patch. The release's bench stays as it is and keeps its own
+expectation that a counter write answers with no wait state and no effect.
+The patched bench was written from the specification's and the interface
+document's ECO text and the findings of the ECO review, without reading the
+RTL patch. ``make eco1-bench`` runs the sign-off command's lock, design and
+bench checks on the copy, and CI runs it beside the release's bench.
+
+* The model tracks clears. A clear may act in any core cycle from the one
+  after the write's address phase to the one before ``hreadyout`` rises,
+  widened by two cycles on each side, because the interface does not yet
+  give each counter's decision cycle. Counter reads are exact where that
+  window held no event, and within the interface's bounds otherwise.
+* Every counter write waits 1 to 11 states. The ``CNT_COPY`` write of
+  ``ahb_tap`` is now a tracked clear.
+* ``+test=counter_clear``: each counter written with 0, all ones, a random
+  value and as a byte write at the counter's address plus 1, each clear
+  waiting exactly 5 states, with every counter and ``ERR_FLAGS`` compared
+  after it. Writes to 0x034, 0x01C and 0x420 take no wait state and change
+  nothing. One conflict at each core cycle from four before to four after
+  the clear's address phase. Ten clears under heavy conflicts, each with a
+  read of the same counter in its data phase (exactly 7 states). Seven
+  losers a cycle across clears of ``CNT_CONFLICT`` and ``CNT_RETRY``, whose
+  reads must be non-zero multiples of 7.
+* ``+test=clear_resets``: a clear in the first cycle after ``hresetn`` of 1
+  and 4 cycles (8 to 11 states, exactly 8 after 4 cycles). ``hresetn`` after
+  0 to 7 ``hclk`` cycles of a waiting write, 1 and 4 cycles long, under
+  traffic, alternating a counter write with an ``ERR_FLAGS`` write of 0x1
+  while all three flags are set. A read of the same register in the first
+  cycle after the reset must show the write acted fully or not at all, and
+  the other counters and flags must be unchanged. ``core_rst_n`` 0 to 11
+  core cycles into a waiting clear, with OKAY or ERROR accepted and every
+  counter and flag 0 afterwards. After a core reset, counter writes get
+  ERROR while ``STATUS`` bit 0 shows the flag, and the first write after it
+  reads 0 waits at most 7 states and clears.
+* ``tb/wbx_counter_clear_checks.sv`` binds two checkers into the RTL. On
+  the counters, at the edge that raises the acknowledge of a counter write
+  the counter's new value must equal the increment registered before that
+  edge, and at every other edge each counter adds its increment. The
+  address, write bit and data must not change while the core sees the
+  request without having acknowledged it. On the AHB slave, they must not
+  change across an ``hclk`` edge with the request high. The sign-off
+  command's bench does not take a file that binds, so ``make
+  eco1-assertions`` builds every run under Verilator with the checker and
+  requires BENCH PASS and no assertion error.
+* The control unit bench follows clears, and a new part clears each counter
+  under traffic with exact compares afterwards.
+
+On the released RTL (the copy with the RTL patch reversed) ``ahb_tap``,
+``counter_clear`` and ``clear_resets`` fail, for example "clear of
+CNT_CONFLICT took 0 wait states, 5 to 5 expected", and the field checker
+fails with "access fields changed from 09 to 00 across an hclk edge with the
+request high". The counter checker cannot fire there, since that RTL never
+passes a counter write to the core. In a scratch build that forced
+``CNT_CONFLICT`` to 0 just after each clear edge, a clear that loses its
+cycle's events, the counter checker failed three times while every pin-level
+check passed, which is the review's point that the pins cannot show this
+fault.
+
+Known weaknesses of the ECO bench:
+
+* Events closer than three cycles to the write's address phase are accepted
+  either way until the interface gives each counter's decision cycle.
+* Each offset of the ``hresetn`` sweep hits one counter in rotation, not
+  every counter. Resets of 2 and 3 cycles and a reset during the address
+  phase itself are not tried.
+* Only one write a run meets the core-reset flag.
+* Wait states are checked exactly against the interface's table (5, 7 and
+  8) only in the two new runs. The older runs check 1 to 11.
+* The unit bench's AHB master takes an address phase twice where it is not
+  presented right after an ``hclk`` edge. The new part aligns to ``hclk``
+  before each write, and the older calls are unchanged.
+* Icarus cannot compile the checkers' ``bind``, and under Verilator the
+  counter checker also flags the unit bench's wrap test, which forces
+  ``copy_count``. The checkers serve the top bench only.
+* The ECO's mutants, coverage and netlist runs have not been made yet.

@@ -53,6 +53,11 @@ step top_function signoff run signoff/squilla_wbx.toml --only lock,design,bench,
 # FOUR-STATE SIMULATION
 step four_state make four-state
 
+# ECO 1 BENCH
+step eco1_sources make eco1-sources
+step eco1_function signoff run signoff/squilla_wbx_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco1_function
+step eco1_assertions make eco1-assertions
+
 wait
 collect bank_group_function
 collect flow

@@ -86,6 +86,14 @@ release-bank-group:
 release-top:
 	$(SIGNOFF) run signoff/squilla_wbx.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff_release/squilla_wbx
 
+# PICTURES
+# The README's picture, 800 pixels wide, scaled from the routed top's 2000-pixel picture
+.PHONY: readme-picture
+
+readme-picture: build/top/final.png
+	cp build/top/final.png runs/top_routed.png
+	python3 scripts/small_picture.py runs/top_routed.png runs/top_routed_small.png 800
+
 # CONTINUOUS INTEGRATION
 test ci:
 	bash scripts/ci.sh

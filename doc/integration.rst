@@ -416,24 +416,21 @@ from ``SIGNOFF_MODE`` and take the budget reference (``at_mean_arrival``)
 from the sign-off command's Tcl helper, so they do not load in a tool
 without it.
 
-Open items
-==========
+Sign-off status
+===============
 
-The list follows ``signoff/pending``. The bank group has none: its whole
-sign-off run S10 on R21 gives SIGNOFF PASS, and its own checks pass. The top's
-whole run S13 on T16 gives SIGNOFF OPEN, with every check passing but one
-item of ``lvs``. Release 1.0's rebuild (runs S14 and S15 at commit 16db18a,
-runs/release.rst) gives the same verdicts: the bank group repeats R21 exactly,
-and the rebuilt top T17 matches T16 through the clock tree (its clock
-arrivals were not read again); the own drop checks on T17 give the same
-figures as above, and its sign-off reads setup +37.2 ps and hold +6.2 ps:
+Release 1.1 (commit 3122fb7, runs/release.rst) is signed off at both levels.
+Its ``make signoff`` rebuilt both layouts from an empty build folder: the bank
+group repeats R21 exactly, and the top, T18, repeats T17 through its ECO
+(the same 233 top-up buffers, routing passes and 38 threshold swaps) with the
+bank group's tap master in place of its own. The whole runs with
+``--record`` give SIGNOFF PASS, the bank group in S16 and the top in S17
+(setup +37.2 ps, hold +6.2 ps), and ``signoff run --release`` passes on both
+(S18 and S19). The top's lvs ``wells`` item, open in release 1.0, passes,
+since the top places the bank group's tap cell and so counts the groups' own
+taps. No item is pending.
 
-* Top LVS wells, a tool limit: the 896 n-wells of the four bank groups count
-  as without taps, because the top traces the bank group only to its pins.
-  The bank group's own run passed wells on the same GDS (S10), and our own
-  check of the top's GDS finds a tap in every n-well.
-
-The top's own checks pass on its final database: scan shift, four-state and
-BIST on the final netlists, physical targets, the static drop of both
-workloads and flat timing in every mode at SS and FF (hold +6.2 ps at FF).
-Release 1.0 has not been made.
+The own checks of the same ``make signoff`` pass on both final databases:
+scan shift, four-state and BIST on the final netlists, physical targets, the
+static drop of both workloads and flat timing in every mode at SS and FF
+(hold +6.2 ps at FF, +7.2 ps in shift).

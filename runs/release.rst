@@ -1,6 +1,195 @@
-=======================
-Release 1.0 rebuild
-=======================
+================
+Release rebuilds
+================
+
+Each release comes from ``make signoff`` in a clean clone with an empty
+``build/``, run as a new user would with a fresh home folder.
+
+Release 1.1
+===========
+
+Release 1.1 is commit 3122fb7. Against release 1.0 it changes the flow only:
+the top places the bank group's tap master, every stage depends on each
+file that it reads, the bank group's final stage dates its copies, ``make
+-n signoff`` runs nothing, and ``make signoff`` ends its sign-off part with
+``signoff run --release`` on both levels. The RTL is release 1.0's.
+
+Timeline
+--------
+
+One start, in the clone /var/cache/squilla-wbx/release/main at 3122fb7,
+with a fresh home folder and nothing built beforehand::
+
+    make signoff at commit 3122fb7, started 2026-12-22 19:23 UTC
+    bg-gds               ok         57 min
+    bg-views             ok          1 min
+    bg-image             ok          0 min
+    top-gds              ok        103 min
+    top-image            ok          0 min
+    signoff-bank-group   ok          9 min
+    signoff-top          ok         29 min
+    release-bank-group   ok          8 min
+    release-top          ok         28 min
+    views                ok          9 min
+    scan-sim-bank-group  ok          0 min
+    scan-sim-top         ok          7 min
+    four-state-netlist   ok          1 min
+    bist-netlist         ok          2 min
+    targets-bank-group   ok          0 min
+    targets-top          ok          0 min
+    ir-bank-group        ok          1 min
+    ir-top               ok         18 min
+    flat-timing          ok         10 min
+    0 of 19 steps failed, 286 min in all
+
+The start ended at 00:13, 286 minutes after it began: the bank group to its
+GDS in 57 minutes, the top to its GDS in 103 (detailed routing 1 h 18 min),
+the two recorded sign-off runs in 38, the two release runs in 36 and the own
+checks in 48. The machine was not idle throughout. Beside the start ran a
+single-threaded script that scales a picture (its first version, on the
+committed 1.0 picture, at full use of one core of 15 from 20:18 to 20:50,
+while the top went from its floorplan through global route), and from about
+20:55 to 22:05 short Verilator and Icarus runs of the ECO 1 bench at the
+lowest priority on at most two cores. Document work beside it read files
+only.
+The flow's stages run on a fixed number of threads (bank group 8, top 6,
+detailed routing and the top's ECO 12), and the sign-off runs on 10.
+
+Nothing failed on the way. Against release 1.0 the step list lost the two
+own well-tap checks and gained the two release runs. No step ran a stage
+again: ``bg-views`` and ``bg-image`` found the bank group's final database
+current (its final stage now dates its copies), and the top's timing views
+were written aside and moved in whole.
+
+Results
+-------
+
+The bank group repeats R21 exactly: detailed routing passes 14,237, 4,006,
+3,506, 230, 10 and 0 violations, 22,440 cells after routing, setup +10.7 ps
+and hold +6.8 ps at FF in the flow, and its sign-off figures equal S14's.
+
+The top, T18, repeats T17, the top of release 1.0, through its ECO, with the
+bank group's tap master in place of its own (same footprint, so floorplan and
+placement do not move):
+
+* global route: 233 hold top-up buffers (batches of 230 and 3), setup
+  +8.0 ps at SS, hold +3.0 ps at FF, no overflow;
+* detailed route: 12,826, 1,607, 1,117, 52, 31, 31, 2, 2 and 0 violations,
+  1 h 18 min on 12 threads;
+* routed ECO: 38 threshold swaps, no net rerouted, flow hold at FF -2.7 to
+  +2.3 ps, setup at SS +54.5 ps, electrical violators 2 to 0; 28,586 cells,
+  3,894.1 um2.
+
+.. list-table:: Release 1.0 against release 1.1
+   :header-rows: 1
+
+   * - figure
+     - 1.0: S14, S15
+     - 1.1: S16 to S19
+   * - bank group verdict
+     - SIGNOFF PASS, 28 checks (S14)
+     - SIGNOFF PASS, 27 checks (S16, lock not compared); with --release 29
+       checks (S18)
+   * - top verdict
+     - SIGNOFF OPEN on lvs wells, 28 checks pass (S15)
+     - SIGNOFF PASS, 28 checks (S17, lock not compared); with --release 30
+       checks (S19)
+   * - top lvs wells
+     - 896 n-wells reach no tap ('tool:' row)
+     - 0 n-wells reach no tap
+   * - top setup at SS, hold at FF
+     - +37.2 ps, +6.2 ps
+     - +37.2 ps, +6.2 ps
+   * - top worst slew
+     - 0.3077 ns
+     - 0.3077 ns
+   * - top power, drop
+     - 100.54 mW, 1.117% and 1.109%
+     - 100.54 mW, 1.117% and 1.109%
+   * - top mutants, coverage
+     - 28 of 30 and 19 of 20; 98.2% and 92.1%
+     - 28 of 30 and 19 of 20; 98.2% and 92.1%
+   * - bank group setup, hold, power, drop
+     - +10.7 ps, +9.9 ps, 16.29 mW, 0.640%
+     - +10.7 ps, +9.9 ps, 16.29 mW, 0.640%
+   * - bank group mutants
+     - 30 of 30 and 19 of 20
+     - 30 of 30 and 19 of 20
+
+Verdict lines of the four runs and the top's lvs items (S17)::
+
+    SIGNOFF PASS wbx_bank_group: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS squilla_wbx: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS wbx_bank_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS squilla_wbx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    PASS  lvs          7 of 7 items passed, 460 s
+      wells      0 n-wells reach no tap (fill every row)
+      opens      0 of 29937 nets open
+      shorts     0 shorts
+      ports      0 of 1674 ports lack their label on their pin
+
+The recorded runs S16 and S17 started before a copy of the lock lay beside
+the clone, so they report lock as not applicable. The lock was put beside
+it at 22:15, ``signoff lock`` in the clone gave LOCK PASS, and the release
+runs S18 and S19 compared it. runs/signoff.csv holds the figures of S16 and
+S17.
+
+Own checks on the same databases, in the same start, all pass with release
+1.0's figures: views 17 and 18 items; scan shift 7,582 bits (bank group) and
+38,294 bits in 16 chains, longest 1,192 stages (top); four-state 6,309
+cycles with no unknown sample; BIST, the five planted-fault runs; targets
+bank group 22,568 cells, 46.1% at the start, SLVT 0%, hold buffers 5.48%,
+top 28,804 cells, SLVT 13.0%, hold buffers 7.27%; static drop top functional
+1.503% and 1.486% at 128.9 mW, shift 0.380% and 0.375%, bank group
+functional 0.749% and 0.619%, shift 0.191% and 0.199%, sums 2.252% and
+2.105% (2.814% and 2.631% at 1.25 times); flat timing in func, capture and
+mbist setup +12.1 ps, hold +21.7 ps at SS and +6.2 ps at FF, in shift setup
++105.0 ps, hold +17.3 ps at SS and +7.2 ps at FF.
+
+Repeatability
+-------------
+
+A clean ``make signoff`` at commit 14c01e3 on an idle machine repeated
+T16, the top of the earlier runs (230 top-up buffers at global route, 41
+threshold swaps), where release 1.0's four starts and this release's one
+start gave T17 (233 buffers, 38 swaps). The top's stages read no file that
+the rules did not name as a prerequisite in a way that could explain it:
+each start built the views once from the same bank group, and the bank
+group's final stage, which every ``make`` call ran again in release 1.0,
+wrote the same content. So the stages themselves were run again from this
+release's files, one at a time on an otherwise idle machine:
+
+* global route from this release's ``4_cts.odb``: 233 buffers, and a
+  database byte for byte equal to the release's (``5_1_global_route.odb``,
+  MD5 b04ba609630a both);
+* floorplan, grid and scan swap from the same netlist and views: each
+  database equal to the release's;
+* placement from the equal ``2_3_scan.odb``: a different database. Its log
+  matches the release's line for line through global placement, the repair
+  and the legalisation (legalised HPWL 831,094.4 um in both), and parts at
+  ``optimize_mirroring``, which mirrored 5,934 instances in the release and
+  5,933 in the rerun (HPWL 829,653.3 against 829,653.4 um).
+
+The top's placement stage therefore does not repeat itself: the mirroring
+optimisation that follows detailed placement can mirror another instance
+from one run to the next, with the same inputs, thread count and machine.
+The stitch stage runs it again. One mirrored cell moves pins by a fraction
+of a micron, which is enough to change which endpoints reach the hold
+top-up at global route (228 or 230 in its first batch) and everything
+routed after it. The bank group's flow does not run ``optimize_mirroring``
+and has repeated R21 in every rebuild. The rerun was stopped after the
+placement stage, and the stitch and clock-tree stages were not compared.
+
+The dependencies are complete now (commit 3122fb7), so a restart reruns
+exactly the stages whose inputs changed, but a rerun of the top's placement
+can still give another top. This is open. Mending it changes the top's
+placement, so it needs a new top and a new release. The mirroring could be
+left out of both stages, at 0.2% of wire length, or made to repeat, which
+was not tried. Release 1.1's figures come from T18 as built in this start.
+
+Release 1.0
+===========
 
 Release 1.0 comes from ``make signoff`` in a clean clone with an empty
 ``build/``, run as a new user would with a fresh home folder. Both levels
@@ -11,7 +200,7 @@ the top gives SIGNOFF OPEN on the lvs ``wells`` 'tool:' row alone, so
 Release 1.0 is made from these rebuilt databases at commit 16db18a.
 
 Timeline
-========
+--------
 
 All times are UTC on 2026-12-22, in one clone at
 /var/cache/squilla-wbx/release/main, with the date-based make keeping what
@@ -59,7 +248,7 @@ the two detailed routes (bank group about 1 h 50 min inside ``bg-gds``, top
 2 h 56 min inside ``top-gds``).
 
 What failed
-===========
+-----------
 
 * At 5ae9862 the top's sign-off run and ``make views`` failed: both read the
   bank group's typical timing view (``build/top/views/wbx_bank_group_typical.lib``),
@@ -78,7 +267,7 @@ What failed
   console logs of each start.
 
 Databases
-=========
+---------
 
 * Bank group: the rebuild repeats R21 exactly (clock-tree and global-route
   summaries, detailed-routing passes and final DEF identical; its routed
@@ -93,7 +282,7 @@ Databases
   database's picture.
 
 Sign-off runs (--record, commit 16db18a)
-========================================
+----------------------------------------
 
 S14, bank group: ``SIGNOFF PASS wbx_bank_group: 28 passed``. Figures equal to
 S10: setup +10.7 ps (SS), hold +9.9 ps (FF), 16.29 mW, drop 0.640% VDD,
@@ -113,7 +302,7 @@ S15, top: ``SIGNOFF OPEN squilla_wbx (not signed off): 28 passed; open: lvs``.
 runs/signoff.csv holds both runs' recorded figures.
 
 Own checks on the rebuilt databases
-===================================
+-----------------------------------
 
 * views: ``check_views`` 17 and 18 items pass (bank group and top);
 * scan shift: bank group 16 chains, 236 stages, 7,582 scan-out bits; top 16

@@ -555,3 +555,58 @@ Run table
      - routing, DRC pass; LVS open on the wells tool row only
      - 28,586 cells, 3,903.7 um2 (sign-off), hold buffers 7.27%
      - release.rst
+   * - T18
+     - top
+     - 4823303
+     - release 1.1 (commit 3122fb7): rebuilt in one clean make signoff with the bank group's tap master (TAPCELL_ASAP7_75t_R) at the top; repeats T17 through its ECO: 233 top-up buffers at global route, detailed routing 12,826, 1,607, 1,117, 52, 31, 31, 2, 2, 0 violations in 1 h 18 min, 38 threshold swaps
+     - +54.5 ps (flow, routed)
+     - 0
+     - +2.3 ps (flow, FF, after the swaps)
+     - 0
+     - 0 router violations
+     - 28,586 cells, 3,894.1 um2, hold buffers 7.28%
+     - release.rst
+   * - S16
+     - bank group
+     - 3122fb7
+     - release 1.1: whole run with --record on the rebuilt R21: SIGNOFF PASS, 27 checks (lock not compared: the clone had no lock beside it when the run started)
+     - +10.7 ps
+     - 0
+     - +9.9 ps (FF)
+     - 0
+     - routing, DRC, LVS pass
+     - as S10
+     - release.rst
+   * - S17
+     - top
+     - 3122fb7
+     - release 1.1: whole run with --record on T18: SIGNOFF PASS, 28 checks (lock not compared, as S16), lvs wells passes
+     - +37.2 ps
+     - 0
+     - +6.2 ps (every mode, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - 28,586 cells, 3,903.7 um2 (sign-off), hold buffers 7.27%
+     - release.rst
+   * - S18
+     - bank group
+     - 3122fb7
+     - release 1.1: signoff run --release on R21: SIGNOFF PASS, 29 checks, lock and recorded figures compared
+     - +10.7 ps
+     - 0
+     - +9.9 ps (FF)
+     - 0
+     - routing, DRC, LVS pass
+     - as S10
+     - release.rst
+   * - S19
+     - top
+     - 3122fb7
+     - release 1.1: signoff run --release on T18: SIGNOFF PASS, 30 checks, lock and recorded figures compared
+     - +37.2 ps
+     - 0
+     - +6.2 ps (every mode, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - as S17
+     - release.rst

@@ -9,54 +9,56 @@ register once and copying it to every port that asked. It is built in ASAP7
 for 900 MHz at the SS corner (0.63 V, 100 C), as the top level `squilla_wbx`
 and the bank-group partition `wbx_bank_group`, placed four times.
 
-<img src="runs/top_routed.png" width="800" alt="Routed top level of release 1.0">
+<img src="runs/top_routed_small.png" width="800" alt="Routed top level of release 1.1">
 
-The routed top of release 1.0 (the rebuilt top T17 after its ECO), with the
-four bank groups against the west and east edges; runs/ also holds the routed
-bank group (R21, which the rebuild repeated exactly) and both placed levels.
+The routed top of release 1.1 (T18, after its ECO), with the four bank
+groups against the west and east edges. `make readme-picture` scales it from
+runs/top_routed.png (2000 pixels), and runs/ also holds the routed bank group
+(R21, which every rebuild has repeated exactly) and both placed levels.
 
 ## Targets and results
 
-**Release 1.0, commit 16db18a.** It was made by `make signoff` in a clean
-clone with an empty `build/` (runs/release.rst: 0 of 19 steps failed in the
-last start). The design is **not signed off**: the bank group gives SIGNOFF
-PASS (S14), the top SIGNOFF OPEN (S15) on one item, the lvs `wells` 'tool:'
-row below, so `signoff run --release` was not run. The figures come from the
-release's sign-off runs S14 (bank group R21 rebuilt) and S15 (top T17, the
-rebuilt top after its ECO), both at commit 16db18a with `--record`, and from
-the own checks of the same `make signoff` on the same databases.
+**Release 1.1, commit 3122fb7.** It was made by one `make signoff` in a clean
+clone with an empty `build/`, started once: 0 of 19 steps failed, 286
+minutes in all (runs/release.rst). Both levels give SIGNOFF PASS, the bank
+group in S16 and the top in S17, each a whole run with `--record`, and
+`signoff run --release` passes on both (S18 and S19, in the same `make
+signoff`). The figures come from S16 (bank
+group R21 rebuilt), S17 (top T18, the rebuilt top after its ECO) and the own
+checks of the same `make signoff` on the same databases.
 
 | target | required | measured | run |
 |---|---|---|---|
-| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | S14 |
-| sign-off, top, four modes | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass; open only on the lvs `wells` item, a 'tool:' row | S15 |
-| core clock at SS, bank group | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF), 72 slack items pass | S14 |
-| core clock at SS, top | 1.111 ns, no negative slack in any mode | setup +37.2 ps (SS), hold +6.2 ps (FF), 96 slack items pass | S15 |
-| flat timing across both levels | no negative slack | func, capture, mbist: setup +12.1 ps, hold +21.7 ps (SS) and +6.2 ps (FF); shift: setup +105.0 ps, hold +17.3 ps (SS) and +7.2 ps (FF) | own check on S15's and S14's parasitics |
-| slew and capacitance | within the libraries' limits | bank group and top: no pin over (top's worst slew 0.3077 ns against 0.32 at SS) | S14, S15 |
-| routing | no violations | 0 router violations, DRC and LVS shorts pass at both levels; the top's lvs `wells` is a 'tool:' row | S14, S15 |
-| top global route over the bank groups | no overflow | 0, after the hold top-up too (233 top-up buffers) | T17 |
-| results written per cycle | 8 | 8.0 | S15 (bench `+test=throughput`) |
-| distinct registers read per cycle | 10 | 10.0 | S15 |
-| request to operand without conflict | at most 5 cycles | 5 | S15 |
-| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | S15 |
-| mutants caught, all modules and control logic | 85% and 70% | bank group 100% (30 of 30) and 95.0% (19 of 20); top 93.3% (28 of 30) and 95.0% (19 of 20); survivors in doc/verification.rst | S14, S15 |
-| RTL lines and branches covered | 90% each | top 98.2% and 92.1%, bank group 100% and 100% | S14, S15 |
-| bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,195 cells at WQ_DEPTH 20 (synthesis), 22,568 routed | S14, own check on R21 |
-| top's own size | about 17,000 cells | 18,341 cells (synthesis), 28,804 routed without fill and taps | S15, own check on T17 |
+| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass (lock compared in S18) | S16 |
+| sign-off, top, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (lock compared in S19) | S17 |
+| release bars | `signoff run --release` passes | SIGNOFF PASS at both levels: bank group 29 checks, top 30 checks, with the lock and the recorded figures compared | S18, S19 |
+| core clock at SS, bank group | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF), 72 slack items pass | S16 |
+| core clock at SS, top | 1.111 ns, no negative slack in any mode | setup +37.2 ps (SS), hold +6.2 ps (FF), 96 slack items pass | S17 |
+| flat timing across both levels | no negative slack | func, capture, mbist: setup +12.1 ps, hold +21.7 ps (SS) and +6.2 ps (FF); shift: setup +105.0 ps, hold +17.3 ps (SS) and +7.2 ps (FF) | own check on S17's and S16's parasitics |
+| slew and capacitance | within the libraries' limits | bank group and top: no pin over (top's worst slew 0.3077 ns against 0.32 at SS) | S16, S17 |
+| routing | no violations | 0 router violations, DRC and LVS pass at both levels | S16, S17 |
+| n-well taps | every n-well tied | lvs `wells` passes at both levels: the top places the bank group's tap master, so the groups' own taps count at the top | S16, S17 |
+| top global route over the bank groups | no overflow | 0, after the hold top-up too (233 top-up buffers) | T18 |
+| results written per cycle | 8 | 8.0 | S17 (bench `+test=throughput`) |
+| distinct registers read per cycle | 10 | 10.0 | S17 |
+| request to operand without conflict | at most 5 cycles | 5 | S17 |
+| result to a request that reads it | at most 4 cycles | 0 (same cycle at the pins) | S17 |
+| mutants caught, all modules and control logic | 85% and 70% | bank group 100% (30 of 30) and 95.0% (19 of 20); top 93.3% (28 of 30) and 95.0% (19 of 20); survivors in doc/verification.rst | S16, S17 |
+| RTL lines and branches covered | 90% each | top 98.2% and 92.1%, bank group 100% and 100% | S16, S17 |
+| bank group size | about 19,000 cells, WQ_DEPTH 12 to 24 | 19,195 cells at WQ_DEPTH 20 (synthesis), 22,568 routed | S16, own check on R21 |
+| top's own size | about 17,000 cells | 18,341 cells (synthesis), 28,804 routed without fill and taps | S17, own check on T18 |
 | bank group starting utilization | 46% | 46.1% (55.9% routed) | own check on R21 |
-| SLVT share | at most 32% of cells | bank group 0%, top 13.0% | own checks on R21 and T17 |
-| hold buffers | under 8% of cell area | bank group 5.48%, top 7.27% | own checks on R21 and T17 |
-| static drop, functional, bank group share | 0.8% | sign-off 0.640% VDD, 0.408% VSS (fed at the top's straps); own check 0.749% and 0.619%, 0.936% and 0.774% at 1.25 times | S14, own check on R21 |
-| static drop, functional, top share | 1.6% | sign-off 1.117% VDD, 1.109% VSS at 100.54 mW; own check 1.503% and 1.486% at 128.9 mW, 1.878% and 1.857% at 1.25 times (against 2.0%) | S15, own check on T17 |
-| static drop, functional, sum of both levels | 2.4% (3% at 1.25 times) | 2.252% VDD, 2.105% VSS; 2.814% and 2.631% at 1.25 times | own checks on R21 and T17 |
-| static drop, shift | 0.8% and 1.6% | bank group 0.191% VDD, 0.199% VSS at 6.27 mW; top 0.380% and 0.375% at 28.2 mW | own checks on R21 and T17 |
-| power of the throughput run | | bank group 16.29 mW, top 100.5 mW at TT (sign-off, register files at Liberty's figure) | S14, S15 |
-| scan shift, every chain | passes | pass on the final netlists: 16 chains through bank groups 3 to 0 and the top, longest 1,192 stages, 38,294 scan-out bits; bank group alone 7,582 bits | own checks on T16 and R21 |
-| four-state after each reset | no unknown control output | pass on the final netlists, 6,309 cycles | own check on T17 and R21 |
-| BIST, ten macros, planted faults | each fault found | pass on the final netlists: the five runs of tests/cases/bist_planted_faults.txt | own check on T17 and R21 |
-| n-well taps | every n-well tied | bank group: lvs `wells` passes (S14); top: lvs `wells` open as a 'tool:' row (S15), own check `make wells-top` passes (1,496 n-wells, 0 without a tap) | S14, S15, own checks on R21 and T17 |
-| hand-off views | built and held to their databases | both levels pass `make check-views` (17 and 18 items) | own check on T17 and R21 |
+| SLVT share | at most 32% of cells | bank group 0%, top 13.0% | own checks on R21 and T18 |
+| hold buffers | under 8% of cell area | bank group 5.48%, top 7.27% | own checks on R21 and T18 |
+| static drop, functional, bank group share | 0.8% | sign-off 0.640% VDD, 0.408% VSS (fed at the top's straps); own check 0.749% and 0.619%, 0.936% and 0.774% at 1.25 times | S16, own check on R21 |
+| static drop, functional, top share | 1.6% | sign-off 1.117% VDD, 1.109% VSS at 100.54 mW; own check 1.503% and 1.486% at 128.9 mW, 1.878% and 1.857% at 1.25 times (against 2.0%) | S17, own check on T18 |
+| static drop, functional, sum of both levels | 2.4% (3% at 1.25 times) | 2.252% VDD, 2.105% VSS; 2.814% and 2.631% at 1.25 times | own checks on R21 and T18 |
+| static drop, shift | 0.8% and 1.6% | bank group 0.191% VDD, 0.199% VSS at 6.27 mW; top 0.380% and 0.375% at 28.2 mW | own checks on R21 and T18 |
+| power of the throughput run | | bank group 16.29 mW, top 100.54 mW at TT (sign-off, register files at Liberty's figure) | S16, S17 |
+| scan shift, every chain | passes | pass on the final netlists: 16 chains through bank groups 3 to 0 and the top, longest 1,192 stages, 38,294 scan-out bits; bank group alone 7,582 bits | own checks on T18 and R21 |
+| four-state after each reset | no unknown control output | pass on the final netlists, 6,309 cycles, 0 unknown samples | own check on T18 and R21 |
+| BIST, ten macros, planted faults | each fault found | pass on the final netlists: the five runs of tests/cases/bist_planted_faults.txt | own check on T18 and R21 |
+| hand-off views | built and held to their databases | both levels pass `make check-views` (17 and 18 items) | own check on T18 and R21 |
 
 Figures that rest on the register files' typical-only Liberty are estimates.
 
@@ -69,6 +71,9 @@ Closed in the flow:
 - the bank group's abstract covers its whole outline but the pins, and its
   own routing keeps out of the strip along its pin edge; no LVS short and no
   DRC marker outside the stock rules at either level;
+- the top places the bank group's tap cell (TAPCELL_ASAP7_75t_R), so one tap
+  master serves the hierarchy and sign-off's lvs `wells` passes at the top;
+  the 'tool:' row and the own well-tap check that stood in for it are gone;
 - the scan chains run through bank groups 3 to 0 and the top's own segment
   last, so stitching touches only the top's own flops; equiv and rtl pass;
 - the top's flow repairs hold against every mode's budgets at the clock tree
@@ -77,30 +82,39 @@ Closed in the flow:
   keep every wire (runs/closure.rst, "Routed ECO by threshold swaps");
 - flat timing counts the port budgets from the top's own registers and runs
   in shift mode too;
+- every stage of both levels depends on each file it reads, the top's timing
+  views are moved in whole, the bank group's final stage no longer runs again
+  on every `make` call, and `make -n signoff` runs nothing;
 - `make views` builds and checks the hand-off views, and doc/integration.rst
   holds the integration notes.
 
 Open:
 
-- the top's lvs `wells` item: the 896 n-wells of the four bank groups count
-  as without taps, because sign-off traces the bank group only to its pins at
-  the top; the bank group's own run passes `wells` on the same GDS (S14).
-  This is a limit of the sign-off command and stays a 'tool:' row in
-  `signoff/pending`. The own check `make wells-top` stands in: each of the
-  top GDS's 1,496 n-wells, the bank groups' 896 among them, holds a tap
-  cell's n-well;
-- every `make` call reruns the bank group's final stage (two minutes),
-  because its copy of the routed database keeps the source's date; no result
-  changes.
+- the top's placement stage does not repeat itself: its
+  `optimize_mirroring` mirrored 5,934 instances in the release and 5,933 in
+  a rerun from the same files (runs/release.rst, "Repeatability"). A clean
+  rebuild can therefore give T16 (230 top-up buffers, as a run at 14c01e3
+  did) or T17/T18 (233, as releases 1.0 and 1.1 did). Release 1.1's figures
+  come from T18 as built in its start. Mending it changes the top and needs
+  a new release;
+- the recorded runs S16 and S17 report the lock as not applicable, because
+  no copy of the lock lay beside the clone when they started; the release
+  runs S18 and S19 compared it and pass;
+- ECO 1 below is not finished.
 
-Release 1.0 took about 8 hours 40 minutes of run time from an empty build,
-most of it in the two detailed routes; runs/release.rst gives each step, what
-failed on the way (the top's sign-off read a timing view that only
-`make top-place` built, mended in 16db18a) and every figure.
+runs/closure.rst records the closure work and runs/release.rst both releases.
+The RTL is frozen at commit 1dde9ff except for the clock muxes' shift phases
+that the scan order needs (commit 4823303), and `rtl/` is in the lock.
 
-`signoff/pending` lists the open item with its figure, and runs/closure.rst
-records the closure work. The RTL is frozen at commit 1dde9ff except for the
-clock muxes' shift phases that the new scan order needs (commit 4823303).
+## ECO 1 (in progress, for release 1.2)
+
+A write to a counter is to clear it (specification, "ECO 1: counter clear";
+interface, "Counter clear (ECO 1)"). Release 1.1 does not contain it. So far
+the changed plan has had its review (doc/design_review.rst, E1 to E9), and
+the RTL and bench patches are in `eco/eco1/`: `make eco1-bench` runs the
+patched bench on a patched copy and `make eco1-assertions` its bound
+checkers, both in CI. The ECO's layout stage, its sign-off and release 1.2
+have not been made.
 
 ## Layout of the repository
 
@@ -114,9 +128,10 @@ clock muxes' shift phases that the new scan order needs (commit 4823303).
 | `flow/bank_group/`, `flow/top/` | ORFS synthesis settings and our own OpenROAD stages |
 | `flow/checks/` | make rules of the own checks |
 | `scripts/` | the floorplan and scan check, the own checks' scripts, the CI driver |
-| `signoff/` | sign-off configurations; `*.limits.toml` are the locked limits; `pending` lists every open item with its figure |
+| `signoff/` | sign-off configurations; `*.limits.toml` are the locked limits; `squilla_wbx.common.toml` is the top's body, shared with the ECO's configuration; a `pending` file would list every open item with its figure |
 | `doc/` | specification, interface, integration notes, design review, protocol models, verification |
 | `runs/` | run table and a record of each run that decided something |
+| `eco/` | ECO patches and their make rules, applied to a copy |
 | `tests/cases/` | test inputs written for the project (the BIST runs' planted faults) |
 
 ## Tools
@@ -130,8 +145,8 @@ packages. Only the ASAP7 kit is used, read in place.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: lock, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, the hand-off views, then the scan, four-state, BIST, physical-target, static-drop, well-tap and flat-timing checks; about eight to nine hours, with each step's result and minutes in `build/signoff_steps/summary.txt` |
+| `make test` | the CI run: lock, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the ECO 1 bench and its bound checkers, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, then `signoff run --release` on each (in `build/signoff_release/`), the hand-off views, then the scan, four-state, BIST, physical-target, static-drop and flat-timing checks; 286 minutes for release 1.1, with each step's result and minutes in `build/signoff_steps/summary.txt` |
 | `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (nine runs, 3.7 s of simulation) |
 | `make model` | the Murphi models (outside CI, about 2.5 minutes) |
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |
@@ -140,7 +155,8 @@ packages. Only the ASAP7 kit is used, read in place.
 | `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | top level through the clock tree, its global route, detailed route, the routed ECO (threshold swaps; delay buffers only with `TOP_ECO_BUFFERS=1`), and final GDS |
 | `make scan-sim-bank-group`, `make scan-sim-top` | scan shift simulation of the netlists |
 | `make four-state`, `make four-state-netlist`, `make bist-rtl`, `make bist-netlist` | four-state simulation after each reset on the RTL and on the final netlists, BIST of all ten macros with the planted faults of `tests/cases/bist_planted_faults.txt` |
-| `make targets-bank-group`, `make ir-bank-group`, `make wells-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, static drop of both workloads, and a tap in every n-well |
+| `make targets-bank-group`, `make ir-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, and static drop of both workloads |
+| `make eco1-sources`, `make eco1-bench`, `make eco1-assertions` | ECO 1: the patched copy of the RTL and bench, its bench under the sign-off command, and its bound checkers under Verilator |
 | `make flat-timing` | flat timing of both levels' final netlists in every mode at SS and FF |
 
 `build/` holds every result. It is made anew from committed files.

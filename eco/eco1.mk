@@ -52,3 +52,155 @@ eco1-assertions: $(ECO1_COPY)
 	  fi; \
 	done; \
 	exit $$status
+
+# SYNTHESIS
+# The release's synthesis of the top, with its settings, on the patched RTL. The netlist is the
+# ECO's synthesized netlist for sign-off.
+ECO1_ORFS_WORK := $(CURDIR)/$(ECO1_BUILD)/orfs
+ECO1_ORFS_RESULTS := $(ECO1_ORFS_WORK)/results/asap7/top_eco1/base
+ECO1_ORFS_REPORTS := $(ECO1_ORFS_WORK)/reports/asap7/top_eco1/base
+ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/eco1/config.mk \
+  WORK_HOME=$(ECO1_ORFS_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
+.PHONY: eco1-synth
+
+eco1-synth: $(ECO1_BUILD)/synth.v
+
+$(ECO1_BUILD)/synth.v: $(ECO1_COPY) eco/eco1/config.mk flow/top/config.mk flow/top/synth_canonicalize.tcl
+	$(ECO1_ORFS) clean_synth
+	$(ECO1_ORFS) do-yosys-canonicalize
+	$(ECO1_ORFS) do-yosys
+	cp $(ECO1_ORFS_REPORTS)/synth_stat.txt $(ECO1_BUILD)/synth_stat.txt
+	cp $(ECO1_ORFS_RESULTS)/1_2_yosys.v $@
+
+# CONES
+# The changed endpoints and their cones, from the release's and the patched synthesized netlists,
+# with the counts made before the ECO stage runs
+ECO1_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO1_LIBERTY := $(foreach flavor,L R SL,$(foreach group,AO_$(flavor)VT_SS_nldm_211120.lib.gz \
+    INVBUF_$(flavor)VT_SS_nldm_220122.lib.gz OA_$(flavor)VT_SS_nldm_211120.lib.gz \
+    SIMPLE_$(flavor)VT_SS_nldm_211120.lib.gz SEQ_$(flavor)VT_SS_nldm_220123.lib,$(ECO1_NLDM)/asap7sc7p5t_$(group))) \
+  $(ECO1_NLDM)/fakeregfile_128x64.lib $(ECO1_NLDM)/fakeregfile_64x64.lib $(TOP_VIEWS)/wbx_bank_group_slow.lib
+
+.PHONY: eco1-cones eco1-stage
+
+eco1-cones: $(ECO1_BUILD)/patch.tcl
+
+$(ECO1_BUILD)/patch.tcl: $(TOP_BUILD)/synth.v $(ECO1_BUILD)/synth.v scripts/eco_cones.py $(TOP_VIEWS)/wbx_bank_group_slow.lib
+	python3 scripts/eco_cones.py $(TOP_BUILD)/synth.v $(ECO1_BUILD)/synth.v $@.tmp $(ECO1_BUILD)/count.json $(ECO1_LIBERTY)
+	mv $@.tmp $@
+
+$(ECO1_BUILD)/count.json: $(ECO1_BUILD)/patch.tcl
+
+# LAYOUT
+# The ECO's two stages on the release's routed top: the patch, with its placement and hold buffers,
+# from the release's extracted parasitics (eco/eco1/stage.tcl, 5_2_patched.odb and its state), and
+# the fill and routing of the changed nets (eco/eco1/route.tcl, final.odb)
+eco1-stage: $(ECO1_BUILD)/final.odb
+
+ECO1_ENV = $(TOP_ENV) TOP_FLOW=flow/top ECO_BUILD=$(ECO1_BUILD) ECO_PATCH=$(ECO1_BUILD)/patch.tcl \
+  ECO_START=$(TOP_BUILD)/final.odb ECO_START_SPEF=$(TOP_BUILD)/reports/6_final.spef ECO_SCRIPTS=scripts
+
+$(ECO1_BUILD)/5_2_patched.odb: $(TOP_BUILD)/final.odb $(ECO1_BUILD)/patch.tcl eco/eco1/stage.tcl $(TOP_VIEW_FILES) \
+    $(TOP_SDC) flow/top/load.tcl flow/top/fill.tcl scripts/spef_without.py
+	mkdir -p $(ECO1_BUILD)/logs
+	$(ECO1_ENV) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(ECO1_BUILD)/logs/stage.log eco/eco1/stage.tcl
+
+$(ECO1_BUILD)/5_2_patched.state: $(ECO1_BUILD)/5_2_patched.odb
+
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/5_2_patched.odb $(ECO1_BUILD)/5_2_patched.state eco/eco1/route.tcl \
+    $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/load.tcl
+	$(ECO1_ENV) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
+	  -log $(ECO1_BUILD)/logs/route.log eco/eco1/route.tcl
+
+$(ECO1_BUILD)/final.def $(ECO1_BUILD)/final.v: $(ECO1_BUILD)/final.odb
+
+# GDS AND PICTURE
+# As the top's: KLayout streams the ECO's DEF with the library cells and the bank group's GDS
+# that the top's GDS step stripped (build/top/wbx_bank_group.gds)
+.PHONY: eco1-gds eco1-image
+
+eco1-gds: $(ECO1_BUILD)/final.gds
+
+$(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.def $(TOP_BUILD)/final.gds
+	mkdir -p $(ECO1_BUILD)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO1_BUILD)/klayout.lyt \
+	  --lef-files $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach flavor,R L SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	    $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef \
+	    $(CURDIR)/$(TOP_VIEWS)/wbx_bank_group.lef \
+	  --reference-dir $(ECO1_BUILD)
+	env GDS_ALLOW_EMPTY='fake.*' klayout -zz \
+	  -rd design_name=squilla_wbx \
+	  -rd in_def=$(ECO1_BUILD)/final.def \
+	  -rd in_files="$(TOP_LIBRARY_GDS) $(TOP_BUILD)/wbx_bank_group.gds" \
+	  -rd seal_file= \
+	  -rd out_file=$(ECO1_BUILD)/final.tmp.gds \
+	  -rd tech_file=$(ECO1_BUILD)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO1_BUILD)/logs/gds.log
+	! grep -q ERROR $(ECO1_BUILD)/logs/gds.log
+	! grep -q 'Joining path' $(ECO1_BUILD)/logs/gds.log
+	mv $(ECO1_BUILD)/final.tmp.gds $@
+
+eco1-image: $(ECO1_BUILD)/final.png
+
+$(ECO1_BUILD)/final.png: $(ECO1_BUILD)/final.odb flow/top/image.tcl
+	mkdir -p $(ECO1_BUILD)/logs
+	env TOP_BUILD=$(ECO1_BUILD) TOP_IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init \
+	  -no_splash -threads $(TOP_THREADS) -log $(ECO1_BUILD)/logs/image.log -gui flow/top/image.tcl
+
+# SIGN-OFF
+# The ECO's whole run with --record, and the release bars in a folder of its own
+.PHONY: signoff-eco1 release-eco1
+
+signoff-eco1:
+	$(SIGNOFF) run signoff/squilla_wbx_eco1.toml -j $(SIGNOFF_THREADS) --record
+
+release-eco1:
+	$(SIGNOFF) run signoff/squilla_wbx_eco1.toml -j $(SIGNOFF_THREADS) --release \
+	  --out $(BUILD)/signoff_release/squilla_wbx_eco1
+
+# OWN CHECKS ON THE ECO'S NETLIST
+# The top's own checks, each pointed at the ECO's database, netlist and sign-off run, with
+# folders of their own. The bank group is untouched, and its checks stand as they are.
+.PHONY: eco1-views eco1-scan-sim eco1-four-state eco1-bist eco1-targets eco1-ir eco1-flat-timing
+
+eco1-views:
+	$(MAKE) --no-print-directory views VIEWS=build/views_eco1 VIEWS_TOP_ODB=$(ECO1_BUILD)/final.odb \
+	  VIEWS_TOP_GDS=$(ECO1_BUILD)/final.gds
+
+eco1-scan-sim:
+	$(MAKE) --no-print-directory scan-sim-top SCAN_SIM_BUILD=build/scan_sim_eco1 \
+	  SCAN_SIM_TOP_ODB=$(CURDIR)/$(ECO1_BUILD)/final.odb
+
+build/bist_sim/netlists/squilla_wbx_eco1.v: $(CURDIR)/$(ECO1_BUILD)/final.odb scripts/bist_netlist.tcl
+	mkdir -p $(dir $@)
+	env BIST_DATABASE=$< BIST_NETLIST=$@.tmp openroad -no_init -no_splash -threads 1 -exit \
+	  -log build/bist_sim/netlists/squilla_wbx_eco1.log scripts/bist_netlist.tcl
+	mv $@.tmp $@
+
+eco1-four-state:
+	$(MAKE) --no-print-directory four-state-netlist SIM_TOP_STAGE=eco1
+
+eco1-bist:
+	$(MAKE) --no-print-directory bist-netlist SIM_TOP_STAGE=eco1
+
+eco1-targets:
+	$(MAKE) --no-print-directory targets-top PHYSICAL_BUILD=build/physical_checks_eco1 \
+	  PHYSICAL_TOP_ODB=$(ECO1_BUILD)/final.odb
+
+# The bank groups' power comes from their own runs (make ir-bank-group)
+eco1-ir:
+	mkdir -p build/physical_checks_eco1
+	cp build/physical_checks/wbx_bank_group_func_power.txt build/physical_checks/wbx_bank_group_shift_power.txt \
+	  build/physical_checks_eco1/
+	$(MAKE) --no-print-directory ir-top PHYSICAL_BUILD=build/physical_checks_eco1 \
+	  PHYSICAL_TOP_ODB=$(ECO1_BUILD)/final.odb IR_SIGNOFF_REPORT=$(BUILD)/signoff/squilla_wbx_eco1/report.json
+
+eco1-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(BUILD)/signoff/squilla_wbx_eco1 \
+	  FLAT_BUILD=build/flat_timing_eco1

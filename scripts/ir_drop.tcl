@@ -461,7 +461,7 @@ puts [format "power includes %.2f mW of macros and bank groups; limit %.2f%% of 
 
 # SIGN-OFF FIGURE
 # Printed for comparison only: sign-off's own check judges the simulated functional workload
-set signoff_report build/signoff/$design/report.json
+set signoff_report [expr {[info exists ::env(IR_SIGNOFF_REPORT)] ? $::env(IR_SIGNOFF_REPORT) : "build/signoff/$design/report.json"}]
 if {$workload eq "func"} {
   if {[file readable $signoff_report]} {
     set channel [open $signoff_report]

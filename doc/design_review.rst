@@ -309,9 +309,14 @@ The counter clear of ECO 1 (specification, ECO 1: counter clear) reaches the
 register interface. One reviewer who had no part in it saw only the
 requirements and the changed plan, the specification's and the interface
 document's new text, before any patch was written, and worked concrete cases
-through it. The plan text was fixed as below. The bench runs named here
-belong to the ECO's bench, which has not been written yet, so none of them
-has run.
+through it. The plan text was fixed as below.
+
+The ECO's bench was written after the review, from the same texts.
+``make eco1-bench`` runs the sign-off command's lock, design and bench checks
+on the patched copy, and ``make eco1-assertions`` runs every bench run again
+under Verilator with the bound checkers. Both pass in CI. The last column
+names the runs of that bench that test each case, and says where they test it
+only in part.
 
 .. list-table::
    :header-rows: 1
@@ -336,9 +341,16 @@ has run.
        core access, which load only while the request is low, so the core
        never sees them change while it can see the request (specification,
        Resets and ECO 1).
-     - ECO bench (not yet run): ``hresetn`` at every ``hclk`` cycle of a
-       waiting clear, every counter then read; an assertion that the fields
-       never change while the request is high
+     - ``+test=clear_resets``: ``hresetn`` of 1 and 4 cycles under random
+       traffic at each of the first eight ``hclk`` cycles of a waiting
+       write's data phase. Each offset writes one counter in rotation
+       (``CNT_COPY`` in three of the sixteen counter writes) and then
+       ``ERR_FLAGS``. The written register is read in the first cycle after
+       the reset and must show the write in full or not at all, and every
+       other counter and ``ERR_FLAGS`` is read against the model. Under
+       ``make eco1-assertions`` the bound checkers require in every run that
+       the address, write bit and data never change across an ``hclk`` edge
+       with the request high, nor while the core sees the request unanswered.
    * - E2
      - An RTL in which the clear wins over the increment loses the events of
        the clear's cycle, yet every value it shows at the pins is one that
@@ -350,9 +362,17 @@ has run.
        the edge that raises the acknowledge the counter loads the registered
        event count instead of adding it, and the events it holds are those
        of the clear's cycle.
-     - ECO bench (not yet run): an assertion on ``wbx_conflict_counters``
-       at every edge that takes a clear, and seven losers a cycle across a
-       clear at the pins
+     - Partly. Under ``make eco1-assertions`` the checker bound into
+       ``wbx_conflict_counters`` requires in every run that at the edge
+       that raises a counter write's acknowledge the counter equals the
+       increment registered before that edge, and that at every other edge
+       it adds it. ``+test=counter_clear`` runs seven losers a cycle across
+       a clear of ``CNT_CONFLICT`` and one of ``CNT_RETRY``. The read in
+       each clear's data phase must be a non-zero multiple of 7, and the
+       read after it a multiple of 7. The checker can see the fault only at
+       a clear's edge with events registered. The runs arrange that for
+       ``CNT_CONFLICT`` and ``CNT_RETRY`` only, leave ``CNT_COPY`` to random
+       traffic, and place no drop or malformed event at a clear's edge.
    * - E3
      - The register table still gave the counters as read-only, a write to
        a read-only register was said to be ignored, and the counters were
@@ -360,19 +380,30 @@ has run.
      - moderate
      - Each of these names the release it holds for, and the ECO section
        says that a clear changes no flag and no other counter.
-     - ECO bench (not yet run): each counter written with 0, all ones and a
-       random value, and as a byte write, every other counter and
-       ``ERR_FLAGS`` read back
+     - ``+test=counter_clear``: once every counter holds a count and every
+       flag is set, each counter is written with 0, with all ones, with a
+       random value and with a random value as a byte write, in a byte lane
+       that moves with the counter. After each clear every counter and
+       ``ERR_FLAGS`` is compared with the model. Writes to 0x034, 0x01C and
+       0x420 must take no wait state and change nothing. In ``+test=ahb_tap``
+       writes to ``ID``, ``STATUS`` and ``BIST_FAIL`` are still ignored.
    * - E4
      - The bounds of the clear's cycle need the pin cycle in which each
        event is decided, which the interface does not give per counter, and
        "after the address phase" could count from either end of it.
      - minor
      - The clear's cycle now begins after the ``hclk`` edge that ends the
-       address phase. The decision cycle of each counter's events is still
-       to be given from the pipelines (open).
-     - ECO bench (not yet run): single events at each core cycle from four
-       before to four after the end of the address phase
+       address phase. The interface document gives the decision cycle of
+       each counter's events, counted from the RTL's registers, in its
+       table "Decision cycle of each counter's events" (Counter clear
+       (ECO 1)).
+     - Not in the ECO bench. Its ``+test=counter_clear`` aims single
+       conflicts, for ``CNT_CONFLICT`` only, at the core cycles from four
+       before to four after the one in which the address phase is
+       presented, and accepts either outcome within two cycles of the
+       clear's bounds, so it does not check the table. Single events of
+       each counter at each core cycle from four before to four after the
+       end of the address phase are not yet in the bench and have not run.
    * - E5
      - A clear that the core takes one or two cycles before its reset acts
        raises the acknowledge, which can reach AHB before the reset flag,
@@ -380,36 +411,53 @@ has run.
      - minor
      - Either response is allowed, and every counter reads 0 after the
        reset in both cases.
-     - ECO bench (not yet run): ``core_rst_n`` at each core cycle of a
-       waiting clear
+     - ``+test=clear_resets``: twelve counter writes, one counter in
+       rotation, each after every counter and flag has been given a count,
+       with ``core_rst_n`` asserted one core cycle later each time, from the
+       write's address phase on. OKAY and ERROR are both accepted, and every
+       counter and ``ERR_FLAGS`` must read 0 once ``STATUS`` bit 0 has
+       cleared. The run ends 8 of the writes with OKAY and 4 with ERROR.
    * - E6
      - A clear abandoned by an AHB reset had no upper bound on its cycle,
        since the bound ended with ``hreadyout`` rising.
      - minor
      - If the clear acts, its cycle lies before the core sees the AHB side's
        link go down, so before the first access after the reset.
-     - ECO bench (not yet run): the sweep of E1 with traffic and a read in
-       the first cycle after ``hresetn`` rises
+     - Partly. In ``+test=clear_resets``, the sweep of E1 under random
+       traffic, the read of the written counter in the first cycle after
+       ``hresetn`` rises must show the write in full or not at all, and 10 of
+       the 16 counter writes acted in the run. Later reads of that counter,
+       under traffic and after it drains, are compared with what that read
+       showed. Where it showed the clear, the model places it between the
+       write's address phase and the read's, widened by two cycles on each
+       side, so a clear's cycle is held to the bound only to within two
+       cycles.
    * - E7
      - The clear behaves as an ``ERR_FLAGS`` write, but no text gave what an
        AHB reset does to a waiting ``ERR_FLAGS`` write.
      - minor
      - An abandoned ``ERR_FLAGS`` write clears the bits of its data in one
        cycle, or none, and no other bit.
-     - ECO bench (not yet run): in the sweep of E1, ``ERR_FLAGS`` written
-       with 0x1 while all three flags are set
+     - Partly. In ``+test=clear_resets``, the sweep of E1, ``ERR_FLAGS`` is
+       written with 0x1 while all three flags are set and abandoned by
+       ``hresetn`` at each offset. The read in the first cycle after the
+       reset must give 0x7 or 0x6 (0x6 in 12 of the 16 in the run), and every
+       counter is read against the model. Only data 0x1 is written, so a
+       write of several bits that clears some of them is not tried.
    * - E8
      - The ECO names release 1.1 as its base, which the README and the
        integration notes did not yet describe.
      - minor
      - The release 1.1 records name its commit and runs, and the ECO's
        frozen table will name the same database.
-     - the ECO's sign-off configuration (not yet written)
+     - Not in the ECO bench. The sign-off command's frozen check is to
+       cover it, but the ECO's sign-off configuration has no frozen table
+       yet, so that check has not run.
    * - E9
      - The new text strung clauses together with semicolons and a colon.
      - minor
      - Rewritten in separate sentences.
-     - none
+     - Not in the ECO bench. Only the wording changed.
 
 The reviewer also found these sound:
 

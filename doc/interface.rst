@@ -697,6 +697,76 @@ the following holds.
   an AHB reset abandons clears the bits of its data in one cycle, or none,
   and no other bit.
 
+The table below places the clear's cycle C against the pins. An event is
+decided in the cycle that ends at the edge that loads it into the event
+register, and the counter adds it at the next edge. The arbiter and the bank
+register their events before the counters take them, so a request's events
+are decided one cycle after its arbitration (in t+1) and a drop one cycle
+after the write select (in r+2).
+
+.. list-table:: Decision cycle of each counter's events
+   :header-rows: 1
+   :widths: 17 25 34 8 8 8
+
+   * - counter
+     - event
+     - pins, presented in cycle t (requests) or r (results)
+     - decided in
+     - event register from edge
+     - counter from edge
+   * - ``CNT_CONFLICT``
+     - a request that loses to another register of its bank
+     - ``rq_valid[p]``, ``rq_tag`` and ``rq_replay`` with ``cr_ready``
+       high. The age comes from port p's request of t-6.
+     - t+2
+     - t+3
+     - t+4
+   * - ``CNT_RETRY``
+     - an answer with ``op_retry``
+     - as for ``CNT_CONFLICT``, or a malformed request, or ``rq_valid[p]``
+       with ``cr_ready`` low in a BIST window
+     - t+2
+     - t+3
+     - t+4
+   * - ``CNT_DROP``
+     - a bank that drops at least one well-formed result
+     - ``wb_valid``, ``wb_class`` and the bank bits of ``wb_tag``, with
+       ``cr_ready`` high or in a BIST window. The credits come from the
+       results accepted before r and the ``cr_free`` pulses up to r+2
+       (integer banks) or r+1 (FP banks), as in the acceptance rule.
+     - r+3
+     - r+4
+     - r+5
+   * - ``CNT_MALFORMED``
+     - a malformed result
+     - ``wb_valid[i]`` with ``wb_class[i]`` and ``wb_tag[9*i+8]`` set, with
+       ``cr_ready`` high or in a BIST window
+     - r+1
+     - r+2
+     - r+3
+   * - ``CNT_MALFORMED``
+     - a malformed request
+     - ``rq_valid[p]`` on port 8 to 11 with ``rq_tag[9*p+8]`` set
+     - t+2
+     - t+3
+     - t+4
+   * - ``CNT_COPY``
+     - each port beyond the first that one bank read serves
+     - ``rq_valid[p]`` and ``rq_tag`` equal to the winner's tag, with
+       ``cr_ready`` high
+     - t+2
+     - t+3
+     - t+4
+
+The events of cycle C thus come from requests presented in C-2, from
+results presented in C-3 for drops, and from malformed results presented in
+C-1. A malformed result presented in r and a malformed request presented in
+r-1 are decided in the same cycle. A request whose events are decided in C
+is answered at the east edge in C+3. The bits of ``ERR_FLAGS`` are set from
+the same register, so an ``ERR_FLAGS`` clear places its cycle in the same
+way (bit 0 as ``CNT_DROP``, bit 1 as malformed results, bit 2 as malformed
+requests).
+
 BIST control from AHB
 ---------------------
 

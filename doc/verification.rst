@@ -473,17 +473,20 @@ bench checks on the copy, and CI runs it beside the release's bench.
 
 * The model tracks clears. A clear may act in any core cycle from the one
   after the write's address phase to the one before ``hreadyout`` rises,
-  widened by two cycles on each side, because the interface does not yet
-  give each counter's decision cycle. Counter reads are exact where that
-  window held no event, and within the interface's bounds otherwise.
+  widened by two cycles on each side. The interface document now gives each
+  counter's decision cycle (Counter clear (ECO 1)), but the model has not
+  been tightened to it and keeps this slack. Counter reads are exact where
+  that window held no event, and within the interface's bounds otherwise.
 * Every counter write waits 1 to 11 states. The ``CNT_COPY`` write of
   ``ahb_tap`` is now a tracked clear.
 * ``+test=counter_clear``: each counter written with 0, all ones, a random
   value and as a byte write at the counter's address plus 1, each clear
   waiting exactly 5 states, with every counter and ``ERR_FLAGS`` compared
   after it. Writes to 0x034, 0x01C and 0x420 take no wait state and change
-  nothing. One conflict at each core cycle from four before to four after
-  the clear's address phase. Ten clears under heavy conflicts, each with a
+  nothing. Single conflicts aimed at each core cycle from four before to
+  four after the clear's address phase; in a run of the ECO bench on
+  this bench's current patch they reached 7 of those 9 offsets (the run
+  prints how many), with two cycles never hit. Ten clears under heavy conflicts, each with a
   read of the same counter in its data phase (exactly 7 states). Seven
   losers a cycle across clears of ``CNT_CONFLICT`` and ``CNT_RETRY``, whose
   reads must be non-zero multiples of 7.
@@ -524,8 +527,12 @@ fault.
 
 Known weaknesses of the ECO bench:
 
-* Events closer than three cycles to the write's address phase are accepted
-  either way until the interface gives each counter's decision cycle.
+* The single-conflict sweep of ``+test=counter_clear`` does not reach every
+  offset it aims at (7 of 9), and it covers ``CNT_CONFLICT`` only.
+
+* Events up to two cycles outside the clear's bounds, at either end, are
+  accepted either way. The interface document gives each counter's decision
+  cycle, but the model has not been tightened to it.
 * Each offset of the ``hresetn`` sweep hits one counter in rotation, not
   every counter. Resets of 2 and 3 cycles and a reset during the address
   phase itself are not tried.

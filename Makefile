@@ -39,38 +39,54 @@ bench-bank-group:
 -include $(sort $(wildcard flow/checks/*.mk))
 
 # SIGN-OFF
-# Both levels from a clean checkout to GDS, the sign-off command on each with --record, the hand-off
-# views, and the project's own checks. Every step runs even when an earlier one fails, and the target
-# fails if any did. build/signoff_steps/summary.txt keeps each step's result and minutes. The top's
-# flow needs only the bank group's views, so both sign-off runs follow the two layouts. They must not
-# overlap, since a run empties its folder first and the top's run reads the bank group's report.
-# A release also runs the sign-off command with --release on each level, in a folder of its own
-# (build/signoff_release/NAME), after both recorded runs.
+# Release 1.2 from a clean checkout: both levels of release 1.1 to GDS, ECO 1 on the top's routed
+# database, the sign-off command with --record on the bank group, release 1.1's top and the ECO,
+# and --release on the bank group and the ECO, each in a folder of its own
+# (build/signoff_release/NAME). The hand-off views and the project's own checks of the top are
+# made from the ECO's database; the bank group is untouched, and its own checks run as before.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+# build/signoff_steps/summary.txt keeps each step's result and minutes.
+#
+# The layouts come first, one step at a time. Then two lanes run side by side: the sign-off runs,
+# which must not overlap, since a run empties its folder first and the top's runs read the bank
+# group's report, followed by flat timing, which reads their parasitics; and the own checks, which
+# read only the layouts. The sign-off runs take SIGNOFF_THREADS and the own checks at most four.
 SIGNOFF_THREADS ?= 10
-SIGNOFF_STEPS := bg-gds bg-views bg-image top-gds top-image signoff-bank-group signoff-top \
-  release-bank-group release-top views \
-  scan-sim-bank-group scan-sim-top four-state-netlist bist-netlist targets-bank-group targets-top \
-  ir-bank-group ir-top flat-timing
+SIGNOFF_LAYOUT_STEPS := bg-gds bg-views bg-image top-gds top-image eco1-gds eco1-image
+SIGNOFF_RUN_STEPS := signoff-bank-group signoff-top signoff-eco1 release-bank-group release-eco1 eco1-flat-timing
+SIGNOFF_CHECK_STEPS := eco1-views scan-sim-bank-group eco1-scan-sim eco1-four-state eco1-bist \
+  targets-bank-group eco1-targets ir-bank-group eco1-ir
+SIGNOFF_STEPS := $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 .PHONY: signoff signoff-bank-group signoff-top release-bank-group release-top
 
 # The steps' sub-makes are not written as $(MAKE) on the recipe's line, since make runs such a line
-# even under -n: 'make -n signoff' prints the loop and runs nothing.
+# even under -n: 'make -n signoff' prints the loops and run nothing.
 SIGNOFF_SUBMAKE = $(MAKE)
+
+# One lane: its steps in order, each step's line appended to the summary; the lane's exit status
+# is the number of its failed steps
+signoff_lane = failed=0; \
+  for step in $(1); do \
+    echo "=== $$step"; start=$$(date +%s); \
+    if $(SIGNOFF_SUBMAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then result=ok; \
+    else result=FAILED; failed=$$((failed + 1)); fi; \
+    minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
+    echo "$$result: $$step ($$minutes min, build/signoff_steps/$$step.log)"; \
+    printf '%-20s %-7s %5d min\n' $$step $$result $$minutes >> $(BUILD)/signoff_steps/summary.txt; \
+  done; \
+  exit $$failed
 
 signoff:
 	mkdir -p $(BUILD)/signoff_steps
 	summary=$(BUILD)/signoff_steps/summary.txt; \
 	echo "make signoff at commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M') UTC" > $$summary; \
-	failed=0; total_start=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; start=$$(date +%s); \
-	  if $(SIGNOFF_SUBMAKE) $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then result=ok; \
-	  else result=FAILED; failed=$$((failed + 1)); fi; \
-	  minutes=$$(( ($$(date +%s) - start + 30) / 60 )); \
-	  echo "$$result: $$step ($$minutes min, build/signoff_steps/$$step.log)"; \
-	  printf '%-20s %-7s %5d min\n' $$step $$result $$minutes >> $$summary; \
-	done; \
+	total_start=$$(date +%s); \
+	( $(call signoff_lane,$(SIGNOFF_LAYOUT_STEPS)) ); layout=$$?; \
+	( $(call signoff_lane,$(SIGNOFF_RUN_STEPS)) ) & runs_lane=$$!; \
+	( $(call signoff_lane,$(SIGNOFF_CHECK_STEPS)) ) & checks_lane=$$!; \
+	wait $$runs_lane; runs=$$?; wait $$checks_lane; checks=$$?; \
+	failed=$$((layout + runs + checks)); \
 	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed, $$(( ($$(date +%s) - total_start + 30) / 60 )) min in all" | tee -a $$summary; \
 	test $$failed -eq 0
 

@@ -204,3 +204,12 @@ eco1-ir:
 eco1-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_OUT=$(BUILD)/signoff/squilla_wbx_eco1 \
 	  FLAT_BUILD=build/flat_timing_eco1
+
+# FROZEN TABLE
+# The [frozen] table of the ECO's sign-off configuration, written from the stage's list of changes.
+# It is committed; a new ECO database that removes other cells fails sign-off's frozen check until
+# this is made again and committed.
+.PHONY: eco1-frozen
+
+eco1-frozen: $(ECO1_BUILD)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO1_BUILD)/reports/changes.txt signoff/squilla_wbx_eco1.frozen.toml

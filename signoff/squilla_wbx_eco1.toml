@@ -1,4 +1,4 @@
-include = ["signoff/squilla_wbx.limits.toml", "signoff/squilla_wbx.common.toml"]
+include = ["signoff/squilla_wbx.limits.toml", "signoff/squilla_wbx.common.toml", "signoff/squilla_wbx_eco1.frozen.toml"]
 design = "build/eco1/design.json"
 patience = 4
 
@@ -10,3 +10,27 @@ database = "build/eco1/final.odb"
 synth = "build/eco1/synth.v"
 odb = "$database"
 gds = "build/eco1/final.gds"
+
+
+# GOALS OF THE ECO
+# Set from the count that scripts/eco_cones.py makes before the stage runs (build/eco1/count.json):
+# 732 cells in the changed endpoints' cones, 565 cells of the release's synthesized netlist that
+# drive nothing once those endpoints take their new cones, 732 new nets and 398 release nets whose
+# pins change. Each bound allows 5% more, for the hold buffers that the stage may add and for the
+# flow's buffers on the old cones; the nets allow a quarter more, for the nets that the router
+# rips up around its markers. No cell may move.
+[[goal]]
+figure = "cells_added"
+max = 769
+
+[[goal]]
+figure = "cells_removed"
+max = 593
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1412

@@ -424,15 +424,15 @@ proc nets_to_route {} {
 
 # HOLD AND SETUP OF THE CHANGED LOGIC
 # Unchanged nets keep the release's extracted parasitics, and the nets whose pins changed or moved
-# take the placer's estimates. An endpoint of the changed logic under the hold target in a
-# functional clock gets a delay buffer in front of its pin, where its setup slack can pay for it,
-# as the release's own ECO stage does. Global route estimates were tried first and read the
+# take the placer's estimates. An endpoint of the changed logic under the hold target in any clock
+# of the flow's constraints gets a delay buffer in front of its pin, where its setup slack can pay
+# for it, as the release's own ECO stage does. The shift clocks count too: a first database that
+# judged the functional clocks alone missed hold by 4.8 ps in sign-off's shift mode, from an AHB
+# access field to an error flag (run X3). Global route estimates were tried first and read the
 # release's own database 104 ps short of hold, with no guides left for its routed nets.
-proc functional_slack {pin side} {
+proc endpoint_slack {pin side} {
   set worst ""
   foreach path [find_timing_paths -to $pin -path_delay $side -group_path_count 20 -endpoint_path_count 20] {
-    set clock [get_property [get_property $path endpoint_clock] name]
-    if {$clock ni {core_clk hclk}} continue
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -473,9 +473,9 @@ set hold_buffers 0
 set hold_endpoints {}
 foreach pin_name $endpoint_pins {
   set pin [get_pins $pin_name]
-  set slack [functional_slack $pin min]
+  set slack [endpoint_slack $pin min]
   if {$slack ne "" && $slack < $hold_target} {
-    lappend hold_endpoints [list $pin_name $slack [functional_slack $pin max]]
+    lappend hold_endpoints [list $pin_name $slack [endpoint_slack $pin max]]
   }
 }
 foreach entry $hold_endpoints {
@@ -486,12 +486,16 @@ foreach entry $hold_endpoints {
   }
   set pin [get_pins $pin_name]
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] -> x y
-  set cell [expr {$slack < $hold_target - 15.0 ? "HB1xp67_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  puts [format "eco: %s at %.1f ps hold gets %s" $pin_name $slack $cell]
-  insert_buffer -load_pins $pin -buffer_cell $cell \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name eco1_hold_$hold_buffers -net_name eco1_hold_net_$hold_buffers
-  incr hold_buffers
+  # One regular-Vt BUFx2 adds about 12 ps at FF; a larger miss takes two in a row. The hold-buffer
+  # cells of the kit are on the flow's don't-use list.
+  set count [expr {$slack < $hold_target - 12.0 ? 2 : 1}]
+  puts [format "eco: %s at %.1f ps hold gets %d BUFx2_ASAP7_75t_R" $pin_name $slack $count]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx2_ASAP7_75t_R \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco1_hold_$hold_buffers -net_name eco1_hold_net_$hold_buffers
+    incr hold_buffers
+  }
 }
 # The resizer may append a number to the names it is given
 foreach inst [$block getInsts] {

@@ -489,7 +489,11 @@ bench checks on the copy, and CI runs it beside the release's bench.
   prints how many), with two cycles never hit. Ten clears under heavy conflicts, each with a
   read of the same counter in its data phase (exactly 7 states). Seven
   losers a cycle across clears of ``CNT_CONFLICT`` and ``CNT_RETRY``, whose
-  reads must be non-zero multiples of 7.
+  reads must be non-zero multiples of 7. After a clear of ``CNT_MALFORMED``,
+  malformed requests on every non-empty set of the four FP ports, one set a
+  cycle, and then twelve malformed tags decided in one cycle (results on all
+  eight buses, requests on all four FP ports a cycle earlier), with
+  ``CNT_MALFORMED`` read exactly after each.
 * ``+test=clear_resets``: a clear in the first cycle after ``hresetn`` of 1
   and 4 cycles (8 to 11 states, exactly 8 after 4 cycles). ``hresetn`` after
   0 to 7 ``hclk`` cycles of a waiting write, 1 and 4 cycles long, under
@@ -501,6 +505,9 @@ bench checks on the copy, and CI runs it beside the release's bench.
   counter and flag 0 afterwards. After a core reset, counter writes get
   ERROR while ``STATUS`` bit 0 shows the flag, and the first write after it
   reads 0 waits at most 7 states and clears.
+* ``+test=bist`` reads ``BIST_FAIL`` right after the AHB start of a run
+  that follows a passing run and of one that follows a failing run, and
+  expects the previous run's mask (0x000 and 0x0FF).
 * ``tb/wbx_counter_clear_checks.sv`` binds two checkers into the RTL. On
   the counters, at the edge that raises the acknowledge of a counter write
   the counter's new value must equal the increment registered before that
@@ -545,4 +552,35 @@ Known weaknesses of the ECO bench:
 * Icarus cannot compile the checkers' ``bind``, and under Verilator the
   counter checker also flags the unit bench's wrap test, which forces
   ``copy_count``. The checkers serve the top bench only.
-* The ECO's mutants, coverage and netlist runs have not been made yet.
+* Two mutants of the changed modules survive every bench run and are taken
+  as equivalent on the arguments below, not by proof (the sign-off
+  command's own analysis left them undecided).
+
+Mutants of the changed modules. Besides its default draw, the sign-off
+command's mutants check ran on the ECO's configuration with seeds 1 to 6
+(``signoff run signoff/squilla_wbx_eco1.toml --only mutants --seed N``), as a
+review of ``wbx_ahb_regs`` and ``wbx_conflict_counters``. The draws put 3 to 10
+mutants each in the two modules, 35 in all. Four survived on the first
+bench; two of them are now caught by the tests above (seed 1 number 26, a
+popcount input of malformed requests on ports 8 and 9 together, caught by
+``+test=counter_clear``; seed 6 number 6, ``BIST_FAIL`` bit 0 set by a start,
+caught by ``+test=bist``), and a third mutant of another module (seed 4
+number 109) is caught as a side effect. The two left:
+
+* seed 4 number 99, ``ahb_link_ready & request_armed`` stuck at 1 in the
+  counters' ``access_now``: the request is high only while the AHB side has
+  the link up, both sides' two-flop synchronizers run on the core clock, the
+  AHB side can raise a request only two ``hclk`` edges after it sees the link
+  ready, and after a core reset the stale request falls at the latest at the
+  ninth core edge, while the first event reaches a counter at the thirteenth.
+  An extra clear then loads 0 into a counter that holds 0, and an extra load
+  of the holding register is overwritten before the AHB side samples it. A
+  probe copy of the RTL over all eleven runs saw ``access_now`` differ only
+  up to four edges after a reset, never with a non-zero counter selected.
+* seed 6 number 91, the ``ERROR_FIRST`` arm's ``hreadyout`` in the AHB slave:
+  that state is entered with ``hreadyout`` low, so an AHB-Lite master's
+  ``hready`` is low and no transfer can start in it; the default arm then
+  gives the same 1. ``state`` and ``hresp`` are unchanged.
+
+Seed 5's draw fails the bar over all modules (six survivors in other modules
+than the two changed ones); the default draw is the one that sign-off judges.

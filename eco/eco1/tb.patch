@@ -103,7 +103,7 @@
      end
      ahb_read(ADDRESS_ERR_FLAGS, data);
      if (data != {29'd0, model.flags})
-@@ -1494,6 +1519,187 @@
+@@ -1494,6 +1519,200 @@
      $display("core reset of %0d cycles: STATUS bit 0 set in %0d successive reads", low_cycles + 1, longest);
    endtask
  
@@ -111,6 +111,19 @@
 +  task automatic check_clear_waits(string what, int waits, int least, int most);
 +    if (waits < least || waits > most)
 +      fail($sformatf("%s took %0d wait states, %0d to %0d expected", what, waits, least, most));
++  endtask
++
++  // CNT_MALFORMED against the malformed tags presented since its clear, with no traffic
++  int unsigned malformed_tags;
++
++  task automatic check_malformed_count(string when);
++    logic [31:0] data;
++    ahb_read(ADDRESS_CNT_MALFORMED, data);
++    if (model.counter[COUNT_MALFORMED] != malformed_tags)
++      fail($sformatf("bench: %s: the model counts %0d, %0d presented", when, model.counter[COUNT_MALFORMED],
++                     malformed_tags));
++    if (data != malformed_tags)
++      fail($sformatf("CNT_MALFORMED after %s: %0d, %0d expected", when, data, malformed_tags));
 +  endtask
 +
 +  // A write to a counter clears it in one core cycle from the one after its address phase to the one
@@ -291,7 +304,7 @@
    // TAP MASTER
    task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
      @(negedge tck);
-@@ -2133,11 +2339,11 @@
+@@ -2133,11 +2352,11 @@
      ahb_expect(12'hFFC, 32'h0, "unused address 0xFFC");
      ahb_expect(12'h001, ID_VALUE, "ID at an unaligned address");
  
@@ -305,7 +318,23 @@
      ahb_write(12'h018, 32'hFFFF_FFFF);
      ahb_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
      ahb_expect(ADDRESS_STATUS, 32'h0, "STATUS after a write");
-@@ -2848,6 +3054,225 @@
+@@ -2324,6 +2543,7 @@
+     workload = WORKLOAD_THROUGHPUT;
+     requests_in_window = 0;
+     ahb_start_bist();
++    ahb_expect(ADDRESS_BIST_FAIL, 32'h0, "BIST_FAIL right after a start that follows a passing run");
+     wait_window_open();
+     wait_cycles(200);
+     tap_start_bist();
+@@ -2361,6 +2581,7 @@
+ 
+     // an AHB run abandoned by a core reset
+     ahb_start_bist();
++    ahb_expect(ADDRESS_BIST_FAIL, 32'h0FF, "BIST_FAIL right after a start that follows a failing run");
+     wait_window_open();
+     wait_cycles(100);
+     core_reset_pulse(10);
+@@ -2848,6 +3069,250 @@
      report_coverage();
    endtask
  
@@ -313,6 +342,7 @@
 +  task automatic test_counter_clear();
 +    logic [31:0] data;
 +    int offsets_seen;
++    int y;
 +    power_up();
 +    start_fill(WORKLOAD_NONE);
 +    wait_fill();
@@ -347,6 +377,30 @@
 +    ahb_write(12'h01C, 32'hFFFF_FFFF);
 +    ahb_write(12'h420, 32'hFFFF_FFFF);
 +    compare_counters("after writes to 0x034, 0x01C and 0x420");
++
++    // malformed requests on every set of the FP ports in one cycle, then malformed results on every
++    // bus with requests on every FP port a cycle earlier, so that twelve are decided in one cycle
++    wait_idle();
++    ahb_clear(COUNT_MALFORMED, $urandom, -1, LINK_UP_WAITS, LINK_UP_WAITS);
++    malformed_tags = 0;
++    for (int ports = 1; ports < 1 << (READ_PORTS - INTEGER_PORTS); ports++) begin
++      for (int p = INTEGER_PORTS; p < READ_PORTS; p++)
++        if (ports[p - INTEGER_PORTS])
++          void'(plan_request(last_step + 2, p, 9'h100 | 9'(ports)));
++      malformed_tags += $countones(ports);
++      wait_idle();
++      check_malformed_count($sformatf("malformed requests on FP ports %04b in one cycle", ports[3:0]));
++    end
++    y = last_step + lead;
++    for (int bus = 0; bus < RESULT_BUSES; bus++)
++      if (!plan_result(y, bus, 1, 9'h100 | 9'(bus), random_data(), 0))
++        fail($sformatf("bench: result bus %0d taken in cycle %0d", bus, y));
++    for (int p = INTEGER_PORTS; p < READ_PORTS; p++)
++      void'(plan_request(y - 1, p, 9'h1FF));
++    malformed_tags += RESULT_BUSES + READ_PORTS - INTEGER_PORTS;
++    wait_idle();
++    check_malformed_count("malformed results on every bus and requests on every FP port decided in one cycle");
++    compare_counters("after the malformed tags");
 +
 +    // one conflict at each core cycle from four before to four after the clear's address phase
 +    offsets_seen = 0;
@@ -531,7 +585,7 @@
    // RUN SELECTION
    function automatic int unsigned seed_of(string name);
      int unsigned seed;
-@@ -2912,6 +3337,8 @@
+@@ -2912,6 +3377,8 @@
      measured_reads = 0;
      ahb_random_attributes = 0;
      ahb_address_cycle = 0;
@@ -540,7 +594,7 @@
      hreset_edges = 0;
      for (int b = 0; b < BANKS; b++) begin
        credit[b] = 0;
-@@ -2970,6 +3397,8 @@
+@@ -2970,6 +3437,8 @@
            "bist": test_bist();
            "errors": test_errors();
            "queues": test_queues();

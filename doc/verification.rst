@@ -559,8 +559,8 @@ Known weaknesses of the ECO bench:
 Mutants of the changed modules. Besides its default draw, the sign-off
 command's mutants check ran on the ECO's configuration with seeds 1 to 6
 (``signoff run signoff/squilla_wbx_eco1.toml --only mutants --seed N``), as a
-review of ``wbx_ahb_regs`` and ``wbx_conflict_counters``. The draws put 3 to 10
-mutants each in the two modules, 35 in all. Four survived on the first
+review of ``wbx_ahb_regs`` and ``wbx_conflict_counters``. The default draw
+and the six seeds put 3 to 10 mutants each in the two modules, 35 in all. Four survived on the first
 bench; two of them are now caught by the tests above (seed 1 number 26, a
 popcount input of malformed requests on ports 8 and 9 together, caught by
 ``+test=counter_clear``; seed 6 number 6, ``BIST_FAIL`` bit 0 set by a start,

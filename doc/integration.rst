@@ -13,7 +13,8 @@ register files.
 These notes give what the chip needs to place, supply, clock, constrain and
 test the block. The behaviour at the ports is defined in "Squilla-WBX
 interface", and the plan behind it in "Squilla-WBX specification". The block
-is not signed off yet, and the open items are listed at the end.
+is signed off as release 1.1; release 1.2 adds ECO 1 (a write to a counter
+clears it), and its status is given at the end.
 
 Outline and pins
 ================

@@ -99,7 +99,8 @@ $(ECO1_BUILD)/count.json: $(ECO1_BUILD)/patch.tcl
 eco1-stage: $(ECO1_BUILD)/final.odb
 
 ECO1_ENV = $(TOP_ENV) TOP_FLOW=flow/top ECO_BUILD=$(ECO1_BUILD) ECO_PATCH=$(ECO1_BUILD)/patch.tcl \
-  ECO_START=$(TOP_BUILD)/final.odb ECO_START_SPEF=$(TOP_BUILD)/reports/6_final.spef ECO_SCRIPTS=scripts
+  ECO_START=$(TOP_BUILD)/final.odb ECO_START_SPEF=$(TOP_BUILD)/reports/6_final.spef ECO_SCRIPTS=scripts \
+  ECO_ROUTE_MARKERS=eco/eco1/route_markers.txt
 
 $(ECO1_BUILD)/5_2_patched.odb: $(TOP_BUILD)/final.odb $(ECO1_BUILD)/patch.tcl eco/eco1/stage.tcl $(TOP_VIEW_FILES) \
     $(TOP_SDC) flow/top/load.tcl flow/top/fill.tcl scripts/spef_without.py
@@ -109,7 +110,7 @@ $(ECO1_BUILD)/5_2_patched.odb: $(TOP_BUILD)/final.odb $(ECO1_BUILD)/patch.tcl ec
 
 $(ECO1_BUILD)/5_2_patched.state: $(ECO1_BUILD)/5_2_patched.odb
 
-$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/5_2_patched.odb $(ECO1_BUILD)/5_2_patched.state eco/eco1/route.tcl \
+$(ECO1_BUILD)/final.odb: $(ECO1_BUILD)/5_2_patched.odb $(ECO1_BUILD)/5_2_patched.state eco/eco1/route.tcl eco/eco1/route_markers.txt \
     $(TOP_VIEW_FILES) $(TOP_SDC) flow/top/load.tcl
 	$(ECO1_ENV) openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit \
 	  -log $(ECO1_BUILD)/logs/route.log eco/eco1/route.tcl
@@ -213,3 +214,25 @@ eco1-flat-timing:
 
 eco1-frozen: $(ECO1_BUILD)/final.odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(ECO1_BUILD)/reports/changes.txt signoff/squilla_wbx_eco1.frozen.toml
+
+# The new cells highlighted, around the changed logic
+.PHONY: eco1-cells-image
+
+eco1-cells-image: $(ECO1_BUILD)/eco_cells.png
+
+$(ECO1_BUILD)/eco_cells.png: $(ECO1_BUILD)/final.odb eco/eco1/image.tcl
+	env ECO_BUILD=$(ECO1_BUILD) QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -no_splash -threads 2 \
+	  -log $(ECO1_BUILD)/logs/eco_image.log -gui eco/eco1/image.tcl
+
+# ROUTER MARKERS
+# eco/eco1/route_markers.txt, from a marker report of the router (ECO1_MARKER_REPORT, run X2's first
+# pass) and the net of the pin on which that run stopped (ECO1_MARKER_NET). Names with a bracket
+# are left out, as runs X3 and X4 read them.
+.PHONY: eco1-route-markers
+
+eco1-route-markers:
+	test -n "$(ECO1_MARKER_REPORT)" && test -r "$(ECO1_MARKER_REPORT)" && test -n "$(ECO1_MARKER_NET)"
+	{ sed -n 1,5p eco/eco1/route_markers.txt; \
+	  { grep -o 'net:[^ ]*' $(ECO1_MARKER_REPORT); echo 'net:$(ECO1_MARKER_NET)'; } | grep -v 'net:VSS$$\|net:VDD$$' \
+	    | grep -v '\[' | sort -u | sed 's/^/  srcs: /'; } > eco/eco1/route_markers.txt.new
+	mv eco/eco1/route_markers.txt.new eco/eco1/route_markers.txt

@@ -610,3 +610,58 @@ Run table
      - routing, DRC, LVS pass
      - as S17
      - release.rst
+   * - X1
+     - top, ECO 1
+     - 3122fb7 + eco/eco1
+     - ECO 1 on T18: 732 cone cells in, 557 dead cells out, 4 hold buffers; detailed route stopped in its third pass with DRT-1231 on an untouched scan-enable pin 63 um from the change
+     - (not reached)
+     -
+     -
+     - 0
+     - 785, 338 violations, then stopped
+     - 
+     - eco1.rst
+   * - X2
+     - top, ECO 1
+     - 3122fb7 + eco/eco1
+     - stage split in two, access points kept: the same DRT-1231 after passes of 1,035 and 255
+     - (not reached)
+     -
+     -
+     - 0
+     - stopped
+     -
+     - eco1.rst
+   * - X3
+     - top, ECO 1
+     - 3122fb7 + eco/eco1
+     - X2's marker nets ripped first: routed clean in 4 passes (32.7 min); sign-off probe: frozen passes, shift-mode hold misses 4.8 ps on two error flags, 1,764 nets rerouted over the first bound
+     - +54.7 ps (flow, routed)
+     - 0
+     - -5.2 ps (flow, FF, shift clock)
+     - 0
+     - 0 router violations
+     - 
+     - eco1.rst
+   * - X4
+     - top, ECO 1
+     - 3122fb7 + eco/eco1
+     - hold repair in every clock: 25 BUFx2 on 20 endpoints; routed clean in 3 passes (29.9 min); 757 cells added, 557 removed, 0 moved
+     - +54.7 ps (flow, routed)
+     - 0
+     - +2.6 ps (flow, FF)
+     - 0
+     - 0 router violations
+     - 29,004 cells, 3,919.0 um2, hold buffers 7.27% (with the ECO's 25)
+     - eco1.rst
+   * - S20
+     - top, ECO 1
+     - 4b10700
+     - ECO 1: whole run with --record on X4: SIGNOFF PASS, 30 checks in four modes (frozen against T18, goals, equiv against the patched synthesized netlist)
+     - +36.9 ps
+     - 0
+     - +5.9 ps (every mode, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - 29,004 cells, 3,919.0 um2 (sign-off)
+     - eco1.rst

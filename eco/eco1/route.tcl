@@ -118,24 +118,31 @@ check_placement -verbose
 # the change. On such a net, a pin can have no access point (DRT-1231), and the router stops. The
 # nets of that pin and of every marker of the last pass then lose their wires too, and the router
 # runs again, up to three times. ECO_ROUTE_MARKERS names the marker report of an attempt made
-# before this session, whose nets lose their wires ahead of the first run.
+# before this session (eco/eco1/route_markers.txt, from run X2), whose nets lose their wires ahead
+# of the first run.
 proc marker_nets {file_name} {
   global block
   set nets {}
+  set missing 0
   if {![file readable $file_name]} {
     return $nets
   }
   set file [open $file_name]
   while {[gets $file line] >= 0} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach source $sources {
-      if {![regexp {^net:(.+)$} $source -> name]} continue
+    # The report writes names as the database holds them, brackets escaped
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$net eq "NULL"} {
+        incr missing
+        continue
+      }
+      if {[$net isSpecial]} continue
       dict set nets [$net getName] $net
     }
   }
   close $file
+  puts "eco: [dict size $nets] nets of the markers in $file_name, $missing names not in the database"
   return [dict values $nets]
 }
 

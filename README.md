@@ -100,21 +100,54 @@ Open:
 - the recorded runs S16 and S17 report the lock as not applicable, because
   no copy of the lock lay beside the clone when they started; the release
   runs S18 and S19 compared it and pass;
-- ECO 1 below is not finished.
+- release 1.2 (ECO 1 by one clean `make signoff`) has not been made; the
+  ECO is signed off only on this machine's copy of release 1.1's databases
+  (S20). Its frozen table names 19 cells that the flow inserted (hold,
+  placement and port buffers), whose names a rebuild of release 1.1 may not
+  repeat, since the top's placement does not repeat itself;
+- the ECO's router stopped twice (X1, X2) on a pin without access point far
+  from the change (DRT-1231); it routed clean once the nets of X2's markers
+  lost their wires first (X3, X4). The stage now reads that list
+  (eco/eco1/route_markers.txt) and, should the router stop so again, rips
+  the pin's net and the last pass's marker nets and retries, up to three
+  runs; the retry itself has not been seen to run;
+- X3 and X4 read the marker list with a parse that dropped names holding a
+  bracket (99 of 162 names read). The parse is mended, and the committed
+  list keeps only those 99 names, so that a rebuild repeats X4.
 
 runs/closure.rst records the closure work and runs/release.rst both releases.
 The RTL is frozen at commit 1dde9ff except for the clock muxes' shift phases
 that the scan order needs (commit 4823303), and `rtl/` is in the lock.
 
-## ECO 1 (in progress, for release 1.2)
+## ECO 1 (counter clear, for release 1.2)
 
-A write to a counter is to clear it (specification, "ECO 1: counter clear";
-interface, "Counter clear (ECO 1)"). Release 1.1 does not contain it. So far
-the changed plan has had its review (doc/design_review.rst, E1 to E9), and
-the RTL and bench patches are in `eco/eco1/`: `make eco1-bench` runs the
-patched bench on a patched copy and `make eco1-assertions` its bound
-checkers, both in CI. The ECO's layout stage, its sign-off and release 1.2
-have not been made.
+A write to a counter clears it (specification, "ECO 1: counter clear";
+interface, "Counter clear (ECO 1)"). Release 1.1 does not contain it. The
+changed plan had its review (doc/design_review.rst, "ECO 1 review", E1 to
+E9), and the RTL and bench changes are patches in `eco/eco1/`, applied by
+make to a copy. The ECO is a scripted stage on release 1.1's routed top
+(runs/eco1.rst): the patched RTL is synthesized with the release's settings,
+the 173 changed registers' fan-in cones (732 cells) go into the database with
+every other cell locked, the 557 cells that then drive nothing go, 25 hold
+buffers go in front of changed endpoints, and only the changed nets and the
+router's neighbours are routed again. The bank groups are untouched.
+
+**ECO 1 on release 1.1's databases, S20 (X4).** The figures come from the
+ECO's whole sign-off run with `--record` (S20) and the own checks on the
+same database, made in one session on the machine's copy of release 1.1's
+build. Release 1.2 itself, one `make signoff` that rebuilds release 1.1 and
+applies the ECO, has not been run yet.
+
+| target | required | measured | run |
+|---|---|---|---|
+| sign-off of the ECO, four modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, with [frozen] against T18 and equiv against the patched synthesized netlist | S20 |
+| core clock at SS | 1.111 ns, no negative slack in any mode | setup +36.9 ps (SS), hold +5.9 ps (FF) | S20 |
+| frozen | ports, pins, pin order, outline, clock tree, placement kept | pass; the 557 removed cells listed in signoff/squilla_wbx_eco1.frozen.toml | S20 |
+| goals from the count before the stage | cells added at most 769, removed at most 593, moved 0, nets rerouted at most 2,260 (raised from 1,412 after X3) | 757, 557, 0, 1,781 | S20 |
+| mutants of the changed modules | caught, a survivor gets a better test | default draw and seeds 1 to 6: 35 in the two modules; two survivors now caught by new tests, two argued equivalent (doc/verification.rst, "ECO 1 bench") | mutants check with --seed |
+| scan shift, four-state, BIST on the ECO's netlist | pass | pass: 38,294 scan-out bits, 6,309 cycles with 0 unknown samples, five BIST runs | own checks on X4 |
+| static drop, physical targets | as release 1.1 | drop 1.503% and 1.486% (top, functional), sums 2.252% and 2.105%; SLVT 13.2%, hold buffers 7.27% | own checks on X4 |
+| hand-off views from the ECO's database | built and held to it | `make eco1-views`: 17 and 18 items pass | own check on X4 |
 
 ## Layout of the repository
 
@@ -146,7 +179,7 @@ packages. Only the ASAP7 kit is used, read in place.
 | command | what it does |
 |---|---|
 | `make test` | the CI run: lock, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the ECO 1 bench and its bound checkers, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run --record` on each, then `signoff run --release` on each (in `build/signoff_release/`), the hand-off views, then the scan, four-state, BIST, physical-target, static-drop and flat-timing checks; 286 minutes for release 1.1, with each step's result and minutes in `build/signoff_steps/summary.txt` |
+| `make signoff` | release 1.2: both levels of release 1.1 from a clean checkout to GDS, ECO 1 on the top (`eco1-gds`), then two lanes side by side: `signoff run --record` on the bank group, release 1.1's top and the ECO, `signoff run --release` on the bank group and the ECO (in `build/signoff_release/`) and flat timing; and the hand-off views from the ECO's database with the scan, four-state, BIST, physical-target and static-drop checks. Each step's result and minutes go to `build/signoff_steps/summary.txt`. Not run yet in this form; release 1.1's took 286 minutes |
 | `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (nine runs, 3.7 s of simulation) |
 | `make model` | the Murphi models (outside CI, about 2.5 minutes) |
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |
@@ -157,6 +190,8 @@ packages. Only the ASAP7 kit is used, read in place.
 | `make four-state`, `make four-state-netlist`, `make bist-rtl`, `make bist-netlist` | four-state simulation after each reset on the RTL and on the final netlists, BIST of all ten macros with the planted faults of `tests/cases/bist_planted_faults.txt` |
 | `make targets-bank-group`, `make ir-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, and static drop of both workloads |
 | `make eco1-sources`, `make eco1-bench`, `make eco1-assertions` | ECO 1: the patched copy of the RTL and bench, its bench under the sign-off command, and its bound checkers under Verilator |
+| `make eco1-synth`, `make eco1-cones`, `make eco1-stage`, `make eco1-gds`, `make eco1-frozen` | ECO 1's synthesis of the patched RTL, its changed cones and the count before the stage, the patch and routing stages on the release's top, its GDS, and its frozen table |
+| `make signoff-eco1`, `make release-eco1`, `make eco1-views`, `make eco1-scan-sim` (and `-four-state`, `-bist`, `-targets`, `-ir`, `-flat-timing`) | the ECO's sign-off with `--record` and with `--release`, its hand-off views, and the own checks on its netlist |
 | `make flat-timing` | flat timing of both levels' final netlists in every mode at SS and FF |
 
 `build/` holds every result. It is made anew from committed files.

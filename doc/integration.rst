@@ -435,3 +435,30 @@ The own checks of the same ``make signoff`` pass on both final databases:
 scan shift, four-state and BIST on the final netlists, physical targets, the
 static drop of both workloads and flat timing in every mode at SS and FF
 (hold +6.2 ps at FF, +7.2 ps in shift).
+
+ECO 1 (release 1.2)
+-------------------
+
+For software: a write to ``CNT_CONFLICT``, ``CNT_RETRY``, ``CNT_DROP``,
+``CNT_MALFORMED`` or ``CNT_COPY`` clears that counter, whatever its data,
+with the wait states of an ``ERR_FLAGS`` write and ERROR while ``STATUS``
+shows the core-reset flag ("Squilla-WBX interface", "Counter clear (ECO 1)").
+Up to release 1.1 such a write answers OKAY at once and changes nothing, so
+software that must run on both can tell them apart by writing a counter that
+holds a count and reading it back. No other register, address or response
+changes.
+
+For the chip: ECO 1 changes cells and wires inside the top's core only. The
+ports, pin shapes and their order, the outline, the clock tree, the scan
+chains, the bank groups and every placed cell but the 557 removed are those
+of release 1.1, as the ECO's sign-off run holds against release 1.1's final
+database (S20, frozen). The hand-off views of release 1.2 come from the
+ECO's database (``make eco1-views``, in ``build/views_eco1/``): the LEF and
+pins are release 1.1's, and the top's Liberty, SPEF, netlist and GDS are
+new. On this machine's copy of release 1.1 the ECO's sign-off reads setup
++36.9 ps and hold +5.9 ps against release 1.1's +37.2 and +6.2 ps, and the
+same power (100.54 mW) and static drop (1.117% VDD).
+
+Release 1.2 itself, one ``make signoff`` that rebuilds release 1.1 and
+applies the ECO, has not been made, so release 1.1 is the signed-off
+release, and these figures are the ECO's on a copy of release 1.1's build.

@@ -249,3 +249,58 @@ runs of release 1.1 beside it:
   and 1.857% at 1.25 times), shift 0.380% and 0.375% at 28.2 mW, the same
   as release 1.1's top to the figures printed; with the bank group's share
   the sums stay 2.252% and 2.105%.
+* flat timing of both levels' final netlists (the ECO's and the bank
+  group's, each with its sign-off parasitics), every mode at SS and FF: no
+  negative slack. func, capture and mbist: setup +12.1 ps, hold +21.8 ps
+  (SS) and +5.9 ps (FF); shift: setup +106.5 ps, hold +21.3 ps (SS) and
+  +7.2 ps (FF). Release 1.1's were +12.1, +21.7 and +6.2 ps, and +105.0,
+  +17.3 and +7.2 ps;
+* hand-off views from the ECO's database (``make eco1-views``, in
+  ``build/views_eco1/``): ``check-views`` passes 17 items for the bank group
+  and 18 for the top.
+
+Mutants of the changed modules
+==============================
+
+The ECO's sign-off run judges its default draw (S20: 93.3% of 30 and 95.0%
+of 20). As a review of the two changed modules, the mutants check ran again
+with seeds 1 to 6 (``--only mutants --seed N``, in
+``build/signoff/eco1_mutants_seedN``). The draws put 3, 10, 6, 6, 3, 3 and
+4 mutants in ``wbx_ahb_regs`` and ``wbx_conflict_counters`` (default draw,
+then seeds 1 to 6), 35 in all. Four survived the first bench:
+
+==========  ===================================================  ===========================
+mutant      change                                               now
+==========  ===================================================  ===========================
+seed 1, 26  popcount of malformed requests, bit 1 stuck at 0     caught (``counter_clear``)
+seed 4, 99  ``ahb_link_ready & request_armed`` stuck at 1        equivalent, argued
+seed 6, 6   ``BIST_FAIL`` bit 0 set by an AHB start              caught (``bist``)
+seed 6, 91  ``hreadyout`` of the ``ERROR_FIRST`` arm             equivalent, argued
+==========  ===================================================  ===========================
+
+The new tests and the two arguments are in doc/verification.rst, "ECO 1
+bench". With them, the draws of seeds 1, 4 and 6, run again in scratch
+folders, catch 27, 30 and 30 of 30 and 19, 16 and 17 of 20 (26, 30 and 29,
+and 19, 15 and 17 before), and pass the bars. The seed-5 draw fails the bar over all
+modules with six survivors, none in the changed modules; it is a review
+draw, not the one sign-off judges. S20 ran with the new tests.
+
+Not done here
+=============
+
+* Release 1.2: one ``make signoff`` in a clean clone, which rebuilds release
+  1.1, applies the ECO and signs off the bank group, release 1.1's top and
+  the ECO with ``--record``, and the bank group and the ECO with
+  ``--release``. The ECO's own ``--release`` run on X4 is S21, below.
+* The routing stage's retry after a DRT-1231 has not been seen to run: X3
+  and X4 had the marker nets ripped before the router started.
+* X3 and X4 read the marker list with Tcl's list parse, which dropped every
+  name that holds a bracket (99 of the 162 names read, 67 of those nets
+  still wired). The parse is mended; eco/eco1/route_markers.txt keeps the
+  99 names, so that a rebuild rips the same nets as X4.
+* The frozen table names 19 cells that release 1.1's flow inserted (10
+  hold, 7 placement and 2 port buffers) beside 538 synthesized cells. Since
+  the top's placement does not repeat itself (runs/release.rst,
+  "Repeatability"), a rebuild of release 1.1 may name those 19 otherwise,
+  and the frozen check would then fail until ``make eco1-frozen`` is run
+  again on the rebuilt ECO and committed.

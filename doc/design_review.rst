@@ -449,10 +449,10 @@ only in part.
        integration notes did not yet describe.
      - minor
      - The release 1.1 records name its commit and runs, and the ECO's
-       frozen table will name the same database.
-     - Not in the ECO bench. The sign-off command's frozen check is to
-       cover it, but the ECO's sign-off configuration has no frozen table
-       yet, so that check has not run.
+       frozen table names release 1.1's final top database as its start.
+     - Not in the ECO bench. The sign-off command's frozen check holds the
+       ECO's database to release 1.1's (run S20, on this machine's copy of
+       release 1.1's build); release 1.2's own run has not been made.
    * - E9
      - The new text strung clauses together with semicolons and a colon.
      - minor

@@ -147,6 +147,7 @@ applies the ECO, has not been run yet.
 | mutants of the changed modules | caught, a survivor gets a better test | default draw and seeds 1 to 6: 35 in the two modules; two survivors now caught by new tests, two argued equivalent (doc/verification.rst, "ECO 1 bench") | mutants check with --seed |
 | scan shift, four-state, BIST on the ECO's netlist | pass | pass: 38,294 scan-out bits, 6,309 cycles with 0 unknown samples, five BIST runs | own checks on X4 |
 | static drop, physical targets | as release 1.1 | drop 1.503% and 1.486% (top, functional), sums 2.252% and 2.105%; SLVT 13.2%, hold buffers 7.27% | own checks on X4 |
+| flat timing across both levels | no negative slack | func, capture, mbist: setup +12.1 ps, hold +21.8 ps (SS) and +5.9 ps (FF); shift: setup +106.5 ps, hold +21.3 ps (SS) and +7.2 ps (FF) | own check on S20's and S16's parasitics |
 | hand-off views from the ECO's database | built and held to it | `make eco1-views`: 17 and 18 items pass | own check on X4 |
 
 ## Layout of the repository

@@ -304,3 +304,13 @@ Not done here
   "Repeatability"), a rebuild of release 1.1 may name those 19 otherwise,
   and the frozen check would then fail until ``make eco1-frozen`` is run
   again on the rebuilt ECO and committed.
+
+Release bars on the ECO: S21
+============================
+
+``signoff run signoff/squilla_wbx_eco1.toml -j 8 --release --out
+build/signoff_release/squilla_wbx_eco1`` on X4, after S20 had recorded its
+figures: SIGNOFF PASS, 31 checks pass, with the lock compared and the 19
+items of the record check within their bounds of S20's figures. It ran
+beside the flat timing, the hand-off views and a CI dry run, and took 37
+minutes.

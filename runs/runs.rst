@@ -665,3 +665,14 @@ Run table
      - routing, DRC, LVS pass
      - 29,004 cells, 3,919.0 um2 (sign-off)
      - eco1.rst
+   * - S21
+     - top, ECO 1
+     - 082a1b0
+     - ECO 1: signoff run --release on X4: SIGNOFF PASS, 31 checks, lock and recorded figures compared (19 items)
+     - +36.9 ps
+     - 0
+     - +5.9 ps (every mode, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - as S20
+     - eco1.rst

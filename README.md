@@ -141,6 +141,7 @@ applies the ECO, has not been run yet.
 | target | required | measured | run |
 |---|---|---|---|
 | sign-off of the ECO, four modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, with [frozen] against T18 and equiv against the patched synthesized netlist | S20 |
+| release bars on the ECO | `signoff run --release` passes | SIGNOFF PASS, 31 checks, lock and recorded figures compared | S21 |
 | core clock at SS | 1.111 ns, no negative slack in any mode | setup +36.9 ps (SS), hold +5.9 ps (FF) | S20 |
 | frozen | ports, pins, pin order, outline, clock tree, placement kept | pass; the 557 removed cells listed in signoff/squilla_wbx_eco1.frozen.toml | S20 |
 | goals from the count before the stage | cells added at most 769, removed at most 593, moved 0, nets rerouted at most 2,260 (raised from 1,412 after X3) | 757, 557, 0, 1,781 | S20 |

@@ -110,7 +110,9 @@ Open:
   lost their wires first (X3, X4). The stage now reads that list
   (eco/eco1/route_markers.txt) and, should the router stop so again, rips
   the pin's net and the last pass's marker nets and retries, up to three
-  runs; the retry itself has not been seen to run;
+  runs; the retry itself has not been seen to run. Why the router, started
+  on release 1.1's clean routing, finds some 1,000 markers over the whole
+  die, most on clock nets beside clock gates, is not known;
 - X3 and X4 read the marker list with a parse that dropped names holding a
   bracket (99 of 162 names read). The parse is mended, and the committed
   list keeps only those 99 names, so that a rebuild repeats X4.

@@ -52,7 +52,10 @@ bench-bank-group:
 # group's report, followed by flat timing, which reads their parasitics; and the own checks, which
 # read only the layouts. The sign-off runs take SIGNOFF_THREADS and the own checks at most four.
 SIGNOFF_THREADS ?= 10
-SIGNOFF_LAYOUT_STEPS := bg-gds bg-views bg-image top-gds top-image eco1-gds eco1-image
+# eco1-frozen writes the ECO's [frozen] exceptions again from this build's stage: the top's placement
+# is not repeatable, so the names of the flow's buffers that the stage removes can change from one
+# build of release 1.1 to the next; a changed file shows in git status and is committed with the run.
+SIGNOFF_LAYOUT_STEPS := bg-gds bg-views bg-image top-gds top-image eco1-gds eco1-frozen eco1-image
 SIGNOFF_RUN_STEPS := signoff-bank-group signoff-top signoff-eco1 release-bank-group release-eco1 eco1-flat-timing
 SIGNOFF_CHECK_STEPS := eco1-views scan-sim-bank-group eco1-scan-sim eco1-four-state eco1-bist \
   targets-bank-group eco1-targets ir-bank-group eco1-ir

@@ -452,7 +452,8 @@ only in part.
        frozen table names release 1.1's final top database as its start.
      - Not in the ECO bench. The sign-off command's frozen check holds the
        ECO's database to release 1.1's (run S20, on this machine's copy of
-       release 1.1's build); release 1.2's own run has not been made.
+       release 1.1's build), and in release 1.2 to the rebuilt release 1.1
+       top under it (run S24).
    * - E9
      - The new text strung clauses together with semicolons and a colon.
      - minor

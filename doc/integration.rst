@@ -13,8 +13,8 @@ register files.
 These notes give what the chip needs to place, supply, clock, constrain and
 test the block. The behaviour at the ports is defined in "Squilla-WBX
 interface", and the plan behind it in "Squilla-WBX specification". The block
-is signed off as release 1.1; release 1.2 adds ECO 1 (a write to a counter
-clears it), and its status is given at the end.
+is signed off as release 1.2: release 1.1 with ECO 1 (a write to a counter
+clears it), whose changes are given at the end.
 
 Outline and pins
 ================
@@ -420,6 +420,15 @@ without it.
 Sign-off status
 ===============
 
+Release 1.2 (commit 313155f, runs/release.rst, "Release 1.2") is signed off:
+one ``make signoff`` from a clean clone rebuilt release 1.1's two levels,
+applied ECO 1 to the rebuilt top, and gave SIGNOFF PASS with ``--record`` on
+the bank group (S22), the rebuilt top (S23) and the ECO (S24), and with
+``--release`` on the bank group (S25) and the ECO (S26). Every own check on
+the ECO's netlist passes (scan shift, four-state, BIST, physical targets,
+static drop, flat timing in every mode). Its hand-off views are the ECO's
+(see ECO 1 below). No item is pending.
+
 Release 1.1 (commit 3122fb7, runs/release.rst) is signed off at both levels.
 Its ``make signoff`` rebuilt both layouts from an empty build folder: the bank
 group repeats R21 exactly, and the top, T18, repeats T17 through its ECO
@@ -451,14 +460,20 @@ changes.
 For the chip: ECO 1 changes cells and wires inside the top's core only. The
 ports, pin shapes and their order, the outline, the clock tree, the scan
 chains, the bank groups and every placed cell but the 557 removed are those
-of release 1.1, as the ECO's sign-off run holds against release 1.1's final
-database (S20, frozen). The hand-off views of release 1.2 come from the
-ECO's database (``make eco1-views``, in ``build/views_eco1/``): the LEF and
-pins are release 1.1's, and the top's Liberty, SPEF, netlist and GDS are
-new. On this machine's copy of release 1.1 the ECO's sign-off reads setup
-+36.9 ps and hold +5.9 ps against release 1.1's +37.2 and +6.2 ps, and the
-same power (100.54 mW) and static drop (1.117% VDD).
+of the release 1.1 database under it, as the ECO's sign-off run holds
+(S24, frozen). The hand-off views of release 1.2 come from the ECO's
+database (``make eco1-views``, in ``build/views_eco1/``): the LEF and pins
+are release 1.1's, and the top's Liberty, SPEF, netlist and GDS are new.
 
-Release 1.2 itself, one ``make signoff`` that rebuilds release 1.1 and
-applies the ECO, has not been made, so release 1.1 is the signed-off
-release, and these figures are the ECO's on a copy of release 1.1's build.
+Release 1.2 was made by one ``make signoff`` at commit 313155f
+(runs/release.rst, "Release 1.2"), which rebuilt release 1.1 from its files.
+The top's placement stage does not repeat itself, and the rebuilt top under
+the ECO (T19) is not the top handed off as release 1.1 (T18): it has 230
+hold top-up buffers from global route instead of 233 and other routing,
+with the same floorplan, ports, pins, macros and bank groups. Integration that moves from release 1.1 to 1.2 therefore takes
+the whole top's views of release 1.2, not only the changed cells. Its
+sign-off reads setup +39.6 ps at SS and hold +6.0 ps at FF (release 1.1:
++37.2 and +6.2 ps), 100.52 mW and static drop 1.117% VDD (release 1.1:
+100.54 mW and 1.117%), SIGNOFF PASS with ``--record`` (S24) and with
+``--release`` (S26); the bank group is release 1.1's, SIGNOFF PASS (S22,
+S25).

@@ -10,8 +10,13 @@ signed-off routed top (T18). The bank groups are untouched.
 
 This record comes from one session on the machine's copy of release 1.1's
 databases (the clean clone's build of commit 3122fb7, copied into this
-working tree's ``build/``). Release 1.2, which rebuilds release 1.1 and
-applies the ECO in one ``make signoff``, has not been run yet.
+working tree's ``build/``): runs X1 to X4 and sign-off runs S20 and S21.
+Release 1.2 then rebuilt release 1.1 and applied the ECO in one ``make
+signoff`` at commit 313155f: its top came out as T19 (T16's layout, not
+T18), its ECO run is X5, with 758 cells added, 557 removed, 0 moved and
+1,747 nets rerouted, and S24 (``--record``) and S26 (``--release``) give
+SIGNOFF PASS on it (runs/release.rst, "Release 1.2"). runs/eco1_routed.png
+shows X5; runs/eco1_cells.png shows X4.
 
 Method
 ======

@@ -5,6 +5,172 @@ Release rebuilds
 Each release comes from ``make signoff`` in a clean clone with an empty
 ``build/``, run as a new user would with a fresh home folder.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with ECO 1 (a write to a counter clears it),
+made by one ``make signoff`` at commit 313155f: it rebuilt release 1.1's two
+levels from the committed files, applied the ECO to the rebuilt top as a
+scripted stage, and signed off the bank group, release 1.1's top and the ECO.
+Every step passed, and the ECO's configuration and the bank group give
+SIGNOFF PASS with ``--record`` and with ``--release``.
+
+Timeline
+--------
+
+One start, in a clean clone of commit 313155f at
+/var/cache/squilla-wbx/release/main, with a fresh home folder, nothing
+built beforehand and a copy of the lock beside the clone from the start
+(``build/signoff_steps/summary.txt``)::
+
+    make signoff at commit 313155f, started 2026-12-23 08:04 UTC
+    bg-gds               ok         50 min
+    bg-views             ok          1 min
+    bg-image             ok          0 min
+    top-gds              ok         77 min
+    top-image            ok          0 min
+    eco1-gds             ok         37 min
+    eco1-frozen          ok          0 min
+    eco1-image           ok          0 min
+    signoff-bank-group   ok          7 min
+    eco1-views           ok          7 min
+    scan-sim-bank-group  ok          0 min
+    eco1-scan-sim        ok          5 min
+    eco1-four-state      ok          1 min
+    eco1-bist            ok          1 min
+    targets-bank-group   ok          0 min
+    eco1-targets         ok          0 min
+    ir-bank-group        ok          1 min
+    eco1-ir              ok         12 min
+    signoff-top          ok         22 min
+    signoff-eco1         ok         24 min
+    release-bank-group   ok          8 min
+    release-eco1         ok         23 min
+    eco1-flat-timing     ok          8 min
+    0 of 23 steps failed, 257 min in all
+
+The runs lane (``signoff-*``, ``release-*``, ``eco1-flat-timing``) and the
+checks lane (``eco1-views`` to ``eco1-ir``) ran side by side after
+``eco1-image``; the lines are in the order in which the steps ended. Beside
+the start ran, from 11:30 to 11:46 while the runs lane was in
+``signoff-eco1``, one CI dry run (``.ci/run`` in another clean clone at
+313155f with an empty home folder, at the lowest priority): 11 of 11 steps
+passed in 16 minutes. Nothing else ran; document work beside it read files
+only. The flow's stages run on a fixed number of threads (bank group 8, top
+6, detailed routing and the ECO's stages 12), and the sign-off runs on 10.
+
+No step ran twice and none failed. ``eco1-frozen`` wrote
+``signoff/squilla_wbx_eco1.frozen.toml`` from this build's stage and the
+file came out equal to the committed one: the 19 cells that the flow
+inserted and the ECO removes have the same names in this top as in T18.
+
+Databases
+---------
+
+* Bank group: repeats R21 exactly (detailed routing 14,237, 4,006, 3,506,
+  230, 10 and 0 violations; setup +10.7 ps and hold +6.8 ps at FF in the
+  flow; sign-off figures equal S14's and S16's).
+* Top, T19: not T18, the top of release 1.1, but T16 again. Placement
+  mirrored 5,934 instances, as in release 1.1, yet the global route's hold
+  top-up took 230 buffers (batches of 228 and 2) where T18 took 233, with
+  setup +8.3 ps at SS and hold +3.0 ps at FF; detailed routing repeated T16's
+  passes exactly (12,547, 1,612, 1,125, 22, 9, 9, 1, 1 and 0 violations,
+  57 minutes on 12 threads), and the routed ECO made 41 threshold swaps and
+  rerouted no net, 28,592 cells and 3,895.8 um2, as T16 after its ECO and the
+  clean start at commit 14c01e3 did. So the top's placement still does not
+  repeat itself (see Repeatability under release 1.1), and the mirror count
+  of the placement stage alone does not tell which top a start will give.
+  Release 1.2's figures come from T19 as built in this start.
+* ECO, X5 (on T19): 173 changed endpoints, 732 cone cells and 26 hold
+  buffers added (758 cells), 557 dead cells removed (565 in the release's
+  synthesized netlist), 0 moved, new cells at most 1.2 um from their starts;
+  the 99 nets of the committed marker list were all found and 67 had wires
+  to lose; the router converged in one attempt (1,037, 246, 208, 4, 4 and 0
+  violations, 32 minutes), so the DRT-1231 retry again did not run. Flow
+  figures: setup +56.8 ps at SS, hold -0.0 ps at FF (-0.3 ps in T19 itself),
+  sign-off +6.0 ps. runs/eco1_routed.png is this database's picture.
+
+Sign-off runs
+-------------
+
+S22 to S26, all in this start, verdict lines::
+
+    S22 SIGNOFF PASS wbx_bank_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    S23 SIGNOFF PASS squilla_wbx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    S24 SIGNOFF PASS squilla_wbx_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+    S25 SIGNOFF PASS wbx_bank_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    S26 SIGNOFF PASS squilla_wbx_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+S22, S23 and S24 ran with ``--record``; S25 and S26 with ``--release``,
+which compared the lock and the recorded figures. This time the lock lay
+beside the clone from the start, so the recorded runs compared it too.
+runs/signoff.csv holds the figures of S22, S23 and S24.
+
+.. list-table:: Release 1.1 and the ECO on its databases against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (T18): S17; ECO X4: S20
+     - 1.2 (T19): S23; ECO X5: S24
+   * - top setup at SS, hold at FF
+     - +37.2 ps, +6.2 ps
+     - +41.5 ps, +6.2 ps
+   * - top power, drop, cell area
+     - 100.54 mW, 1.117%, 3,903.7 um2
+     - 100.51 mW, 1.117%, 3,905.3 um2
+   * - ECO setup at SS, hold at FF
+     - +36.9 ps, +5.9 ps
+     - +39.6 ps, +6.0 ps
+   * - ECO power, drop
+     - 100.54 mW, 1.117%
+     - 100.52 mW, 1.117%
+   * - ECO cells, cell area
+     - 29,004, 3,919.0 um2
+     - 29,011, 3,920.7 um2
+   * - ECO cells added, removed, moved (goals 769, 593, 0)
+     - 757, 557, 0
+     - 758, 557, 0
+   * - ECO nets rerouted (goal 2,260)
+     - 1,781
+     - 1,747
+   * - ECO mutants, coverage
+     - 28 of 30 and 19 of 20; 98.2% and 92.2%
+     - 28 of 30 and 19 of 20; 98.2% and 92.2%
+   * - bank group setup, hold, power, drop
+     - +10.7 ps, +9.9 ps, 16.29 mW, 0.640%
+     - +10.7 ps, +9.9 ps, 16.29 mW, 0.640%
+
+Own checks
+----------
+
+All on this start's databases, all pass:
+
+* hand-off views from the ECO's database (``eco1-views``, in
+  ``build/views_eco1/``): ``check_views`` 17 items (bank group) and 18 (top);
+* scan shift: bank group 16 chains, 236 stages, 7,582 scan-out bits; ECO top
+  16 chains, longest 1,192 stages, 38,294 bits; 0 errors;
+* four-state on the final netlists with the ECO's top: 6,309 cycles, 0
+  unknown samples;
+* BIST: the five planted-fault runs each give the expected fail mask;
+* targets: bank group 22,568 cells, 46.1% at the start, SLVT 0%, hold
+  buffers 5.48%; ECO top 29,011 cells, SLVT 13.2%, hold buffers 7.21%;
+* static drop: ECO top functional 1.503% VDD and 1.486% VSS at 128.9 mW
+  (1.878% and 1.857% at 1.25 times), shift 0.380% and 0.375%; bank group
+  functional 0.749% and 0.619%, shift 0.191% and 0.199%; sums 2.252% and
+  2.105%;
+* flat timing of both levels on S24's and S22's parasitics: func, capture
+  and mbist setup +12.1 ps, hold +22.8 ps at SS and +6.0 ps at FF; shift
+  setup +101.8 ps, hold +20.0 ps at SS and +9.0 ps at FF.
+
+What is not the same as before
+------------------------------
+
+* The top under the ECO is T19 (T16's layout), not T18, because the top's
+  placement does not repeat itself. The ECO's goals and frozen table held
+  on it unchanged; its counts differ from X4's by one hold buffer (26
+  against 25) and 34 rerouted nets.
+* ``runs/eco1_cells.png`` still shows X4, on T18; it was not made again.
+
 Release 1.1
 ===========
 

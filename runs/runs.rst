@@ -676,3 +676,80 @@ Run table
      - routing, DRC, LVS pass
      - as S20
      - eco1.rst
+   * - T19
+     - top
+     - 4823303
+     - release 1.2 (commit 313155f): release 1.1's top rebuilt in one clean make signoff; gives T16's layout again, not T18: 230 top-up buffers at global route (setup +8.3 ps, hold +3.0 ps, no overflow), detailed routing 12,547, 1,612, 1,125, 22, 9, 9, 1, 1, 0 violations in 57 min, 41 threshold swaps
+     - +56.6 ps (flow, routed)
+     - 0
+     - -0.3 ps (flow, FF, after the swaps)
+     - 0
+     - 0 router violations
+     - 28,592 cells, 3,895.8 um2, hold buffers 7.28%
+     - release.rst
+   * - X5
+     - top, ECO 1
+     - 313155f + eco/eco1
+     - release 1.2: the ECO stage on T19: 732 cone cells and 26 hold buffers added, 557 removed, 0 moved; routed clean in one attempt, 6 passes (32 min)
+     - +56.8 ps (flow, routed)
+     - 0
+     - -0.0 ps (flow, FF)
+     - 0
+     - 0 router violations
+     - 29,011 cells, 3,920.7 um2, hold buffers 7.21%
+     - release.rst
+   * - S22
+     - bank group
+     - 1dde9ff
+     - release 1.2: whole run with --record on the rebuilt R21: SIGNOFF PASS, 28 checks, lock compared
+     - +10.7 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - routing, DRC, LVS pass
+     - 22,568 cells, 3,542.7 um2
+     - release.rst
+   * - S23
+     - top
+     - 4823303
+     - release 1.2: whole run with --record on T19: SIGNOFF PASS, 29 checks, lock compared
+     - +41.5 ps
+     - 0
+     - +6.2 ps (every mode, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - 28,810 cells, 3,905.3 um2 (sign-off)
+     - release.rst
+   * - S24
+     - top, ECO 1
+     - 313155f + eco/eco1
+     - release 1.2: whole run with --record on X5: SIGNOFF PASS, 30 checks in four modes (frozen against T19, goals 758, 557, 0 and 1,747 nets rerouted, equiv against the patched synthesized netlist)
+     - +39.6 ps
+     - 0
+     - +6.0 ps (every mode, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - 29,011 cells, 3,920.7 um2 (sign-off)
+     - release.rst
+   * - S25
+     - bank group
+     - 1dde9ff
+     - release 1.2: signoff run --release on the rebuilt R21: SIGNOFF PASS, 29 checks
+     - +10.7 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - routing, DRC, LVS pass
+     - as S22
+     - release.rst
+   * - S26
+     - top, ECO 1
+     - 313155f + eco/eco1
+     - release 1.2: signoff run --release on X5: SIGNOFF PASS, 31 checks, lock and recorded figures compared
+     - +39.6 ps
+     - 0
+     - +6.0 ps (every mode, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - as S24
+     - release.rst

@@ -18,6 +18,48 @@ runs/top_routed.png (2000 pixels), and runs/ also holds the routed bank group
 
 ## Targets and results
 
+**Release 1.2, commit 313155f.** Release 1.1 with ECO 1 (a write to a
+counter clears it, below). It was made by one `make signoff` in a clean
+clone with an empty `build/` and a fresh home folder, started once: it
+rebuilt release 1.1's two levels, applied the ECO to the rebuilt top and
+signed off both; 0 of 23 steps failed, 257 minutes in all (runs/release.rst,
+"Release 1.2"). The ECO's configuration and the bank group give SIGNOFF
+PASS with `--record` (S24, S22) and with `--release` (S26, S25); the rebuilt
+release 1.1 top under the ECO, T19, gives SIGNOFF PASS with `--record`
+(S23). T19 is not release 1.1's T18 but T16's layout again, since the top's
+placement does not repeat itself (see Open). The ECO's run on T19 is X5;
+its picture is runs/eco1_routed.png. The hand-off views of release 1.2 come
+from X5 (`make eco1-views`). Figures come from S24 and S22 and from the own
+checks of the same `make signoff` on the same databases.
+
+| target | required | measured | run |
+|---|---|---|---|
+| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass, lock compared | S22 |
+| sign-off, ECO 1 (the top), four modes | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass, with [frozen] against the rebuilt release 1.1 top (T19) and equiv against the patched synthesized netlist | S24 |
+| release bars | `signoff run --release` passes | SIGNOFF PASS: bank group 29 checks, ECO 31 checks, with the lock and the recorded figures compared | S25, S26 |
+| core clock at SS, bank group | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF) | S22 |
+| core clock at SS, top with the ECO | 1.111 ns, no negative slack in any mode | setup +39.6 ps (SS), hold +6.0 ps (FF), 96 slack items pass | S24 |
+| flat timing across both levels | no negative slack | func, capture, mbist: setup +12.1 ps, hold +22.8 ps (SS) and +6.0 ps (FF); shift: setup +101.8 ps, hold +20.0 ps (SS) and +9.0 ps (FF) | own check on S24's and S22's parasitics |
+| slew and capacitance | within the libraries' limits | no pin over at either level (top's worst slew 0.3065 ns against 0.32 at SS) | S22, S24 |
+| routing, DRC, LVS | no violations | 0 router violations; DRC and LVS (7 items, wells among them) pass at both levels | S22, S24 |
+| frozen | ports, pins, pin order, outline, clock tree, placement kept | 0 changes but the 557 removed cells listed in signoff/squilla_wbx_eco1.frozen.toml | S24 |
+| ECO goals, set from the count before the stage | cells added at most 769, removed at most 593, moved 0, nets rerouted at most 2,260 | 758, 557, 0, 1,747 | S24 |
+| throughput, latency | 8 results and 10 registers a cycle, at most 5 and 4 cycles | 8.0, 10.0, 5, 0 | S24 (the ECO's bench) |
+| mutants caught, all modules and control logic | 85% and 70% | bank group 100% and 95.0%; top with the ECO 93.3% (28 of 30) and 95.0% (19 of 20) | S22, S24 |
+| RTL lines and branches covered | 90% each | top with the ECO 98.2% and 92.2%, bank group 100% and 100% | S22, S24 |
+| top's size | about 17,000 cells | 18,645 cells (synthesis of the patched RTL), 29,011 placed | S24 |
+| SLVT share, hold buffers | at most 32%, under 8% of cell area | bank group 0%, 5.48%; top 13.2%, 7.21% | own checks on R21 and X5 |
+| static drop, functional | 0.8% bank group, 1.6% top, 2.4% summed (3% at 1.25 times) | sign-off 0.640% (bank group), 1.117% (top, 100.52 mW); own check bank group 0.749% and 0.619%, top 1.503% and 1.486%, sums 2.252% and 2.105% (2.814% and 2.631% at 1.25 times) | S22, S24, own checks on R21 and X5 |
+| static drop, shift | 0.8% and 1.6% | bank group 0.191% and 0.199%, top 0.380% and 0.375% | own checks on R21 and X5 |
+| scan shift, every chain | passes | 16 chains, longest 1,192 stages, 38,294 scan-out bits, 0 errors; bank group alone 7,582 bits | own checks on X5 and R21 |
+| four-state after each reset | no unknown control output | 6,309 cycles, 0 unknown samples | own check on X5 and R21 |
+| BIST, ten macros, planted faults | each fault found | the five runs of tests/cases/bist_planted_faults.txt pass | own check on X5 and R21 |
+| hand-off views | built and held to their databases | `make eco1-views`: 17 and 18 items pass | own check on R21 and X5 |
+
+What changed for software and for the chip is in doc/integration.rst,
+"ECO 1 (release 1.2)": counter writes clear; the top's whole views change,
+since T19 is routed otherwise than T18.
+
 **Release 1.1, commit 3122fb7.** It was made by one `make signoff` in a clean
 clone with an empty `build/`, started once: 0 of 19 steps failed, 286
 minutes in all (runs/release.rst). Both levels give SIGNOFF PASS, the bank
@@ -97,20 +139,23 @@ Open:
   did) or T17/T18 (233, as releases 1.0 and 1.1 did). Release 1.1's figures
   come from T18 as built in its start. Mending it changes the top and needs
   a new release;
-- the recorded runs S16 and S17 report the lock as not applicable, because
-  no copy of the lock lay beside the clone when they started; the release
-  runs S18 and S19 compared it and pass;
-- release 1.2 (ECO 1 by one clean `make signoff`) has not been made; the
-  ECO is signed off only on this machine's copy of release 1.1's databases
-  (S20). Its frozen table names 19 cells that the flow inserted (hold,
-  placement and port buffers), whose names a rebuild of release 1.1 may not
-  repeat, since the top's placement does not repeat itself;
+- the recorded runs S16 and S17 of release 1.1 report the lock as not
+  applicable, because no copy of the lock lay beside the clone when they
+  started; the release runs S18 and S19 compared it and pass. In release 1.2
+  every run compared it;
+- the top's placement not repeating itself showed again in release 1.2:
+  its start rebuilt release 1.1's top as T19, T16's layout (230 top-up
+  buffers, 41 threshold swaps), not T18 (233, 38). The ECO and its sign-off
+  passed on T19, and its frozen table, which `make signoff` now writes from
+  the build's own stage, came out unchanged (the 19 flow-inserted cells it
+  names kept their names). Release 1.2's GDS therefore differs from release
+  1.1's outside the ECO too;
 - the ECO's router stopped twice (X1, X2) on a pin without access point far
   from the change (DRT-1231); it routed clean once the nets of X2's markers
   lost their wires first (X3, X4). The stage now reads that list
   (eco/eco1/route_markers.txt) and, should the router stop so again, rips
   the pin's net and the last pass's marker nets and retries, up to three
-  runs; the retry itself has not been seen to run. Why the router, started
+  runs; the retry itself has not been seen to run (X5 also routed in one attempt). Why the router, started
   on release 1.1's clean routing, finds some 1,000 markers over the whole
   die, most on clock nets beside clock gates, is not known;
 - X3 and X4 read the marker list with a parse that dropped names holding a
@@ -121,7 +166,7 @@ runs/closure.rst records the closure work and runs/release.rst both releases.
 The RTL is frozen at commit 1dde9ff except for the clock muxes' shift phases
 that the scan order needs (commit 4823303), and `rtl/` is in the lock.
 
-## ECO 1 (counter clear, for release 1.2)
+## ECO 1 (counter clear, release 1.2)
 
 A write to a counter clears it (specification, "ECO 1: counter clear";
 interface, "Counter clear (ECO 1)"). Release 1.1 does not contain it. The
@@ -130,15 +175,15 @@ E9), and the RTL and bench changes are patches in `eco/eco1/`, applied by
 make to a copy. The ECO is a scripted stage on release 1.1's routed top
 (runs/eco1.rst): the patched RTL is synthesized with the release's settings,
 the 173 changed registers' fan-in cones (732 cells) go into the database with
-every other cell locked, the 557 cells that then drive nothing go, 25 hold
-buffers go in front of changed endpoints, and only the changed nets and the
+every other cell locked, the 557 cells that then drive nothing go, hold
+buffers (25 in X4, 26 in X5) go in front of changed endpoints, and only the changed nets and the
 router's neighbours are routed again. The bank groups are untouched.
 
-**ECO 1 on release 1.1's databases, S20 (X4).** The figures come from the
-ECO's whole sign-off run with `--record` (S20) and the own checks on the
-same database, made in one session on the machine's copy of release 1.1's
-build. Release 1.2 itself, one `make signoff` that rebuilds release 1.1 and
-applies the ECO, has not been run yet.
+**ECO 1 on release 1.1's databases, S20 (X4).** Before release 1.2, the ECO
+was run and signed off on the machine's copy of release 1.1's build (T18):
+the figures below come from its whole sign-off run with `--record` (S20) and
+the own checks on that database. Release 1.2's own figures, on the rebuilt
+top T19 (X5, S24 and S26), are in the first table above.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -183,7 +228,7 @@ packages. Only the ASAP7 kit is used, read in place.
 | command | what it does |
 |---|---|
 | `make test` | the CI run: lock, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the ECO 1 bench and its bound checkers, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
-| `make signoff` | release 1.2: both levels of release 1.1 from a clean checkout to GDS, ECO 1 on the top (`eco1-gds`), then two lanes side by side: `signoff run --record` on the bank group, release 1.1's top and the ECO, `signoff run --release` on the bank group and the ECO (in `build/signoff_release/`) and flat timing; and the hand-off views from the ECO's database with the scan, four-state, BIST, physical-target and static-drop checks. Each step's result and minutes go to `build/signoff_steps/summary.txt`. Not run yet in this form; release 1.1's took 286 minutes |
+| `make signoff` | release 1.2: both levels of release 1.1 from a clean checkout to GDS, ECO 1 on the top (`eco1-gds`), then two lanes side by side: `signoff run --record` on the bank group, release 1.1's top and the ECO, `signoff run --release` on the bank group and the ECO (in `build/signoff_release/`) and flat timing; and the hand-off views from the ECO's database with the scan, four-state, BIST, physical-target and static-drop checks. Before the sign-off lanes it writes `signoff/squilla_wbx_eco1.frozen.toml` again from this build's stage; a change shows in `git status`. Each step's result and minutes go to `build/signoff_steps/summary.txt`. Release 1.2's took 257 minutes for 23 steps |
 | `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (nine runs, 3.7 s of simulation) |
 | `make model` | the Murphi models (outside CI, about 2.5 minutes) |
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |

@@ -25,6 +25,9 @@ bench-bank-group:
 # PROTOCOL MODELS
 -include model/model.mk
 
+# RELEASE SOURCES
+include eco/sources.mk
+
 # PHYSICAL FLOW
 -include flow/bank_group/rules.mk
 -include flow/top/rules.mk
@@ -32,19 +35,14 @@ bench-bank-group:
 # HAND-OFF VIEWS
 -include flow/views.mk
 
-# ECO
--include eco/eco1.mk
-
 # OWN CHECKS
 -include $(sort $(wildcard flow/checks/*.mk))
 
 # SIGN-OFF
-# Release 1.2 from a clean checkout: both levels of release 1.1 to GDS, ECO 1 on the top's routed
-# database, the sign-off command with --record on the bank group, release 1.1's top and the ECO,
-# and --release on the bank group and the ECO, each in a folder of its own
-# (build/signoff_release/NAME). The hand-off views and the project's own checks of the top are
-# made from the ECO's database; the bank group is untouched, and its own checks run as before.
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# A release from a clean checkout: both levels to GDS, the top from the patched sources, the
+# sign-off command with --record on each level and with --release in a folder of its own
+# (build/signoff_release/NAME), the hand-off views and the project's own checks. Every step runs
+# even when an earlier one fails, and the target fails if any did.
 # build/signoff_steps/summary.txt keeps each step's result and minutes.
 #
 # The layouts come first, one step at a time. Then two lanes run side by side: the sign-off runs,
@@ -52,13 +50,10 @@ bench-bank-group:
 # group's report, followed by flat timing, which reads their parasitics; and the own checks, which
 # read only the layouts. The sign-off runs take SIGNOFF_THREADS and the own checks at most four.
 SIGNOFF_THREADS ?= 10
-# eco1-frozen writes the ECO's [frozen] exceptions again from this build's stage: the top's placement
-# is not repeatable, so the names of the flow's buffers that the stage removes can change from one
-# build of release 1.1 to the next; a changed file shows in git status and is committed with the run.
-SIGNOFF_LAYOUT_STEPS := bg-gds bg-views bg-image top-gds top-image eco1-gds eco1-frozen eco1-image
-SIGNOFF_RUN_STEPS := signoff-bank-group signoff-top signoff-eco1 release-bank-group release-eco1 eco1-flat-timing
-SIGNOFF_CHECK_STEPS := eco1-views scan-sim-bank-group eco1-scan-sim eco1-four-state eco1-bist \
-  targets-bank-group eco1-targets ir-bank-group eco1-ir
+SIGNOFF_LAYOUT_STEPS := bg-gds bg-views bg-image top-gds top-image
+SIGNOFF_RUN_STEPS := signoff-bank-group signoff-top release-bank-group release-top flat-timing
+SIGNOFF_CHECK_STEPS := views scan-sim-bank-group scan-sim-top four-state-netlist bist-netlist \
+  targets-bank-group targets-top ir-bank-group ir-top
 SIGNOFF_STEPS := $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_CHECK_STEPS)
 
 .PHONY: signoff signoff-bank-group signoff-top release-bank-group release-top

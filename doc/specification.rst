@@ -464,7 +464,11 @@ in a ``wbx_sync``.
   whenever it sees link down high.
 * The other side raises link down on its own reset (for the TAP also in
   Test-Logic-Reset) and while it sees the flag, and lowers it once it sees
-  the flag clear and link ready low. It sends a BIST start or a register
+  the flag clear and link ready low, from release 1.3 no sooner than 4 of
+  its cycles after raising it (2 on the TAP). By then the core side's
+  answer, link ready low, has crossed even with both crossings at their
+  bound, so no link-ready high that answered an earlier link down is still
+  in flight when link down falls. It sends a BIST start or a register
   access only while it sees link ready high, the flag clear and its own link
   down low.
 * A side that loses the link withdraws what it has sent. A start already
@@ -477,7 +481,10 @@ in a ``wbx_sync``.
 
 The flag thus stays set until the other domain has acknowledged it, a few
 cycles past the reset, and a reset shorter than a ``tck`` period, or one that
-comes while ``tck`` is stopped, is still seen. While a domain sees the flag
+comes while ``tck`` is stopped, is still seen. The one exception is a reset
+that finds the other side's link down still high from an earlier one. The
+core side can then clear the flag before that side has seen it, which is
+harmless, since that side has not had the link up since. While a domain sees the flag
 it refuses BIST starts and accesses to core-domain registers, with ERROR on
 AHB. A start or an access made while the link comes up waits for it.
 

@@ -1,4 +1,7 @@
 # ECO 1: COUNTER CLEAR
+# Not included by the Makefile: these rules laid out ECO 1 on release 1.1's routed top for release
+# 1.2, and run as they stand only at that release's commit. Later tops are laid out from the
+# patched sources of eco/sources.mk.
 # The release's RTL, bench and design description stay as they are. The patches of eco/eco1/ go
 # onto a copy in build/eco1/src, and the ECO's configuration reads that copy through
 # build/eco1/design.json.

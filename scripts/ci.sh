@@ -40,8 +40,9 @@ collect() {
   report "$name" "$(cat "build/ci/$name.rc" 2>/dev/null || echo missing)"
 }
 
-# LOCK
+# LOCK AND SOURCES
 step lock signoff lock
+step sources make sources
 
 # FLOW AND PARTITION BENCH IN THE BACKGROUND
 background flow make bg-place top-synth THREADS=4
@@ -53,10 +54,8 @@ step top_function signoff run signoff/squilla_wbx.toml --only lock,design,bench,
 # FOUR-STATE SIMULATION
 step four_state make four-state
 
-# ECO 1 BENCH
-step eco1_sources make eco1-sources
-step eco1_function signoff run signoff/squilla_wbx_eco1.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco1_function
-step eco1_assertions make eco1-assertions
+# BOUND ASSERTIONS
+step assertions make assertions
 
 wait
 collect bank_group_function

@@ -79,7 +79,7 @@ reason = "the holding register is loaded on the edge that raises the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_control.ahb_bist_fail"]
-reason = "the AHB copy of the BIST result is loaded on the edge that raises done and holds while done is high. The AHB slave takes it only with the synchronized done."
+reason = "the AHB copy of the BIST result is loaded on the edge that raises done and holds until the next run ends. It is not reset, so it also holds when a core reset clears done after the AHB slave caught it. The AHB slave takes it only with the synchronized done."
 
 # TAP AND CORE CLOCK CROSSINGS
 [[crossing]]
@@ -95,7 +95,7 @@ reason = "core-side done, link-ready and core-reset levels, each held until the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist_control.tap_bist_fail"]
-reason = "the TAP copy of the BIST result is loaded on the edge that raises done and holds while done is high. The TAP takes it only with the synchronized done."
+reason = "the TAP copy of the BIST result is loaded on the edge that raises done and holds until the next run ends. It is not reset, so it also holds when a core reset clears done after the TAP caught it. The TAP takes it only with the synchronized done."
 
 # RESETS
 [[crossing]]

@@ -1,5 +1,6 @@
 include = ["signoff/squilla_wbx.limits.toml", "signoff/squilla_wbx.common.toml"]
-design = "design.json"
+# The release's RTL and bench with the patches of eco/eco1/ and eco/eco2/ (make sources)
+design = "build/sources/design.json"
 patience = 4
 
 # An earlier database can stand in for the final one, with -D database=build/top/3_place.odb

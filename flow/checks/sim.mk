@@ -3,7 +3,8 @@
 SIM_GROUP_STAGE ?= final
 SIM_TOP_STAGE ?= final
 SIM_STAGES := group_$(SIM_GROUP_STAGE)_top_$(SIM_TOP_STAGE)
-SIM_RTL ?= $(sort $(wildcard rtl/*.sv))
+# The top's RTL with the ECO patches (eco/sources.mk)
+SIM_RTL ?= $(SOURCES_RTL)
 SIM_MODELS := models/wbx_macro_fault_pkg.sv models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv
 SIM_NETLIST_DIR := build/bist_sim/netlists
 SIM_GROUP_NETLIST := $(SIM_NETLIST_DIR)/wbx_bank_group_$(SIM_GROUP_STAGE).v
@@ -23,7 +24,7 @@ sim_run = mkdir -p $(1) && \
 .PHONY: four-state four-state-netlist bist-rtl bist-netlist
 
 # FOUR-STATE SIMULATION
-four-state:
+four-state: $(SIM_RTL)
 	$(call sim_run,build/four_state/rtl,four_state_tb,$(SIM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(SIM_RTL) \
 	  tb/gate/four_state_tb.sv,,FOUR-STATE PASS)
 
@@ -34,7 +35,7 @@ four-state-netlist: $(SIM_GATE_SOURCES) tb/gate/four_state_tb.sv
 # BIST SIMULATION
 BIST_FAULTS := tests/cases/bist_planted_faults.txt
 
-bist-rtl: $(BIST_FAULTS)
+bist-rtl: $(BIST_FAULTS) $(SIM_RTL)
 	mkdir -p build/bist_sim/rtl
 	tclsh scripts/bist_macro_paths.tcl build/bist_sim/rtl/bist_macros.svh
 	$(call sim_run,build/bist_sim/rtl,bist_tb,$(SIM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv $(SIM_RTL) \

@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = top
 export PLATFORM = asap7
 
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
+# The release's RTL with the ECO patches applied (make sources)
+export VERILOG_FILES = $(sort $(wildcard $(TOP_ROOT)/build/sources/src/rtl/*.sv))
 export SDC_FILE = $(TOP_ROOT)/sdc/squilla_wbx.sdc
 export SIGNOFF_MODE = flow
 

@@ -3,7 +3,8 @@ TOP_BUILD := build/top
 TOP_THREADS := 6
 # Detailed routing and the ECO take most of the run and use more threads
 TOP_ROUTE_THREADS := 12
-TOP_RTL := $(sort $(wildcard rtl/*.sv))
+# The patched copy of eco/sources.mk, whose files change date only with their content
+TOP_RTL := $(SOURCES_RTL)
 TOP_SDC := sdc/squilla_wbx.sdc
 TOP_VIEWS := $(TOP_BUILD)/views
 

@@ -1,0 +1,90 @@
+--- a/rtl/wbx_ahb_regs.sv
++++ b/rtl/wbx_ahb_regs.sv
+@@ -39,6 +39,7 @@
+   logic        done_synced;
+   logic        acknowledge_synced;
+   logic        link_up;
++  logic [2:0]  down_cycles;  // hclk cycles of link down, up to 4
+ 
+   logic        transfer;
+   logic [11:0] address;
+@@ -68,12 +69,23 @@
+   );
+ 
+   // LINK STATE
++  // Link down stays high for 4 cycles or more. By then the core side's answer to it, link ready
++  // low, has passed the synchronizer even with both crossings at their bound, so a link-ready
++  // high that answered an earlier link down can no longer be in flight when link down falls.
++  always_ff @(posedge hclk) begin
++    if (!hresetn || !link_down) begin
++      down_cycles <= '0;
++    end else if (down_cycles != 3'd4) begin
++      down_cycles <= down_cycles + 3'd1;
++    end
++  end
++
+   always_ff @(posedge hclk) begin
+     if (!hresetn) begin
+       link_down <= 1'b1;
+     end else if (flag_synced) begin
+       link_down <= 1'b1;
+-    end else if (!ready_synced) begin
++    end else if (!ready_synced && down_cycles == 3'd4) begin
+       link_down <= 1'b0;
+     end
+   end
+--- a/rtl/wbx_bist_control.sv
++++ b/rtl/wbx_bist_control.sv
+@@ -208,12 +208,11 @@
+   end
+ 
+   // RESULTS
+-  // Each side keeps its own copy, stable while its done is high.
++  // Each side keeps its own copy, loaded as its done rises and held until the next run ends. Not
++  // reset: the other side may catch done just before a core reset clears it, and takes the copy
++  // two of its own edges later.
+   always_ff @(posedge clk) begin
+-    if (!rst_n) begin
+-      ahb_bist_fail <= '0;
+-      tap_bist_fail <= '0;
+-    end else if (run_end) begin
++    if (run_end) begin
+       if (ahb_in_run) begin
+         ahb_bist_fail <= engine_fail;
+       end
+--- a/rtl/wbx_tap.sv
++++ b/rtl/wbx_tap.sv
+@@ -48,6 +48,7 @@
+   logic        ready_synced;
+   logic        done_synced;
+   logic        link_up;
++  logic [1:0]  down_cycles;  // tck cycles of link down, up to 2
+ 
+   logic        busy;
+   logic        done;
+@@ -149,12 +150,24 @@
+     .q     ({done_synced, ready_synced, flag_synced})
+   );
+ 
++  // Link down stays high for 2 cycles or more, as on the AHB side, so that the core side's answer
++  // to it has passed the synchronizer before it falls.
++  always_ff @(posedge tck or negedge trst_n) begin
++    if (!trst_n) begin
++      down_cycles <= '0;
++    end else if (!link_down) begin
++      down_cycles <= '0;
++    end else if (down_cycles != 2'd2) begin
++      down_cycles <= down_cycles + 2'd1;
++    end
++  end
++
+   always_ff @(posedge tck or negedge trst_n) begin
+     if (!trst_n) begin
+       link_down <= 1'b1;
+     end else if (state == TEST_LOGIC_RESET || flag_synced) begin
+       link_down <= 1'b1;
+-    end else if (!ready_synced) begin
++    end else if (!ready_synced && down_cycles == 2'd2) begin
+       link_down <= 1'b0;
+     end
+   end

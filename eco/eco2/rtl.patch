@@ -12,9 +12,9 @@
    );
  
    // LINK STATE
-+  // Link down stays high for 4 cycles or more. By then the core side's answer to it, link ready
-+  // low, has passed the synchronizer even with both crossings at their bound, so a link-ready
-+  // high that answered an earlier link down can no longer be in flight when link down falls.
++  // Link down falls only after 4 cycles. Link ready sampled by then is the core side's answer to
++  // it even with both crossings at their bound, so a link-ready high that answered an earlier link
++  // down, which a second core reset can leave in flight, is never taken for the link coming up.
 +  always_ff @(posedge hclk) begin
 +    if (!hresetn || !link_down) begin
 +      down_cycles <= '0;
@@ -58,22 +58,24 @@
    logic        ready_synced;
    logic        done_synced;
    logic        link_up;
-+  logic [1:0]  down_cycles;  // tck cycles of link down, up to 2
++  logic [1:0]  down_cycles;  // tck cycles of link down, up to 3
  
    logic        busy;
    logic        done;
-@@ -149,12 +150,24 @@
+@@ -149,12 +150,26 @@
      .q     ({done_synced, ready_synced, flag_synced})
    );
  
-+  // Link down stays high for 2 cycles or more, as on the AHB side, so that the core side's answer
-+  // to it has passed the synchronizer before it falls.
++  // Link down falls only after 3 cycles, counted from the release of trst_n where that raised it.
++  // Link ready sampled by then is the core side's answer to it, so a link-ready high that answered
++  // an earlier link down, which a second core reset can leave in flight, is never taken for the
++  // link coming up. The synchronizer's reset value is not taken for an answer either.
 +  always_ff @(posedge tck or negedge trst_n) begin
 +    if (!trst_n) begin
 +      down_cycles <= '0;
 +    end else if (!link_down) begin
 +      down_cycles <= '0;
-+    end else if (down_cycles != 2'd2) begin
++    end else if (down_cycles != 2'd3) begin
 +      down_cycles <= down_cycles + 2'd1;
 +    end
 +  end
@@ -84,7 +86,7 @@
      end else if (state == TEST_LOGIC_RESET || flag_synced) begin
        link_down <= 1'b1;
 -    end else if (!ready_synced) begin
-+    end else if (!ready_synced && down_cycles == 2'd2) begin
++    end else if (!ready_synced && down_cycles == 2'd3) begin
        link_down <= 1'b0;
      end
    end

@@ -294,7 +294,8 @@ scripts that have not been made yet are marked as such.
        group 3.
      - minor
      - The bank group's budget on ``scan_in`` runs from 0 to 2.5 ns (50%)
-       from its clock pin, which leaves the top 0.5 ns for its route.
+       from the mean clock arrival at the group's registers, which leaves
+       the top 0.5 ns for its route.
      - bank-group sign-off in shift, top sign-off in shift
 
 The review also checked and found sound the pipeline timing at SS with the

@@ -258,8 +258,8 @@ clock's period each way. ``scan_in`` feeds bank group 3 directly, whose register
 cannot see, so in shift its budget counts from ``shift_clk4`` at the clock pin
 of ``u_bank_group3``.
 
-The bank group's budgets count from the mean arrival at its own registers,
-except ``scan_in`` in shift, which counts from its clock pin.
+The bank group's budgets count from the mean clock arrival at its own
+registers.
 
 .. list-table::
    :header-rows: 1

@@ -194,7 +194,9 @@ the result (r), request (t), drain (d) and BIST start (s) at the top.
      - in
      -
      - synchronous reset, the top's registered copy of its synchronized
-       ``core_rst_n``, which releases the group at E0+3
+       ``core_rst_n``, which releases the group at E0+3. An edge that
+       samples it low clears ``cr_free``, ``err_drop``, ``bist_busy``,
+       ``bist_done`` and ``bist_fail``.
    * - ``group_id[1:0]``
      - in
      - static
@@ -293,7 +295,7 @@ and including t. Among results for R accepted in one cycle the
 highest-numbered bus is the last. The distance from write to read is thus 0
 cycles at the pins, for both classes.
 
-A register's value is undefined in three cases:
+A register's value is undefined in four cases:
 
 * It was never written since power-up.
 * The ``cr_free`` pulse of its last accepted result had not come by F0 of a
@@ -302,6 +304,10 @@ A register's value is undefined in three cases:
 * Its last accepted result was presented before cycle s of a later BIST
   window, since the run destroys the macro contents. Results presented from s
   on are kept.
+* A scan test (shift or capture) came after its last write.
+
+An undefined value stays the same until the register is written, or until a
+later BIST run or scan test.
 
 Requests
 ========
@@ -378,6 +384,8 @@ in its synchronizer.
      - answer undefined, and it may be missing
    * - results presented in F0-9 to F0+1
      - may or may not be written, and no credit is owed
+   * - F0 and F0+1
+     - the reset has not yet acted, and ``cr_ready`` follows the usual rules
    * - from F0+2 to E0+7
      - results and requests are ignored, with no write, credit, answer or
        count
@@ -498,11 +506,15 @@ integer banks, 7 for the FP banks).
    * - e = s+2566
      - ``cr_ready`` is high
 
-A start reaches the core domain a few cycles after the AHB write or the TAP
-Update-DR that makes it. A start that reaches it during a run waits for the
-next run, which begins as soon as the current one ends. ``cr_ready`` is then
-high for exactly one cycle, e, the next window begins in e+1, and results and
-requests presented in e are taken as usual.
+With the link up and no run busy, cycle s of an AHB start begins at most 8
+core cycles after the ``hclk`` edge that ends the write's address phase (9 in
+the chip). The TAP sends its start on the second rising ``tck`` edge after
+the one that enters Update-DR, so ``tck`` must run for those two cycles, and
+s begins within 4 core cycles of that edge (5 in the chip). A start that
+reaches the core domain during a run waits for the next run, which begins as
+soon as the current one ends. ``cr_ready`` is then high for exactly one
+cycle, e, the next window begins in e+1, and results and requests presented
+in e are taken as usual.
 
 AHB-Lite registers
 ==================
@@ -610,7 +622,8 @@ Transfers
 * While the AHB side sees the flag set, every access to these registers gets
   the two-cycle ERROR response and a write is ignored.
 * If the core domain enters reset while such an access waits, the access ends
-  with ERROR.
+  with ERROR, or with OKAY where the core took it just before its reset
+  acted. A read then returns the value copied before the reset.
 
 There is no time-out. An access to the core domain waits for the
 acknowledge, so it needs a running core clock. It also waits while the link
@@ -626,23 +639,26 @@ clock. In the chip a synchronizer can take one edge more.
    * - case
      - in simulation
      - at most, in the chip
-   * - link up, previous core access completed 4 or more ``hclk`` cycles
-       before the address phase
+   * - link up, 3 or more ``hclk`` cycles from the end of the previous core
+       access's data phase to the start of this address phase
      - 5
      - 7
+   * - link up, 0 to 2 such cycles
+     - 5 to 6
+     - 10
    * - address phase in the data phase of another core access
      - 7
      - 11
    * - address phase in the first cycle after ``hresetn`` rises
-     - 8 (reset of 4 cycles or more) to 11 (reset of 1 cycle)
+     - 12
      - 17
    * - address phase right after ``STATUS`` bit 0 has read 0 following a
        core reset
-     - up to 7
-     - 11
+     - up to 9
+     - 14
 
-No access waits more than 11 cycles in simulation or more than 17 in the
-chip.
+Every OKAY access to ``ERR_FLAGS`` or a counter waits 5 to 12 cycles in
+simulation, and at most 17 in the chip.
 
 Counter clear (ECO 1)
 ---------------------
@@ -679,8 +695,9 @@ the following holds.
   holds an event decided before the write's address phase.
 * An AHB reset while the write waits abandons it. The counter is cleared in
   one cycle C, or not at all, and never in part. If it is cleared, C lies
-  after the write's address phase and before the core domain sees the AHB
-  side's link go down, so before the first access after the reset is taken.
+  after the write's address phase and ends at most 1 core cycle after the
+  first ``hclk`` edge that samples ``hresetn`` low (2 in the chip), so before
+  the first access after the reset is taken.
   No other counter and no flag changes. The address, the write bit and the
   data of a waiting access are not reset by ``hresetn``, so the core never
   sees them change while it can still see the request.
@@ -688,11 +705,10 @@ the following holds.
   with ERROR, or with OKAY where the core took it just before its reset
   acted. Every counter reads 0 after the reset in both cases.
 * A write whose address phase is in the first ``hclk`` cycle after
-  ``hresetn`` rises is taken and waits until the link is up (8 to 11 wait
-  states in simulation), then clears as above. A write while ``STATUS`` bit 0
-  still shows the flag after a core reset gets ERROR. The first write after
-  the flag is seen clear waits for the link, up to 7 wait states in
-  simulation, and then clears as above.
+  ``hresetn`` rises is taken and waits until the link is up (table above),
+  then clears as above. A write while ``STATUS`` bit 0 still shows the flag
+  after a core reset gets ERROR. The first write after the flag is seen clear
+  waits for the link (table above), and then clears as above.
 * The same rules hold for an ``ERR_FLAGS`` write from release 1.2. One that
   an AHB reset abandons clears the bits of its data in one cycle, or none,
   and no other bit.
@@ -783,7 +799,8 @@ busy with a run that the TAP started, the start waits for the next run. Busy
 then falls in one of two ways.
 
 * When a run that began after the core domain took the start ends, done is
-  set, ``BIST_FAIL`` is loaded, and pass is set if no fail bit is.
+  set, ``BIST_FAIL`` is loaded, and pass is set if no fail bit is. Done shows
+  within 4 ``hclk`` cycles after the start of e (5 in the chip).
 * When the AHB side sees the core-reset flag, done and pass stay 0 and
   ``BIST_FAIL`` keeps its value.
 
@@ -833,7 +850,8 @@ busy with a run that AHB started it waits for the next run. Busy falls in one
 of three ways.
 
 * When a run that began after the core domain took the start ends, done is
-  set and the fail bits are loaded.
+  set and the fail bits are loaded. Done shows within 4 ``tck`` cycles after
+  the start of e (5 in the chip).
 * When the TAP sees the core-reset flag, done stays 0.
 * When the TAP enters Test-Logic-Reset, busy, done and the fail bits clear.
 
@@ -859,6 +877,8 @@ rules.
   is stopped during shift.
 
 While ``scan_en`` is high the macros' read and write enables are held low.
+After a scan test a core reset and an AHB reset must act before the block is
+used, since every scanned flop then holds chain data.
 
 Where requests meet
 ===================
@@ -947,7 +967,8 @@ Where requests meet
      - The read is abandoned. The next counter read after the reset returns
        a value that the core side copied for that read.
    * - core reset during a pending counter read
-     - ERROR.
+     - ERROR, or OKAY with the count copied before the reset (see
+       Transfers).
    * - counter read during traffic
      - The value is never torn. It lies between the count before the
        address phase and the count after the data phase, and the exact

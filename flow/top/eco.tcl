@@ -93,7 +93,8 @@ proc clear_pin_access {} {
 
 # THRESHOLD SWAP
 # The cells' three threshold flavors (R, L, SL, slowest first) share one footprint and one set of
-# pin shapes, so a swap keeps every wire as routed and needs no routing. A hold miss takes a slower
+# pin shapes, so a swap keeps every wire as routed and needs no routing. A setup miss takes a faster
+# flavor on a cell of its path where hold allows it. A hold miss takes a slower
 # flavor on a cell of its path, the launching register first, where that cell's setup slack can
 # pay for it; a driver near the slew limit takes a faster flavor. Each swap is read again on the
 # timer and undone if it costs setup under the reserve or drives a slew over the margin.
@@ -166,6 +167,41 @@ proc unswap {cell} {
 }
 
 if {$::env(TOP_ECO_REPAIR)} {
+  # Setup. A miss takes a faster flavor on the capturing register first and then on the cells of its
+  # path, from the endpoint back, where every path through the cell keeps the hold target. A swap
+  # that does not raise the endpoint's slack is undone.
+  set swap_setup_target 3.0
+  set setup_paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $swap_setup_target -sort_by_slack] {
+    set endpoint [get_property $path_end endpoint]
+    if {[$endpoint is_top_level_port]} continue
+    set cells [list [get_full_name [get_cells -of_objects $endpoint]]]
+    foreach point [lreverse [get_property $path_end points]] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    lappend setup_paths [list [get_full_name $endpoint] $cells]
+  }
+  foreach setup_path $setup_paths {
+    lassign $setup_path endpoint_name cells
+    foreach name $cells {
+      set endpoint [get_pins $endpoint_name]
+      set before [get_property $endpoint slack_max]
+      if {$before >= $swap_setup_target} break
+      set cell [get_cells $name]
+      set twin [flavor_twin [get_property $cell ref_name] 1]
+      if {$twin eq ""} continue
+      swap $cell $twin "setup $endpoint_name"
+      if {[get_property $endpoint slack_max] <= $before || [get_property $endpoint slack_min] < $swap_hold_target
+          || [worst_output $cell slack_min] < $swap_hold_target} {
+        unswap $cell
+      }
+    }
+    puts [format "eco: setup %s %.1f ps after swaps" $endpoint_name [get_property [get_pins $endpoint_name] slack_max]]
+  }
+
   # Hold. Endpoints and their paths are read first, since path ends go stale with the netlist.
   set hold_paths {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \

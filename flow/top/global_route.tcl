@@ -25,8 +25,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_design.rpt
 
+# The setup repair can add buffers, which are legalised and routed before the hold top-up
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair_timing.rpt
 
 # HOLD TOP-UP
 # The clock-tree stage repaired hold to 12 ps on placement estimates; the routes' parasitics take

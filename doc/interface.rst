@@ -456,8 +456,9 @@ both clocks.
        ``tck`` running again
 
 A domain whose link is already down when the core reset comes may see the
-flag for only a cycle or two. A TAP in Test-Logic-Reset may not see it at
-all, and it holds no start then.
+flag for only a cycle or two, and the TAP, with its slower clock, may not see
+it at all. Its link then comes up only after this reset. A TAP in
+Test-Logic-Reset holds no start then.
 
 While a domain sees the flag set, accesses from it behave as follows. Between
 the bounds above, either outcome may occur.
@@ -804,6 +805,9 @@ then falls in one of two ways.
 * When the AHB side sees the core-reset flag, done and pass stay 0 and
   ``BIST_FAIL`` keeps its value.
 
+A core reset that comes just as the run ends can give either outcome, and
+done always comes with that run's fail bits.
+
 The start stays raised until the core domain returns the done of its run,
 and the core domain holds that done until it sees the start fall. A new start
 is sent only after the previous done has fallen, so a done never counts for
@@ -854,6 +858,9 @@ of three ways.
   the start of e (5 in the chip).
 * When the TAP sees the core-reset flag, done stays 0.
 * When the TAP enters Test-Logic-Reset, busy, done and the fail bits clear.
+
+As on AHB, a core reset that comes just as the run ends can give done with
+that run's fail bits, or done 0.
 
 Scan shift
 ==========

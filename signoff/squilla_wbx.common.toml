@@ -116,11 +116,11 @@ from = ["trst_n"]
 reason = "trst_n clears the TAP at once, as IEEE 1149.1 provides, with no synchronizer. Its release is timed against tck by the input delay of the SDC, as recovery and removal at every TAP flop."
 
 # TEST CONTROLS
-# Stitching by place ended two chains of the top's segment on AHB registers (T16). scan_out is
-# read only in shift mode, where both sides run on shift_clk0.
+# Stitching by place ended two chains of the top's segment on AHB registers (T20, build/top/scan_chains.txt).
+# scan_out is read only in shift mode, where both sides run on shift_clk0.
 [[crossing]]
 scheme = "other"
-from = ["u_ahb_regs.hrdata[24]", "u_ahb_regs.state[0]"]
+from = ["u_ahb_regs.access_select[1]", "u_ahb_regs.hrdata[0]"]
 to = ["scan_out"]
 modes = ["func", "capture", "mbist"]
 reason = "the last flops of two scan chains drive scan_out, which carries no data outside shift mode; in shift mode the AHB and core registers of the top's segment both take shift_clk0"

@@ -60,7 +60,8 @@ Structure
 * Masters. The AHB master makes single transfers with random ``hsize``,
   ``hburst`` and ``hprot`` where the run asks for it. It checks the two-cycle
   ERROR response and the wait states of each register's domain (none for the
-  AHB domain and for counter writes, 1 to 11 for core-domain accesses). The
+  AHB domain and for counter writes, 1 to 12 for core-domain accesses, 1 to 11
+  up to release 1.2). The
   TAP master walks the IEEE 1149.1 states and checks that ``tdo`` is 0
   outside the shift states.
 * Core-reset flag. Around a core reset ``resets`` reads ``STATUS`` back to
@@ -477,7 +478,7 @@ bench checks on the copy, and CI runs it beside the release's bench.
   counter's decision cycle (Counter clear (ECO 1)), but the model has not
   been tightened to it and keeps this slack. Counter reads are exact where
   that window held no event, and within the interface's bounds otherwise.
-* Every counter write waits 1 to 11 states. The ``CNT_COPY`` write of
+* Every counter write waits 1 to 12 states (1 to 11 up to release 1.2). The ``CNT_COPY`` write of
   ``ahb_tap`` is now a tracked clear.
 * ``+test=counter_clear``: each counter written with 0, all ones, a random
   value and as a byte write at the counter's address plus 1, each clear
@@ -513,8 +514,9 @@ bench checks on the copy, and CI runs it beside the release's bench.
   the counter's new value must equal the increment registered before that
   edge, and at every other edge each counter adds its increment. The
   address, write bit and data must not change while the core sees the
-  request without having acknowledged it. On the AHB slave, they must not
-  change across an ``hclk`` edge with the request high. The sign-off
+  request without having acknowledged it (ECO 2 narrows this to the cycle in
+  which the core takes the request, see ECO 2 bench). On the AHB slave, they
+  must not change across an ``hclk`` edge with the request high. The sign-off
   command's bench does not take a file that binds, so ``make
   eco1-assertions`` builds every run under Verilator with the checker and
   requires BENCH PASS and no assertion error.
@@ -545,16 +547,17 @@ Known weaknesses of the ECO bench:
   phase itself are not tried.
 * Only one write a run meets the core-reset flag.
 * Wait states are checked exactly against the interface's table (5, 7 and
-  8) only in the two new runs. The older runs check 1 to 11.
+  12) only in the two new runs. The older runs check 1 to 12.
 * The unit bench's AHB master takes an address phase twice where it is not
   presented right after an ``hclk`` edge. The new part aligns to ``hclk``
   before each write, and the older calls are unchanged.
 * Icarus cannot compile the checkers' ``bind``, and under Verilator the
   counter checker also flags the unit bench's wrap test, which forces
   ``copy_count``. The checkers serve the top bench only.
-* Two mutants of the changed modules survive every bench run and are taken
-  as equivalent on the arguments below, not by proof (the sign-off
-  command's own analysis left them undecided).
+* One mutant of the changed modules (seed 6 number 91) survives every bench
+  run and is taken as equivalent on the argument below, not by proof (the
+  sign-off command's own analysis left it undecided). Seed 4 number 99 is
+  caught by the ECO 2 bench.
 
 Mutants of the changed modules. Besides its default draw, the sign-off
 command's mutants check ran on the ECO's configuration with seeds 1 to 6
@@ -565,18 +568,20 @@ bench; two of them are now caught by the tests above (seed 1 number 26, a
 popcount input of malformed requests on ports 8 and 9 together, caught by
 ``+test=counter_clear``; seed 6 number 6, ``BIST_FAIL`` bit 0 set by a start,
 caught by ``+test=bist``), and a third mutant of another module (seed 4
-number 109) is caught as a side effect. The two left:
+number 109) is caught as a side effect. Two were left after the ECO 1
+bench:
 
 * seed 4 number 99, ``ahb_link_ready & request_armed`` stuck at 1 in the
-  counters' ``access_now``: the request is high only while the AHB side has
-  the link up, both sides' two-flop synchronizers run on the core clock, the
-  AHB side can raise a request only two ``hclk`` edges after it sees the link
-  ready, and after a core reset the stale request falls at the latest at the
-  ninth core edge, while the first event reaches a counter at the thirteenth.
-  An extra clear then loads 0 into a counter that holds 0, and an extra load
-  of the holding register is overwritten before the AHB side samples it. A
-  probe copy of the RTL over all eleven runs saw ``access_now`` differ only
-  up to four edges after a reset, never with a non-zero counter selected.
+  counters' ``access_now``, is not equivalent. The synchronized request
+  resets high, so with the mutant the core loads the holding register during
+  a core reset, whatever the state of its link. A counter read that the core
+  acknowledged just before its reset acted then returns the count after the
+  reset, 0, in place of the one copied for it. The earlier argument held that
+  such an extra load is overwritten before the AHB side samples it, which
+  fails for this read. ``--seed 4`` on the mended copy (without
+  ``clear_resets``, see ECO 2 bench) found it caught by ``core_resets`` in
+  its part ``cut``, "core reset 5 cycles into a read of
+  CNT_COPY: 0, outside the counts 24 to 26 before the reset".
 * seed 6 number 91, the ``ERROR_FIRST`` arm's ``hreadyout`` in the AHB slave:
   that state is entered with ``hreadyout`` low, so an AHB-Lite master's
   ``hready`` is low and no transfer can start in it; the default arm then
@@ -584,3 +589,182 @@ number 109) is caught as a side effect. The two left:
 
 Seed 5's draw fails the bar over all modules (six survivors in other modules
 than the two changed ones); the default draw is the one that sign-off judges.
+
+ECO 2 bench
+===========
+
+ECO 2 mends two faults of release 1.2 around a core reset. A core reset that
+acts while a link to the core domain comes up could put the access handshake
+of the core registers out of step, so that each AHB access was answered with
+the data copied for the one before it. A core reset just after a BIST run
+ended could show the run as done with no fail bit. The bench changes are the
+patches ``eco/eco2/tb.patch`` and ``eco/eco2/design.patch``, which ``make
+sources`` applies after those of ECO 1. We wrote them from the specification,
+section "Resets", and the interface document, sections "Transfers", "Core
+reset seen from AHB and the TAP", "BIST control from AHB" and "TAP", without
+reading the RTL patch.
+
+The new run ``+test=core_resets`` has five parts, and ``+part=NAME`` runs one
+of them. It simulates about 310 us, more than all other runs together, and
+takes about 7 s under Verilator. Its watchdog stands at 600 us.
+
+* ``pair`` (54 cases). Under random traffic, two core resets of 2 cycles with
+  6 to 8 cycles between them, so F0' is F0+8 to F0+10, each pair started from
+  one of nine phases of ``hclk`` against the core clock. ``STATUS`` is read in
+  about F0'+4. From F0'+7 to F0'+10 on, the five counters and ``ERR_FLAGS``
+  are read back to back, each address phase in the data phase of the one
+  before, followed by a clear of ``CNT_CONFLICT`` and a read of it in the
+  clear's data phase. After the second reset only results run, and the first
+  ``cr_ready`` cycle carries a burst of conflicts, copies, malformed tags and
+  drops that leaves the counters at 3, 7, 2, 12 and 2 and ``ERR_FLAGS`` at
+  0x7. Each differs from the one read before it, so a read answered with the
+  copy made for the register before it shows in its value. Seven losers a cycle run from the
+  ``CNT_RETRY`` read on, so a clear that acts after its answer, or twice,
+  shows when the counters are compared after the traffic drains.
+* ``hresetn`` (45 cases). ``hresetn`` low for 1 to 3 cycles, and a core reset
+  of 2 cycles presented in the first, second or third core cycle after its
+  release, from five phases. The same reads follow.
+* ``cut`` (35 cases). Two counter reads back to back under traffic, with a
+  core reset presented 1 to 7 core cycles after the first address phase, from
+  five phases. The first read ends with ERROR, or with OKAY after 5 wait
+  states and a count from before the reset. The second ends with ERROR or
+  with a count from after the reset. This part is meant to run with the bound
+  checkers.
+* ``tap`` (25 cases). Two core resets 74, 76, 78, 88 and 89 cycles apart,
+  and a TAP start whose Update-DR edge comes 37 to 41 core cycles after F0'.
+  A run that the start began must end with done and no fail bit, because the
+  core takes no start before the TAP has answered the reset's flag (the
+  specification, "Resets", links). A start that ends without a run must have
+  been made before the TAP must see the flag clear, busy must fall within 16
+  status reads, and no other run may begin. We chose these spacings from a
+  wider sweep on release 1.2 (resets 7 to 103 cycles apart, Update-DR 4 to 60
+  cycles after F0', not every combination reached), in which only this band
+  failed.
+* ``bist_end`` (47 runs). Runs with bit 0 of entry 63 stuck in every 64x64
+  macro, each ended by a core reset with F0 in one core cycle from e-2 to two
+  periods of the starting side's clock after e, that is e-2 to e+4 from AHB
+  and e-2 to e+37 from the TAP. Seven ``hclk`` or ``tck`` cycles after
+  ``cr_ready`` rises, the side must show done with the fail bits of banks 0
+  to 7 (``BIST_FAIL`` 0x0FF, pass 0), or busy and done 0 with ``BIST_FAIL``
+  unchanged.
+
+In the parts with AHB accesses, ERROR is accepted only from edge F0+2 of the
+first reset to 6 ``hclk`` cycles after ``cr_ready`` rises. An access whose
+address phase lies in the data phase of an OKAY core access made after the
+last reset acted must wait exactly 7 states, as the interface's wait-state
+table gives. The table has no figure for an access while the link still comes
+up, or for one behind an access that ended with ERROR, so there the bench
+checks 1 to 12 and prints the count. Each value must lie within the model's
+bounds. The model now keeps its counts from before a core reset, for a read
+that the core took just before the reset acted.
+
+The field check of ``tb/wbx_counter_clear_checks.sv`` now tests the
+condition under which the core takes a request, the counters'
+``access_now``. It binds ``ahb_link_ready`` and ``request_armed`` as well and
+requires the address, write bit and data to equal those of the cycle before
+whenever link ready, armed and the synchronized request are high and the
+acknowledge is low. The former check also fired in cycles in which the core
+saw the request but could not take it, for example just after a core reset,
+when the AHB side may load the next access's fields. The mended check was seen
+to fail on a scratch copy of the counters that inverts bit 0 of the select in
+the cycle of ``access_now`` ("access fields changed from 1/0/000 to 0/0/000
+in the cycle in which the core takes the request", in
+``+test=counter_clear``).
+
+Release 1.2
+-----------
+
+We ran the bench on a copy with every patch but the RTL patch of ECO 2. The
+sign-off command's bench check fails ``core_resets`` and passes the other
+eleven runs. Under Verilator, with the errors of a run counted past the
+first:
+
+* ``pair`` fails in 16 of 54 cases, each answering with 5, 2, 2, 2, 2, 2, 2
+  and 2 wait states. The first message is "core resets 8 cycles apart: read
+  of CNT_RETRY in the data phase of another core access took 2 wait states,
+  7 expected". The values follow, for example "read of CNT_DROP: 7, outside 2
+  to 2" and "read of ERR_FLAGS: 0x2, flags 0x7 to 0x7 expected".
+* ``hresetn`` fails in 2 of 45 cases, both with ``hresetn`` of 1 cycle and
+  the core reset in the second cycle after it, with the same messages.
+* ``cut`` passes at the pins. With the field check of ECO 1 it fails in 5 of
+  35 cases, "access fields changed from 2/0/000 to 3/0/000 while the core
+  could take the request", on this RTL and on the mended RTL alike. The
+  mended check is silent on both.
+* ``tap`` fails in 14 of 25 cases, for example "TAP start 38 cycles after F0'
+  of core resets 74 cycles apart: TAP BIST status 000000000000 after its
+  run, done without fail bits expected".
+* ``bist_end`` fails for AHB runs with F0 from e-1 to e+1, "STATUS 0xc and
+  BIST_FAIL 0x000 after a core reset with F0 in e+0 of a failing run, 0x4
+  with 0x0ff or 0x0 with 0x000 expected", and for TAP runs from e+1 to e+36,
+  "TAP BIST status 000000000010 after a core reset with F0 in e+1 of a
+  failing run, 001111111110 or 0 expected". A run of this part alone, which
+  meets another phase of ``hclk``, failed from e+0 to e+2 on the AHB side.
+
+With the RTL patch
+------------------
+
+ECO 2 keeps each side's link down for at least 4 ``hclk`` cycles, so the
+interface's wait-state table changed with it, and the older runs' bounds
+follow the new table: 12 wait states in the first cycle after ``hresetn``,
+for every reset length (8 to 11 before), up to 9 right after ``STATUS`` bit 0
+has read 0 (7 before), and at most 12 for any OKAY access (11 before). With
+release 1.2's bounds ``clear_resets`` failed on the mended RTL with "clear of
+CNT_DROP in the first cycle after a 1-cycle hresetn took 12 wait states, 8 to
+11 expected". With the new bounds all twelve runs pass under ``make
+assertions``, bound checkers included.
+
+The wait states printed for the cases that the table leaves open were these.
+
+* First access after two core resets, or after ``hresetn`` and a core reset,
+  ending OKAY: 8 (38 of 99 cases) or 11 (10 cases). The other 51 ended with
+  ERROR. Where the ``STATUS`` read just before had shown bit 0 clear, the
+  access still waited 8 or 11, above the table's "up to 7" for an access
+  right after ``STATUS`` bit 0 has read 0, because that read did not yet show
+  the second reset.
+* Access in the data phase of one that ended with ERROR: 7 (37 cases) or 10
+  (14 cases).
+* Access in the data phase of an OKAY core access: 7 in every case.
+* ``cut``: the first read ended OKAY after 5 states (15 cases) or with ERROR
+  after 4 to 6 (20 cases), and the second always with ERROR.
+
+Known weaknesses of the ECO 2 bench:
+
+* ``pair`` covers nine phases of ``hclk``, and ``hresetn`` and ``cut`` five.
+  ``tap`` covers a narrow band of spacings found on release 1.2, and no other
+  phase of ``tck``. A fault that needs another spacing goes unseen.
+* The TAP's own reset followed by a core reset is not tried with a start.
+  Test-Logic-Reset loads IDCODE, so a start can follow only after an
+  instruction scan, when the link is long up.
+* ``bist_end`` reads each side once, 7 cycles of its clock after ``cr_ready``
+  rises.
+* Wait states without a figure in the table are checked against 12 only.
+* The mended field check compares the fields with the cycle before the take
+  only.
+* Under Verilator a run stops at its first error, so the sign-off command's
+  bench check reports only the first message. The counts above come from runs
+  with ``+verilator+error+limit``.
+
+Mutants on the mended copy
+--------------------------
+
+The sign-off command's mutants check could not judge the mended
+configuration, because ``clear_resets`` fails with no mutant on. We ran the
+check on a scratch configuration without that run. The default draw caught 28
+of 30 mutants over all modules and 18 of 20 in control logic (two replaced as
+proved equivalent). Of its ten mutants in ``wbx_ahb_regs``, ``wbx_tap``,
+``wbx_bist_control`` and ``wbx_conflict_counters`` eight were caught, all by
+older runs that come first, and two survived.
+
+* Number 90 starts the AHB slave's count of link-down cycles at 1, so link
+  down falls after three cycles instead of four. It is caught by
+  ``clear_resets``, which then waits 11 states after a 4-cycle ``hresetn``
+  where it expects 8, but that run fails without the mutant as well.
+* Number 105 never takes the arm ``run_state <= RUN`` for the collected done
+  flags of the BIST control, which is the merged ``ISSUE`` state that
+  "Mutants" above gives as equivalent at the ports.
+
+The survivors in other modules are the two of the release (the shift
+divider's ``scan_en`` and the FP banks' input valid register). ``--seed 4``
+on the same scratch configuration caught every mutant over all modules (two
+set aside by rule) and 18 of 20 in control logic. Its two survivors lie in
+``wbx_march_bist`` and ``wbx_bank``, and number 99 is caught (below).

@@ -477,3 +477,26 @@ sign-off reads setup +39.6 ps at SS and hold +6.0 ps at FF (release 1.1:
 100.54 mW and 1.117%), SIGNOFF PASS with ``--record`` (S24) and with
 ``--release`` (S26); the bank group is release 1.1's, SIGNOFF PASS (S22,
 S25).
+
+ECO 2 (release 1.3)
+-------------------
+
+For software: nothing changes in the register map or the responses. Two
+cases around a core reset now behave as the interface document says.
+
+* Back-to-back reads of ``ERR_FLAGS`` or a counter after two core resets
+  close together, or after ``hresetn`` followed closely by a core reset,
+  each return their own register. Release 1.2 could answer every later
+  access with the value of the access before it, until the bus was idle.
+* A core reset just as a BIST run ends leaves done with that run's fail
+  bits, or done 0. Release 1.2 could show a failing run as done and passing.
+
+The AHB side now keeps its link to the core domain down for at least 4
+``hclk`` cycles, and the TAP for 3 ``tck`` cycles, so an access in the first
+cycle after ``hresetn`` waits 12 cycles in simulation, where release 1.2
+waited 8 to 11 ("Squilla-WBX interface", "Transfers").
+
+For the chip: the top is laid out again from release 1.1's RTL with the
+patches of ECO 1 and ECO 2, with the same floorplan, ports, pins, macros
+and bank groups, but other placement and routing. Integration takes the
+whole top's views of release 1.3. The bank group is release 1.1's.

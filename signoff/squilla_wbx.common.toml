@@ -66,6 +66,17 @@ scheme = "synchroniser"
 from = ["u_conflict_counters.access_acknowledge", "u_bist_control.ahb_bist_done", "u_bist_control.ahb_link_ready", "u_bist_control.ahb_reset_flag"]
 reason = "core-side acknowledge, done, link-ready and core-reset levels, each held until the AHB side has answered, enter the AHB slave's two-flop wbx_sync"
 
+# TEST CONTROLS
+# Stitching by place ended two chains of the top's segment on AHB registers (T20, build/top/scan_chains.txt).
+# scan_out is read only in shift mode, where both sides run on shift_clk0. This entry comes before the
+# access fields' own, since an entry takes the crossings that no earlier entry has taken.
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_regs.access_select[1]", "u_ahb_regs.hrdata[0]"]
+to = ["scan_out"]
+modes = ["func", "capture", "mbist"]
+reason = "the last flops of two scan chains drive scan_out, which carries no data outside shift mode; in shift mode the AHB and core registers of the top's segment both take shift_clk0"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.access_select", "u_ahb_regs.access_write", "u_ahb_regs.access_clear"]
@@ -115,16 +126,7 @@ scheme = "other"
 from = ["trst_n"]
 reason = "trst_n clears the TAP at once, as IEEE 1149.1 provides, with no synchronizer. Its release is timed against tck by the input delay of the SDC, as recovery and removal at every TAP flop."
 
-# TEST CONTROLS
-# Stitching by place ended two chains of the top's segment on AHB registers (T20, build/top/scan_chains.txt).
-# scan_out is read only in shift mode, where both sides run on shift_clk0.
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.access_select[1]", "u_ahb_regs.hrdata[0]"]
-to = ["scan_out"]
-modes = ["func", "capture", "mbist"]
-reason = "the last flops of two scan chains drive scan_out, which carries no data outside shift mode; in shift mode the AHB and core registers of the top's segment both take shift_clk0"
-
+# TEST MODE
 [[crossing]]
 scheme = "static"
 from = ["test_mode", "scan_en"]

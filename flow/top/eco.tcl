@@ -243,6 +243,27 @@ if {$::env(TOP_ECO_REPAIR)} {
     puts [format "eco: slew %s %.1f ps, %.1f ps after" [get_full_name $pin] $before_slew [get_property $pin slew_max]]
   }
 
+  # A long wire can leave its far loads over the limit while its driver's own pin is under the margin
+  # (T20: 19 inputs at 321 to 334 ps on one BUFx10 net), so the driver of each load that the report
+  # names takes a faster flavor. The report holds each pin to its own library's limit.
+  report_check_types -max_slew -violators > $build/reports/6_slew_before_swaps.rpt
+  set report_file [open $build/reports/6_slew_before_swaps.rpt]
+  set slow_loads [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $report_file]]
+  close $report_file
+  foreach {line name} $slow_loads {
+    set pin [get_pins $name]
+    if {[sta::pin_direction $pin] ne "input"} continue
+    set before_slew [get_property $pin slew_max]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set twin [flavor_twin [get_property $cell ref_name] 1]
+      if {$twin ne ""} {
+        swap $cell $twin [format "slew %s %.1f ps" $name $before_slew]
+      }
+    }
+    puts [format "eco: slew %s %.1f ps, %.1f ps after" $name $before_slew [get_property $pin slew_max]]
+  }
+
   set swap_file [open $build/reports/6_eco_swaps.rpt w]
   puts $swap_file "# instance  from  to  reason"
   foreach entry $swaps {

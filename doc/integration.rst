@@ -420,6 +420,12 @@ without it.
 Sign-off status
 ===============
 
+Release 1.3 (ECO 2 below) is not signed off. Its bank group gives SIGNOFF
+PASS with ``--record`` (S27) and ``--release`` (S28), but its top, T20, fails
+the top's sign-off run (S30) on slew at the far loads of one net and on hold
+at the ``core_rst_n`` input by 0.76 ps. Release 1.2 stays the release to
+integrate until release 1.3's top passes.
+
 Release 1.2 (commit 313155f, runs/release.rst, "Release 1.2") is signed off:
 one ``make signoff`` from a clean clone rebuilt release 1.1's two levels,
 applied ECO 1 to the rebuilt top, and gave SIGNOFF PASS with ``--record`` on
@@ -498,5 +504,6 @@ waited 8 to 11 ("Squilla-WBX interface", "Transfers").
 
 For the chip: the top is laid out again from release 1.1's RTL with the
 patches of ECO 1 and ECO 2, with the same floorplan, ports, pins, macros
-and bank groups, but other placement and routing. Integration takes the
-whole top's views of release 1.3. The bank group is release 1.1's.
+and bank groups, but other placement, scan stitching and routing.
+Integration will take the whole top's views of release 1.3. The bank group
+is release 1.1's.

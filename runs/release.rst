@@ -5,6 +5,106 @@ Release rebuilds
 Each release comes from ``make signoff`` in a clean clone with an empty
 ``build/``, run as a new user would with a fresh home folder.
 
+Release 1.3 (in progress)
+=========================
+
+Release 1.3 is release 1.1's RTL with the patches of ECO 1 and ECO 2, and its
+top is laid out anew from the patched sources. It is not signed off: the
+top's whole sign-off run fails on slew and hold. Unlike releases 1.1 and 1.2
+it was not made by one ``make signoff`` from a clean clone, but step by step
+in the working build, while the flow's scripts were mended. Make reran each
+stage whose inputs changed.
+
+Steps
+-----
+
+* The bank group (``make bg-gds bg-views bg-image``, 23:04 to 23:52 UTC on
+  2026-12-23) repeats R21 exactly. ``signoff run --record`` (S27) and
+  ``--release`` (S28) give SIGNOFF PASS with 28 and 29 checks, setup +10.7
+  ps and hold +9.9 ps, as S22 and S25.
+* The top from the patched sources, T20. The first start, at commit c443b26,
+  stopped at global route on DPL-0033: the setup repair had added five
+  buffers and nothing legalised them, since earlier tops had needed none
+  there. With the repair legalised and routed (commit 132de6f), the stage
+  ended with no overflow, no hold top-up buffer and one setup miss, -9.1 ps
+  at SS, a shift-mode path from bank group 3's ``err_drop`` to
+  ``u_conflict_counters.drop_increment[2]``. Detailed routing took 93 minutes
+  on 12 threads (11,928, 1,750, 1,191, 46, 16, 16, 2, 2 and 0 violations).
+  Placement mirrored 5,722 instances.
+* The routed ECO read setup +26.7 ps at SS and hold -7.8 ps at FF in the
+  flow's merged mode, with 20 pins over a slew or capacitance limit. Its
+  threshold swaps took hold to -1.9 ps and the pins to 18: 99 swaps, among
+  them the setup swap that the stage gained for the shift-mode path and the
+  driver swap for over-limit loads. The 18 pins are the far loads of one
+  BUFx10 net with 48 loads; the driver's SL flavor took them from 321 to 334
+  ps down to 321 to 328 ps. The hold miss is the ``core_rst_n`` input to its
+  synchronizer's first flop, whose input buffer has no slower flavor that
+  setup allows.
+* The top's first whole sign-off run (S29) stopped after its crossings check
+  failed: stitching by place ended two of T20's chains on
+  ``u_ahb_regs.access_select[1]`` and ``u_ahb_regs.hrdata[0]``, and the
+  qualified entry of the access fields took the first of them before the
+  scan_out entry could. With the scan_out entry first, a crossings-only run
+  passed 19 of 19, and S30 ran whole.
+
+The steps that ran as make targets, in ``build/signoff_steps/summary.txt``
+(the layouts before them ran by hand, as above; the bank group's two
+sign-off runs ran from 23:56 to 00:15 before the file was begun, and their
+lines were written into it by hand; the first ``signoff-top``, S29, was
+stopped and left no line)::
+
+    steps at commit 97f028f plus working changes, from 2026-12-24 02:42 UTC
+    signoff-bank-group   ok          7 min
+    release-bank-group   ok          8 min
+    scan-sim-bank-group  ok          0 min
+    targets-bank-group   ok          0 min
+    ir-bank-group        ok          2 min
+    views                ok         11 min
+    scan-sim-top         ok          8 min
+    four-state-netlist   ok          2 min
+    bist-netlist         ok          3 min
+    targets-top          ok          0 min
+    flat-timing          FAILED      3 min
+    signoff-top          FAILED     40 min
+
+S30 verdict and failures::
+
+    S27 SIGNOFF PASS wbx_bank_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    S28 SIGNOFF PASS wbx_bank_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    S30 SIGNOFF FAIL squilla_wbx (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    fail slew/func/SS: 18 pins over; worst _23756_/A2 0.3283 ns (at most 0.32), _23803_/B1 0.3282 ns (at most 0.32)
+    fail slew/func/FF: 19 pins over; worst _23756_/A2 0.3351 ns (at most 0.32), _23803_/B1 0.3349 ns (at most 0.32)
+    fail hold/func/FF: -0.00076 ns (at least 0), core_rst_n to u_reset_sync.stage1$_DFF_P_/D; 1 of 10572 endpoints miss, by 0.00076 ns in all
+    fail port_skew/func/SS/core_clk: 0.066253 ns (at most 0.05555), cr_free[2]$_SDFF_PN0_/CLK at 0.6206, mean 0.5544; 4 of 1544 port registers over
+
+The slew and hold items fail alike in every mode, and port skew in func,
+capture and mbist at SS and TT. S30 read setup +9.8 ps at SS and 100.37 mW,
+and its mutants check caught 28 of 30 mutants and 19 of 20 in control logic
+(2 more equivalent); routing, DRC, LVS, power, static drop, crossings, equiv,
+bench, coverage and gate simulation pass. No ``--release`` run was made on
+T20, since its recorded run fails.
+
+Own checks on T20 and R21, from the same build: the hand-off views (17 and
+18 items), scan shift (16 chains, longest 1,191 stages, 38,243 scan-out
+bits), four-state (6,309 cycles, 0 unknown samples), BIST with the five
+planted-fault runs and the physical targets (SLVT 11.1%, hold buffers 7.12%)
+pass. Flat timing stops at its first miss, hold -0.8 ps at FF in func on the
+same ``core_rst_n`` path. The top's static drop with the functional workload
+passes (1.503% VDD and 1.486% VSS, 1.879% and 1.857% at 1.25 times); the
+shift workload's run had not ended when this record was written, so
+``ir-top`` has no line above. ``runs/signoff.csv`` holds S30's figures for the
+top, which ``--record`` wrote though the run failed, and S27's for the bank
+group, equal to S22's.
+
+Next: the routed ECO with delay buffers and resizing
+(``TOP_ECO_BUFFERS=1``), which routes the changed nets again, then the top's
+sign-off with ``--record`` and ``--release`` and the own checks on the new
+database. An attempt at that ECO in a scratch folder (a copy of T20's routed
+database and parasitics, 8 threads) added 55 hold buffers, marked 88 nets to
+route again and was killed by the kernel for memory three minutes into its
+detailed route, while S30 and a CI dry run went beside it; it was not
+started again. Sign-off's port skew is not among the stage's repairs.
+
 Release 1.2
 ===========
 

@@ -753,3 +753,58 @@ Run table
      - routing, DRC, LVS pass
      - as S24
      - release.rst
+   * - S27
+     - bank group
+     - 1dde9ff
+     - release 1.3: whole run with --record on the rebuilt R21: SIGNOFF PASS, 28 checks, lock compared
+     - +10.7 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - routing, DRC, LVS pass
+     - as S22
+     - release.rst
+   * - S28
+     - bank group
+     - 1dde9ff
+     - release 1.3: signoff run --release on the rebuilt R21: SIGNOFF PASS, 29 checks
+     - +10.7 ps
+     - 0
+     - +9.9 ps
+     - 0
+     - routing, DRC, LVS pass
+     - as S22
+     - release.rst
+   * - T20
+     - top
+     - 4823303 + eco/eco1 + eco/eco2 (c443b26)
+     - release 1.3: the top from the patched sources; global route with no overflow and no hold top-up buffer, one setup miss of -9.1 ps in shift mode; detailed routing 11,928, 1,750, 1,191, 46, 16, 16, 2, 2, 0 violations in 93 min; routed ECO of 99 threshold swaps
+     - +26.7 ps (flow, routed)
+     - 0
+     - -1.9 ps (flow, FF, after the swaps)
+     - 0
+     - 0 router violations; 18 pins over the slew limit in the flow
+     - 28,989 cells, 3,909.7 um2 (sign-off), hold buffers 7.12%
+     - release.rst
+   * - S29
+     - top
+     - as T20
+     - release 1.3: whole run with --record on T20, stopped after its crossings check failed (scan_out[1] from access_select[1] taken by the access fields' qualified entry)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release.rst
+   * - S30
+     - top
+     - as T20
+     - release 1.3: whole run with --record on T20: SIGNOFF FAIL, 26 checks pass; electrical (slew, 18 pins up to 0.3283 ns at SS), slack (hold) and clocks (port skew 66.3 ps against 55.55 ps) fail
+     - +9.8 ps
+     - 0
+     - -0.76 ps (func, capture, mbist, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - 28,989 cells, 3,909.7 um2 (sign-off), hold buffers 7.12%
+     - release.rst

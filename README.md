@@ -18,6 +18,43 @@ runs/top_routed.png (2000 pixels), and runs/ also holds the routed bank group
 
 ## Targets and results
 
+**Release 1.3, in progress: not signed off.** Release 1.3 is release 1.1's
+RTL with the patches of ECO 1 and ECO 2 (a mend of two faults around a core
+reset, below), and its top is laid out anew from the patched sources (T20).
+The bank group is release 1.1's, rebuilt exactly (R21), and gives SIGNOFF
+PASS with `--record` (S27) and `--release` (S28). T20 was laid out from the sources of commit c443b26, its global route and
+routed ECO from the scripts of 132de6f and d73f430, and S30 ran at d73f430.
+T20's routed picture is runs/top20_routed.png. The top's whole sign-off
+run with `--record` on T20 (S30) fails three checks, so release 1.3 is not
+signed off and release 1.2 below stays the signed-off release:
+
+| target | required | measured on T20 | run |
+|---|---|---|---|
+| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared; `--release` 29 checks | S27, S28 |
+| sign-off, top, four modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (lock, equiv, bench, coverage, mutants, routing, DRC, LVS, power, ir, crossings among them), electrical, slack and clocks fail; setup +9.8 ps at SS, 100.37 mW | S30 |
+| slew | within the libraries' limits | fails: 18 pins over at SS (17 at TT, 19 at FF), worst 0.3283 ns at SS and 0.3351 ns at FF against 0.32, the far loads of one BUFx10 net with 48 loads | S30 |
+| hold, every mode | no negative slack | fails: -0.76 ps at FF in func, capture and mbist, `core_rst_n` to `u_reset_sync.stage1` (1 of 10,572 endpoints) | S30 |
+| clock skew at the ports | at most 55.55 ps | fails: 66.3 ps at SS (56.9 ps at TT) in func, capture and mbist, `cr_free[2]` the latest of 4 port registers over, of 1,544 | S30 |
+| ECO 2 bench | each new test fails on release 1.2 and passes after the mend | `+test=core_resets` fails on release 1.2's sources and passes on release 1.3's; all twelve runs pass with the bound checkers (`make assertions`) | own runs, doc/verification.rst "ECO 2 bench" |
+| mutants caught, all modules and control logic | 85% and 70% | 93.3% (28 of 30) and 95.0% (19 of 20, 2 more equivalent) | S30 |
+| scan shift, four-state, BIST on T20's netlist | pass | pass: 16 chains, longest 1,191 stages, 38,243 scan-out bits; 6,309 cycles with 0 unknown samples; the five planted-fault runs | own checks on T20 and R21 |
+| SLVT share, hold buffers | at most 32%, under 8% of cell area | 11.1%, 7.12% | own check on T20 |
+| hand-off views | built and held to their databases | `make views`: 17 and 18 items pass | own check on T20 and R21 |
+| flat timing across both levels | no negative slack | fails: hold -0.8 ps at FF in func, the same `core_rst_n` path; the check stops there | own check on S30's and S27's parasitics |
+
+The routed ECO of the top's flow mends misses with threshold swaps only,
+which keep every wire. The slew and hold misses need a resized driver or a
+delay buffer, which the same stage adds with `TOP_ECO_BUFFERS=1` at the cost
+of a detailed route of the changed nets, and the port skew needs the clock
+tree's leaf of `cr_free[2]` and its neighbours balanced. A run with
+`TOP_ECO_BUFFERS=1` in a scratch folder was killed for memory three minutes
+into its detailed route, while the sign-off run and a CI run went beside it.
+Those mends, and sign-off with `--record` and `--release` after them, are
+the next steps of release 1.3; no `--release` run was made on T20. runs/release.rst, "Release 1.3
+(in progress)", records what ran.
+
+## Earlier releases
+
 **Release 1.2, commit 313155f.** Release 1.1 with ECO 1 (a write to a
 counter clears it, below). It was made by one `make signoff` in a clean
 clone with an empty `build/` and a fresh home folder, started once: it
@@ -128,10 +165,24 @@ Closed in the flow:
   views are moved in whole, the bank group's final stage no longer runs again
   on every `make` call, and `make -n signoff` runs nothing;
 - `make views` builds and checks the hand-off views, and doc/integration.rst
-  holds the integration notes.
+  holds the integration notes;
+- the global route's setup repair legalises and routes the buffers it adds
+  (T20 had stopped on unplaced buffers), and the routed ECO also takes a
+  faster flavor on a setup miss's path where hold allows (T20's one miss, a
+  shift-mode path from bank group 3's `err_drop`, met by an SL capture
+  register) and on the driver of a load pin over its slew limit.
 
 Open:
 
+- release 1.3's top, T20, fails sign-off (S30) on slew (18 load pins of one
+  BUFx10 net, up to 0.3283 ns at SS), on hold (-0.76 ps at FF on the
+  `core_rst_n` input to its synchronizer) and on the clock skew of its port
+  registers (66.3 ps against 55.55 ps). Threshold swaps mend none of them;
+  the routed ECO with delay buffers and resizing (`TOP_ECO_BUFFERS=1`) has
+  not run to its end on T20, and release 1.3 has no `--release` run yet;
+- release 1.3 was built step by step in the working build as the flow
+  scripts were mended (runs/release.rst, "Release 1.3 (in progress)"), not by
+  one `make signoff` from a clean clone;
 - the top's placement stage does not repeat itself: its
   `optimize_mirroring` mirrored 5,934 instances in the release and 5,933 in
   a rerun from the same files (runs/release.rst, "Repeatability"). A clean
@@ -166,18 +217,39 @@ runs/closure.rst records the closure work and runs/release.rst both releases.
 The RTL is frozen at commit 1dde9ff except for the clock muxes' shift phases
 that the scan order needs (commit 4823303), and `rtl/` is in the lock.
 
-## ECO 1 (counter clear, release 1.2)
+## ECOs
 
-A write to a counter clears it (specification, "ECO 1: counter clear";
-interface, "Counter clear (ECO 1)"). Release 1.1 does not contain it. The
-changed plan had its review (doc/design_review.rst, "ECO 1 review", E1 to
-E9), and the RTL and bench changes are patches in `eco/eco1/`, applied by
-make to a copy. The ECO is a scripted stage on release 1.1's routed top
-(runs/eco1.rst): the patched RTL is synthesized with the release's settings,
-the 173 changed registers' fan-in cones (732 cells) go into the database with
-every other cell locked, the 557 cells that then drive nothing go, hold
-buffers (25 in X4, 26 in X5) go in front of changed endpoints, and only the changed nets and the
-router's neighbours are routed again. The bank groups are untouched.
+The RTL is frozen, so each change after release 1.1 comes as patches that
+make applies to a copy (`make sources`, build/sources/): `eco/eco1/` and then
+`eco/eco2/`. The top's flow, its sign-off configuration, the RTL simulations
+and the bound checkers read that copy. The bank group is unpatched.
+
+**ECO 1 (counter clear, release 1.2).** A write to a counter clears it
+(specification, "ECO 1: counter clear"; interface, "Counter clear (ECO 1)").
+The changed plan had its review (doc/design_review.rst, "ECO 1 review", E1
+to E9). Release 1.2 applied it as a scripted stage on release 1.1's routed
+top (runs/eco1.rst): the 173 changed registers' fan-in cones (732 cells) went
+into the database with every other cell locked, the 557 cells that then
+drove nothing went, hold buffers went in front of changed endpoints, and
+only the changed nets and the router's neighbours were routed again. Release
+1.3 lays the top out from the patched sources instead, so that stage's rules
+(`eco/eco1.mk`, `eco/eco1/*.tcl`, `eco/eco1/config.mk`,
+`eco/eco1/route_markers.txt`, `scripts/eco_cones.py`, `scripts/eco_frozen.py`,
+`signoff/squilla_wbx_eco1.toml` and its frozen table) stay in the tree
+outside the build and CI. They run as they stand at commit 7960a26, whose
+`make signoff` (the release 1.2 run was at 313155f) includes them.
+
+**ECO 2 (core reset mends, release 1.3).** The AHB slave and the TAP hold
+their link down for at least 4 `hclk` and 3 `tck` cycles, so that the core
+side's answer has crossed before it falls and a link-ready level left in
+flight by a second core reset is never taken for the link coming up
+(specification, "Resets", links); each side's copy of a BIST result is no
+longer reset with the core, so a core reset just after a run ends cannot
+show it done with no fail bit. The counter checker now tests the cycle in
+which the core takes a request. The held link down makes an access in the
+first cycle after `hresetn` wait 12 cycles (8 to 11 before; interface,
+"Transfers"). doc/verification.rst, "ECO 2 bench", lists the tests and what
+they printed on release 1.2's sources.
 
 **ECO 1 on release 1.1's databases, S20 (X4).** Before release 1.2, the ECO
 was run and signed off on the machine's copy of release 1.1's build (T18):
@@ -227,9 +299,10 @@ packages. Only the ASAP7 kit is used, read in place.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: lock, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the ECO 1 bench and its bound checkers, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
-| `make signoff` | release 1.2: both levels of release 1.1 from a clean checkout to GDS, ECO 1 on the top (`eco1-gds`), then two lanes side by side: `signoff run --record` on the bank group, release 1.1's top and the ECO, `signoff run --release` on the bank group and the ECO (in `build/signoff_release/`) and flat timing; and the hand-off views from the ECO's database with the scan, four-state, BIST, physical-target and static-drop checks. Before the sign-off lanes it writes `signoff/squilla_wbx_eco1.frozen.toml` again from this build's stage; a change shows in `git status`. Each step's result and minutes go to `build/signoff_steps/summary.txt`. Release 1.2's took 257 minutes for 23 steps |
-| `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (nine runs, 3.7 s of simulation) |
+| `make test` | the CI run: lock, the patched sources, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the bound checkers, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
+| `make signoff` | a release from a clean checkout: both levels to GDS (the top from the patched sources), then two lanes side by side: `signoff run --record` and `--release` (in `build/signoff_release/`) on both levels and flat timing; and the hand-off views with the scan, four-state, BIST, physical-target and static-drop checks. Each step's result and minutes go to `build/signoff_steps/summary.txt`. Release 1.2's took 257 minutes for 23 steps at commit 313155f, whose target also ran ECO 1's stage |
+| `make sources`, `make assertions` | release 1.1's RTL, bench and design description with the patches of `eco/eco1/` and `eco/eco2/` in build/sources/, and every bench run under Verilator with the bound checkers of `tb/wbx_counter_clear_checks.sv` |
+| `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (twelve runs on the patched sources) |
 | `make model` | the Murphi models (outside CI, about 2.5 minutes) |
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |
 | `make bg-gds`, `make bg-views` | bank group to GDS, and its own views (LEF, Liberty and SPEF per corner, netlist) |
@@ -238,9 +311,6 @@ packages. Only the ASAP7 kit is used, read in place.
 | `make scan-sim-bank-group`, `make scan-sim-top` | scan shift simulation of the netlists |
 | `make four-state`, `make four-state-netlist`, `make bist-rtl`, `make bist-netlist` | four-state simulation after each reset on the RTL and on the final netlists, BIST of all ten macros with the planted faults of `tests/cases/bist_planted_faults.txt` |
 | `make targets-bank-group`, `make ir-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, and static drop of both workloads |
-| `make eco1-sources`, `make eco1-bench`, `make eco1-assertions` | ECO 1: the patched copy of the RTL and bench, its bench under the sign-off command, and its bound checkers under Verilator |
-| `make eco1-synth`, `make eco1-cones`, `make eco1-stage`, `make eco1-gds`, `make eco1-frozen` | ECO 1's synthesis of the patched RTL, its changed cones and the count before the stage, the patch and routing stages on the release's top, its GDS, and its frozen table |
-| `make signoff-eco1`, `make release-eco1`, `make eco1-views`, `make eco1-scan-sim` (and `-four-state`, `-bist`, `-targets`, `-ir`, `-flat-timing`) | the ECO's sign-off with `--record` and with `--release`, its hand-off views, and the own checks on its netlist |
 | `make flat-timing` | flat timing of both levels' final netlists in every mode at SS and FF |
 
 `build/` holds every result. It is made anew from committed files.

@@ -90,9 +90,9 @@ bits), four-state (6,309 cycles, 0 unknown samples), BIST with the five
 planted-fault runs and the physical targets (SLVT 11.1%, hold buffers 7.12%)
 pass. Flat timing stops at its first miss, hold -0.8 ps at FF in func on the
 same ``core_rst_n`` path. The top's static drop with the functional workload
-passes (1.503% VDD and 1.486% VSS, 1.879% and 1.857% at 1.25 times); the
-shift workload's run had not ended when this record was written, so
-``ir-top`` has no line above. ``runs/signoff.csv`` holds S30's figures for the
+passes (1.503% VDD and 1.486% VSS, 1.879% and 1.857% at 1.25 times), and so
+does the shift workload's (0.380% and 0.375%); ``ir-top`` ended after the
+summary above was copied, ok in 21 minutes. ``runs/signoff.csv`` holds S30's figures for the
 top, which ``--record`` wrote though the run failed, and S27's for the bank
 group, equal to S22's.
 

@@ -39,6 +39,7 @@ signed off and release 1.2 below stays the signed-off release:
 | mutants caught, all modules and control logic | 85% and 70% | 93.3% (28 of 30) and 95.0% (19 of 20, 2 more equivalent) | S30 |
 | scan shift, four-state, BIST on T20's netlist | pass | pass: 16 chains, longest 1,191 stages, 38,243 scan-out bits; 6,309 cycles with 0 unknown samples; the five planted-fault runs | own checks on T20 and R21 |
 | SLVT share, hold buffers | at most 32%, under 8% of cell area | 11.1%, 7.12% | own check on T20 |
+| static drop of the top | 1.6% | functional 1.503% VDD and 1.486% VSS, shift 0.380% and 0.375% | own check on T20 |
 | hand-off views | built and held to their databases | `make views`: 17 and 18 items pass | own check on T20 and R21 |
 | flat timing across both levels | no negative slack | fails: hold -0.8 ps at FF in func, the same `core_rst_n` path; the check stops there | own check on S30's and S27's parasitics |
 

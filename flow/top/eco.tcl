@@ -264,14 +264,6 @@ if {$::env(TOP_ECO_REPAIR)} {
     puts [format "eco: slew %s %.1f ps, %.1f ps after" $name $before_slew [get_property $pin slew_max]]
   }
 
-  set swap_file [open $build/reports/6_eco_swaps.rpt w]
-  puts $swap_file "# instance  from  to  reason"
-  foreach entry $swaps {
-    puts $swap_file [join $entry "  "]
-  }
-  close $swap_file
-  puts "eco: [llength $swaps] threshold swaps"
-
   # After the swaps the timer read setup at -2.8 ns on T16, where the extraction of the same wires
   # read +56.6 ps, so the routed parasitics, still exact for unchanged wires, are read again
   read_spef $build/reports/5_route.spef
@@ -280,6 +272,293 @@ set swapped [slacks]
 set swapped_electrical [electrical_violations]
 puts [format "swapped: setup slow %.1f, hold slow %.1f, setup fast %.1f, hold fast %.1f ps, %d electrical" \
   {*}$swapped $swapped_electrical]
+
+# PORT REGISTER CLOCKS
+# Sign-off holds the clock arrival of every core-clock register on a port path to within 5% of the
+# period of the mean arrival of all the core clock's registers. The tree builder can leave a leaf
+# buffer far from the buffer that drives it: on T20, clkbuf_leaf_139 stood 100 um from its driver,
+# and cr_free[1] to [3] behind it arrived 65 ps after the mean at SS. A leaf with a port register
+# over the target, which keeps 8 ps for the difference between this extraction and sign-off's, is
+# moved to the nearest net of the same depth, below the same clock gate or mux, that reaches its
+# loads early enough. Arrivals are read at the slow corner, where the spread is widest; below the
+# core clock's mux every clock of this mode takes the same path, so offsets hold for core_clk.
+set core_period [get_property [get_clocks core_clk] period]
+set port_skew_target [expr {0.05 * $core_period - 8.0}]
+
+proc is_block {cell} {
+  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
+}
+
+proc register_clock_pins {} {
+  set clock_pins {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[is_block $cell]} continue
+    dict set clock_pins [get_full_name $cell] $pin
+  }
+  return $clock_pins
+}
+
+# Registers on functional port paths: the scan enable, test mode and scan inputs are held in every
+# functional mode, while the scan outputs keep their output delays there
+proc port_register_clock_pins {clock_pins} {
+  set inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] \
+    {^(scan_en|test_mode|scan_in)}]
+  set ends [sta::get_fanout -from [get_ports $inputs] -flat -endpoints_only -only_cells]
+  set starts [sta::get_fanin -to [all_outputs] -flat -startpoints_only -only_cells]
+  set result {}
+  foreach cell [concat $ends $starts] {
+    set name [get_full_name $cell]
+    if {[dict exists $clock_pins $name]} {
+      dict set result $name [dict get $clock_pins $name]
+    }
+  }
+  return [dict values $result]
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc driver_cell {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+proc is_buffer {cell} {
+  set library_cell [get_lib_cells -of_objects $cell]
+  return [expr {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]}]
+}
+
+# The first cell above a clock net that is not a buffer or an inverter, or the port
+proc clock_branch_root {net} {
+  while {1} {
+    set cell [driver_cell $net]
+    if {$cell eq ""} {
+      return [get_full_name $net]
+    }
+    if {![is_buffer $cell]} {
+      return [get_full_name $cell]
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+  }
+}
+
+# The port registers outside the target, as two dicts, late and early, from each one's leaf
+# buffer to the worst offset of its port registers
+proc port_leaves {} {
+  global port_skew_target
+  set clock_pins [register_clock_pins]
+  set total 0.0
+  foreach pin [dict values $clock_pins] {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  set mean [expr {$total / [dict size $clock_pins]}]
+  set pins [port_register_clock_pins $clock_pins]
+  set late {}
+  set early {}
+  set worst 0.0
+  foreach pin $pins {
+    set offset [expr {[arrival $pin] - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) <= $port_skew_target} continue
+    set leaf [get_full_name [driver_cell [get_nets -of_objects $pin]]]
+    if {$offset > 0} {
+      if {![dict exists $late $leaf] || [dict get $late $leaf] < $offset} {
+        dict set late $leaf $offset
+      }
+    } elseif {![dict exists $early $leaf] || [dict get $early $leaf] > $offset} {
+      dict set early $leaf $offset
+    }
+    puts [format "eco: port register %s %+.1f ps from the mean" [get_full_name $pin] $offset]
+  }
+  puts [format "eco: %d registers, %d on ports, mean clock arrival %.1f ps, largest port offset %.1f ps, %d late and %d early leaves" \
+    [dict size $clock_pins] [llength $pins] $mean $worst [dict size $late] [dict size $early]]
+  set ::port_worst_offset $worst
+  return [list $late $early]
+}
+
+# An early leaf and the buffers above it, up to its clock gate or mux, take slower flavors one at a
+# time, the leaf first, until its port registers are within the target. A swap that lowers the worst
+# setup or hold slack is undone. Each swap is timed on the routed parasitics read again, since the
+# timer misreads a swapped cell's nets until then.
+proc slow_early_leaves {early} {
+  global port_skew_target build
+  dict for {leaf_name offset} $early {
+    set cell [get_cells $leaf_name]
+    while {$cell ne "" && [is_buffer $cell]} {
+      set twin [flavor_twin [get_property $cell ref_name] -1]
+      set above [driver_cell [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]]
+      if {$twin ne ""} {
+        set before [slacks]
+        swap $cell $twin [format "early port registers behind %s" $leaf_name]
+        read_spef $build/reports/5_route.spef
+        set after [slacks]
+        if {[lindex $after 0] < min([lindex $before 0], 20.0) || [lindex $after 3] < min([lindex $before 3], 5.0)} {
+          puts [format "eco: %s to %s undone, setup slow %.1f and hold fast %.1f ps" [get_full_name $cell] $twin \
+            [lindex $after 0] [lindex $after 3]]
+          unswap $cell
+          read_spef $build/reports/5_route.spef
+          break
+        }
+        lassign [port_leaves] late now_early
+        puts [format "eco: %s to %s for early leaf %s" [get_full_name $cell] $twin $leaf_name]
+        if {![dict exists $now_early $leaf_name]} break
+      }
+      set cell $above
+    }
+  }
+}
+
+proc single_pin {cell direction} {
+  set pins [get_pins -of_objects $cell -filter "direction == $direction"]
+  if {[llength $pins] != 1} {
+    error "eco: [get_full_name $cell] has [llength $pins] pins of direction $direction"
+  }
+  return $pins
+}
+
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    error "eco: [get_full_name $pin] has no location"
+  }
+  return [list $x $y]
+}
+
+# Moves each late leaf to the nearest net of the same depth and branch whose nearest load is reached
+# early enough to bring the leaf's registers within 10 ps of the mean side of the target, and not
+# so early that they come out as far before the mean. Returns the number of leaves moved.
+proc move_late_leaves {late} {
+  global port_skew_target dbu
+  set leaf_search 60.0
+  # The depth above the leaves: the nets into every single-input leaf
+  set parents {}
+  foreach pin [dict values [register_clock_pins]] {
+    set leaf [driver_cell [get_nets -of_objects $pin]]
+    if {$leaf eq "" || [llength [get_pins -of_objects $leaf -filter "direction == input"]] != 1} continue
+    set input_net [get_nets -of_objects [single_pin $leaf input]]
+    if {[driver_cell $input_net] ne ""} {
+      dict set parents [get_full_name $input_net] $input_net
+    }
+  }
+  set moved 0
+  dict for {leaf_name offset} $late {
+    set leaf [get_cells $leaf_name]
+    if {[llength [get_pins -of_objects $leaf -filter "direction == input"]] != 1} {
+      puts [format "eco: leaf %s (%.1f ps late) is no buffer, left as it is" $leaf_name $offset]
+      continue
+    }
+    set leaf_input [single_pin $leaf input]
+    set old_net [get_nets -of_objects $leaf_input]
+    set branch [clock_branch_root $old_net]
+    lassign [pin_location $leaf_input] leaf_x leaf_y
+    set candidates {}
+    foreach {net_name net} $parents {
+      if {$net_name eq [get_full_name $old_net]} continue
+      set nearest ""
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        lassign [pin_location $load] x y
+        set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+          set nearest [list $distance [arrival $load]]
+        }
+      }
+      if {$nearest eq ""} continue
+      lassign $nearest distance load_arrival
+      if {$distance > $leaf_search} continue
+      set gain [expr {[arrival $leaf_input] - $load_arrival}]
+      set root [clock_branch_root $net]
+      set fits [expr {$root eq $branch && $gain >= $offset - $port_skew_target + 10.0 && $gain <= $offset + $port_skew_target}]
+      puts [format "eco: leaf %s: %s %.1f um away, %.1f ps earlier, below %s%s" $leaf_name $net_name $distance $gain \
+        $root [expr {$fits ? "" : ", unfit"}]]
+      if {$fits} {
+        lappend candidates [list $distance $gain $net_name $net]
+      }
+    }
+    if {[llength $candidates] == 0} {
+      puts [format "eco: leaf %s (%.1f ps late) has no nearer net of its depth and branch" $leaf_name $offset]
+      continue
+    }
+    lassign [lindex [lsort -real -index 0 $candidates] 0] distance gain net_name net
+    set iterm [sta::sta_to_db_pin $leaf_input]
+    $iterm disconnect
+    $iterm connect [sta::sta_to_db_net $net]
+    puts [format "eco: leaf %s (%.1f ps late) moved from %s to %s, %.1f um away, about %.1f ps earlier" \
+      $leaf_name $offset [get_full_name $old_net] $net_name $distance $gain]
+    incr moved
+  }
+  return $moved
+}
+
+# FAR LOADS
+# A long net can leave its far loads over the slew limit while its driver's own pin is well under
+# it (T20: 18 AO22 inputs at 321 to 328 ps, 40 um from a BUFx10 with 48 loads, after the driver's
+# swap). The loads of such a net over 90% of the limit get a buffer at their centre, where their
+# setup slack can pay for it.
+proc buffer_far_loads {} {
+  global build slew_limit
+  set far_setup_reserve 40.0
+  report_check_types -max_slew -violators > $build/reports/6_slew_before_buffers.rpt
+  set report_file [open $build/reports/6_slew_before_buffers.rpt]
+  set slow_loads [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $report_file]]
+  close $report_file
+  set nets {}
+  foreach {line name} $slow_loads {
+    set pin [get_pins $name]
+    if {[sta::pin_direction $pin] ne "input"} continue
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set buffers 0
+  foreach net_name [dict keys $nets] {
+    set net [get_nets $net_name]
+    set loads {}
+    set x 0.0
+    set y 0.0
+    set setup ""
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {[get_property $load slew_max] <= 0.9 * $slew_limit} continue
+      lappend loads $load
+      lassign [pin_location $load] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+      set slack [get_property $load slack_max]
+      if {$setup eq "" || $slack < $setup} {
+        set setup $slack
+      }
+    }
+    if {[llength $loads] == 0} continue
+    if {$setup < $far_setup_reserve} {
+      puts [format "eco: net %s keeps %d far loads, setup slack %.1f ps" $net_name [llength $loads] $setup]
+      continue
+    }
+    set location [list [expr {$x / [llength $loads] / $::dbu}] [expr {$y / [llength $loads] / $::dbu}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -load_pins [lmap load $loads {get_full_name $load}] \
+      -location $location -buffer_name eco_far_buffer$buffers -net_name eco_far_net$buffers
+    puts [format "eco: net %s: %d far loads behind eco_far_buffer%d at (%.1f %.1f)" $net_name [llength $loads] \
+      $buffers {*}$location]
+    incr buffers
+  }
+  return $buffers
+}
+
+lassign [port_leaves] late_leaves early_leaves
+if {$::env(TOP_ECO_REPAIR) && [dict size $early_leaves] > 0} {
+  slow_early_leaves $early_leaves
+  set swapped [slacks]
+  lassign [port_leaves] late_leaves early_leaves
+}
+
+set swap_file [open $build/reports/6_eco_swaps.rpt w]
+puts $swap_file "# instance  from  to  reason"
+foreach entry $swaps {
+  puts $swap_file [join $entry "  "]
+}
+close $swap_file
+puts "eco: [llength $swaps] threshold swaps"
 
 # REPAIR
 # Hold, slew and clock slew are mended on the routed database from its extracted parasitics.
@@ -292,7 +571,7 @@ set clock_slew_limit 60
 # only with TOP_ECO_BUFFERS=1, for what the swaps left.
 lassign $swapped setup_slow hold_slow setup_fast hold_fast
 set repair [expr {$::env(TOP_ECO_REPAIR) && $::env(TOP_ECO_BUFFERS) && (min($setup_slow, $setup_fast) < 0
-  || min($hold_slow, $hold_fast) < $hold_target || $swapped_electrical > 0)}]
+  || min($hold_slow, $hold_fast) < $hold_target || $swapped_electrical > 0 || [dict size $late_leaves] > 0)}]
 
 set placed {}
 set wired {}
@@ -338,6 +617,8 @@ if {$repair} {
     incr clock_buffers
   }
 
+  set moved_leaves [move_late_leaves $late_leaves]
+  set far_buffers [buffer_far_loads]
   repair_design
 
   # Each endpoint under the hold target gets one delay buffer in front of its pin, where its setup
@@ -408,7 +689,8 @@ if {$repair} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: $clock_buffers clock leaf buffers, [llength $reroute] nets to route again"
+  puts "eco: $clock_buffers clock leaf buffers, $moved_leaves leaves moved, $far_buffers far-load buffers,\
+    [llength $reroute] nets to route again"
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
 
   filler_placement [fill_cells]
@@ -475,6 +757,11 @@ puts $summary "nets rerouted   [llength $reroute]"
 foreach label {"setup wns slow" "hold wns slow " "setup wns fast" "hold wns fast "} old $before new $after {
   puts $summary [format "%s  %.1f ps routed, %.1f ps final" $label $old $new]
 }
+lassign [port_leaves] final_late final_early
+puts $summary [format "port clock      largest offset %.1f ps, target %.1f ps, %d late and %d early leaves" \
+  $::port_worst_offset $port_skew_target [dict size $final_late] [dict size $final_early]]
+puts $summary "leaves moved    [expr {$repair ? $moved_leaves : 0}]"
+puts $summary "far buffers     [expr {$repair ? $far_buffers : 0}]"
 puts $summary "electrical      $electrical before, [electrical_violations] after"
 puts $summary "drc violations  $drc"
 puts $summary "cells           $cells"

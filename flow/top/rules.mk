@@ -139,7 +139,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_global_route.odb $(TOP_VIEW_FILES) $(
 top-eco: $(TOP_BUILD)/final.odb
 
 TOP_ECO_REPAIR ?= 1
-TOP_ECO_BUFFERS ?= 0
+TOP_ECO_BUFFERS ?= 1
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/5_route.odb $(TOP_VIEW_FILES) flow/top/eco.tcl flow/top/fill.tcl \
     flow/top/load.tcl $(TOP_SDC)
 	$(call top_openroad,eco,-exit,$(TOP_ROUTE_THREADS))

@@ -101,12 +101,15 @@ release-top:
 	$(SIGNOFF) run signoff/squilla_wbx.toml -j $(SIGNOFF_THREADS) --release --out $(BUILD)/signoff_release/squilla_wbx
 
 # PICTURES
-# The README's picture, 800 pixels wide, scaled from the routed top's 2000-pixel picture
+# The README's picture, 800 pixels wide, scaled from the routed top's 2000-pixel picture. Release
+# 1.3's top is T20 with its routed ECO; runs/top_routed.png keeps release 1.1's top (T18), which
+# the earlier run records show.
 .PHONY: readme-picture
+README_PICTURE := runs/top20_routed.png
 
 readme-picture: build/top/final.png
-	cp build/top/final.png runs/top_routed.png
-	python3 scripts/small_picture.py runs/top_routed.png runs/top_routed_small.png 800
+	cp build/top/final.png $(README_PICTURE)
+	python3 scripts/small_picture.py $(README_PICTURE) runs/top_routed_small.png 800
 
 # CONTINUOUS INTEGRATION
 test ci:

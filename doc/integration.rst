@@ -420,11 +420,12 @@ without it.
 Sign-off status
 ===============
 
-Release 1.3 (ECO 2 below) is not signed off. Its bank group gives SIGNOFF
-PASS with ``--record`` (S27) and ``--release`` (S28), but its top, T20, fails
-the top's sign-off run (S30) on slew at the far loads of one net and on hold
-at the ``core_rst_n`` input by 0.76 ps. Release 1.2 stays the release to
-integrate until release 1.3's top passes.
+Release 1.3 (ECO 2 below) is signed off: its bank group gives SIGNOFF PASS
+with ``--record`` (S27) and ``--release`` (S28), and its top, T20 after its
+routed ECO (T21), with ``--record`` (S31) and ``--release`` (S32), at commit
+f13751f. Its hand-off views come from ``make views`` on those two databases.
+It was built step by step in the working build rather than by one ``make
+signoff`` from a clean clone (runs/release.rst, "Release 1.3").
 
 Release 1.2 (commit 313155f, runs/release.rst, "Release 1.2") is signed off:
 one ``make signoff`` from a clean clone rebuilt release 1.1's two levels,

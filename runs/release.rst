@@ -5,15 +5,17 @@ Release rebuilds
 Each release comes from ``make signoff`` in a clean clone with an empty
 ``build/``, run as a new user would with a fresh home folder.
 
-Release 1.3 (in progress)
-=========================
+Release 1.3
+===========
 
 Release 1.3 is release 1.1's RTL with the patches of ECO 1 and ECO 2, and its
-top is laid out anew from the patched sources. It is not signed off: the
-top's whole sign-off run fails on slew and hold. Unlike releases 1.1 and 1.2
-it was not made by one ``make signoff`` from a clean clone, but step by step
-in the working build, while the flow's scripts were mended. Make reran each
-stage whose inputs changed.
+top is laid out anew from the patched sources. Its bank group (R21 rebuilt)
+and its top (T20 through the routed ECO of commit f13751f, T21) give SIGNOFF
+PASS with ``--record`` (S27, S31) and with ``--release`` (S28, S32). Unlike
+releases 1.1 and 1.2 it was not made by one ``make signoff`` from a clean
+clone, but step by step in the working build, while the flow's scripts were
+mended: make reran each stage whose inputs changed, and the stages from the
+routed ECO on ran by hand or by single make targets, as below.
 
 Steps
 -----
@@ -92,18 +94,95 @@ pass. Flat timing stops at its first miss, hold -0.8 ps at FF in func on the
 same ``core_rst_n`` path. The top's static drop with the functional workload
 passes (1.503% VDD and 1.486% VSS, 1.879% and 1.857% at 1.25 times), and so
 does the shift workload's (0.380% and 0.375%); ``ir-top`` ended after the
-summary above was copied, ok in 21 minutes. ``runs/signoff.csv`` holds S30's figures for the
-top, which ``--record`` wrote though the run failed, and S27's for the bank
-group, equal to S22's.
+summary above was copied, ok in 21 minutes. ``--record`` wrote S30's figures
+for the top into ``runs/signoff.csv`` though the run failed; S31's have
+replaced them since, and S32 compared them. The bank group's are S27's,
+equal to S22's.
 
-Next: the routed ECO with delay buffers and resizing
-(``TOP_ECO_BUFFERS=1``), which routes the changed nets again, then the top's
-sign-off with ``--record`` and ``--release`` and the own checks on the new
-database. An attempt at that ECO in a scratch folder (a copy of T20's routed
-database and parasitics, 8 threads) added 55 hold buffers, marked 88 nets to
-route again and was killed by the kernel for memory three minutes into its
-detailed route, while S30 and a CI dry run went beside it; it was not
-started again. Sign-off's port skew is not among the stage's repairs.
+T20 did not pass, so its routed database went through the routed ECO again,
+with delay buffers (``TOP_ECO_BUFFERS=1``, now the default) and two steps
+that the stage gained at commit f13751f, started by hand at 05:19 UTC on
+2026-12-24 with nothing else running (12 threads):
+
+* Port register clocks. Sign-off's port skew compares each register on a
+  port path with the mean clock arrival of all the core clock's 3,821
+  registers. The stage computes both from the netlist (1,544 port registers,
+  as sign-off counts) and holds them to 5% of the period less 8 ps, 47.6 ps.
+  ``clkbuf_leaf_139_clk_regs``, 100 um from the buffer that drove it, took
+  ``cr_free[1]`` to ``[3]`` to 68 ps after the mean; it was moved to the
+  nearest net of the same depth below the same clock mux,
+  ``clknet_5_1_0_clk_regs``, 50.6 um away. The leaves of ``g_result[6]``,
+  ``g_result[7]`` and ``g_fp_result[7]``, up to 62 ps before the mean, took
+  the R flavor, 14 swaps, each timed on the routed parasitics read again.
+* Far loads. The 23 loads of ``net13059`` over 90% of the slew limit went
+  behind one BUFx6f at their centre.
+
+With 99 further threshold swaps and 53 hold buffers, 89 nets were routed
+again: 437, 318, 308 and 0 violations, 45 minutes of detailed routing (35.8
+GB at its peak), 55 minutes for the stage. The flow then read setup +27.6
+ps, hold +4.7 ps at SS and +4.5 ps at FF, no pin over a slew or capacitance
+limit and a largest port-register offset of 47.6 ps
+(``build/top/reports/6_final_summary.rpt``)::
+
+    threshold swaps 113
+    eco buffers     yes
+    nets rerouted   89
+    setup wns slow  26.7 ps routed, 27.6 ps final
+    hold wns slow   -4.4 ps routed, 4.7 ps final
+    setup wns fast  231.0 ps routed, 231.5 ps final
+    hold wns fast   -7.8 ps routed, 4.5 ps final
+    port clock      largest offset 47.6 ps, target 47.6 ps, 0 late and 2 early leaves
+    leaves moved    1
+    far buffers     1
+    electrical      20 before, 0 after
+    drc violations  0
+    cells           28823
+    cell area       3904.1 um2
+    hold buffers    282.3 um2 (7.23 % of cell area)
+    cells R         13874 (48.1 %)
+    cells L         11741 (40.7 %)
+    cells SL        3208 (11.1 %)
+
+``make top-gds top-image`` streamed the GDS and drew the picture, and ``make
+readme-picture`` copied it to runs/top20_routed.png.
+
+The steps after it, each a make target started by hand in the working build
+(the make targets were run with ``-o build/sources/src/.patched``, since the
+patched copy's time stamp was newer than its unchanged files')::
+
+    from 06:27 UTC, two lanes side by side
+    signoff-top          ok         36 min   S31
+    flat-timing          ok          9 min   after S31
+    release-top          ok         32 min   S32, after flat-timing
+    views                ok          8 min
+    scan-sim-top         ok          9 min
+    four-state-netlist   ok          2 min
+    bist-netlist         ok          2 min
+    targets-top          ok          0 min
+    ir-top               ok         18 min
+
+S31 and S32::
+
+    S31 SIGNOFF PASS squilla_wbx: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    S32 SIGNOFF PASS squilla_wbx: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+S31 read setup +8.3 ps at SS (func, ``wb_valid[7]`` to ``g_result[7]``'s
+clock gate) and hold +5.8 ps at FF in func (+5.2 ps in shift), port skew
+45.9 ps at SS against 55.55 (``g_result[6].data_q[48]``, 0 of 1,544 port
+registers over), a worst slew of 0.3149 ns against 0.32 and 100.37 mW; its
+mutants check caught 28 of 30 and 19 of 20 in control logic, and lines and
+branches were covered to 98.3% and 92.4%. 29,043 cells were placed, 3,913.7
+um2.
+
+Own checks on T21 and R21: the hand-off views (17 and 18 items), scan shift
+(16 chains, longest 1,191 stages, 38,243 scan-out bits, 0 errors),
+four-state (6,309 cycles, 0 unknown samples), BIST with the five
+planted-fault runs, the physical targets (SLVT 11.0%, hold buffers 7.21%)
+and the static drop (functional 1.503% VDD and 1.486% VSS, 1.879% and 1.857%
+at 1.25 times; shift 0.380% and 0.375%) pass. Flat timing across both levels
+on S31's and S27's parasitics passes in every mode: func, capture and mbist
+setup +8.4 ps and hold +24.3 ps at SS, hold +5.8 ps at FF; shift setup +60.9
+ps, hold +20.5 ps at SS and +5.8 ps at FF.
 
 Release 1.2
 ===========

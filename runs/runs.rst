@@ -808,3 +808,36 @@ Run table
      - routing, DRC, LVS pass
      - 28,989 cells, 3,909.7 um2 (sign-off), hold buffers 7.12%
      - release.rst
+   * - T21
+     - top
+     - as T20
+     - release 1.3: T20's routed database through the routed ECO of commit f13751f with delay buffers: 113 threshold swaps (14 of them slowing the leaves of early port registers), clkbuf_leaf_139 moved to the nearest net of its depth (cr_free[1] to [3] 68 ps after the mean), one buffer for 23 far loads of net13059, 53 hold buffers; 89 nets routed again, 437, 318, 308 and 0 violations in 45 min of detailed routing (12 threads, 35.8 GB peak), 55 min for the stage
+     - +27.6 ps (flow, final)
+     - 0
+     - +4.5 ps (flow, FF)
+     - 0
+     - 0 router violations; 0 pins over a slew or capacitance limit in the flow
+     - 29,043 cells, 3,913.7 um2 (sign-off), hold buffers 7.21%
+     - release.rst
+   * - S31
+     - top
+     - as T21
+     - release 1.3: whole run with --record on T21: SIGNOFF PASS, 29 checks in four modes; port skew 45.9 ps at SS (at most 55.55), worst slew 0.3149 ns (at most 0.32)
+     - +8.3 ps
+     - 0
+     - +5.2 ps (shift, FF); +5.8 ps (func, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - 29,043 cells, 3,913.7 um2 (sign-off), hold buffers 7.21%
+     - release.rst
+   * - S32
+     - top
+     - as T21
+     - release 1.3: signoff run --release on T21: SIGNOFF PASS, 30 checks, lock and recorded figures compared (record 19 of 19)
+     - +8.3 ps
+     - 0
+     - +5.2 ps (shift, FF)
+     - 0
+     - routing, DRC, LVS pass
+     - as S31
+     - release.rst

@@ -3,19 +3,19 @@ squilla_wbx,bench_read_latency_cycles,5
 squilla_wbx,bench_reads_per_cycle,10
 squilla_wbx,bench_results_per_cycle,8
 squilla_wbx,bench_write_to_read_cycles,0
-squilla_wbx,cell_area_um2,3909.7
+squilla_wbx,cell_area_um2,3913.71
 squilla_wbx,core_area_um2,124478
 squilla_wbx,die_area_um2,127735
 squilla_wbx,excepted_endpoints,1614
 squilla_wbx,exceptions,9
-squilla_wbx,hold_slack_ns,-0.00076
+squilla_wbx,hold_slack_ns,0.005152
 squilla_wbx,max_delays_ns,8.111
 squilla_wbx,period_ns,1.111
-squilla_wbx,power_mw,100.371
-squilla_wbx,setup_slack_ns,0.00982
+squilla_wbx,power_mw,100.366
+squilla_wbx,setup_slack_ns,0.008318
 squilla_wbx,synth_cells,18650
 squilla_wbx,timed_endpoints,45697
-squilla_wbx,wire_length_um,940381
+squilla_wbx,wire_length_um,940424
 squilla_wbx_eco1,bench_read_latency_cycles,5
 squilla_wbx_eco1,bench_reads_per_cycle,10
 squilla_wbx_eco1,bench_results_per_cycle,8

@@ -9,50 +9,59 @@ register once and copying it to every port that asked. It is built in ASAP7
 for 900 MHz at the SS corner (0.63 V, 100 C), as the top level `squilla_wbx`
 and the bank-group partition `wbx_bank_group`, placed four times.
 
-<img src="runs/top_routed_small.png" width="800" alt="Routed top level of release 1.1">
+<img src="runs/top_routed_small.png" width="800" alt="Routed top level of release 1.3">
 
-The routed top of release 1.1 (T18, after its ECO), with the four bank
-groups against the west and east edges. `make readme-picture` scales it from
-runs/top_routed.png (2000 pixels), and runs/ also holds the routed bank group
-(R21, which every rebuild has repeated exactly) and both placed levels.
+The routed top of release 1.3 (T21: T20 after its routed ECO), with the four
+bank groups against the west and east edges. `make readme-picture` scales it
+from runs/top20_routed.png (2000 pixels), and runs/ also holds release 1.1's
+routed top (runs/top_routed.png, T18), the routed bank group (R21, which
+every rebuild has repeated exactly) and both placed levels.
 
 ## Targets and results
 
-**Release 1.3, in progress: not signed off.** Release 1.3 is release 1.1's
-RTL with the patches of ECO 1 and ECO 2 (a mend of two faults around a core
-reset, below), and its top is laid out anew from the patched sources (T20).
-The bank group is release 1.1's, rebuilt exactly (R21), and gives SIGNOFF
-PASS with `--record` (S27) and `--release` (S28). T20 was laid out from the sources of commit c443b26, its global route and
-routed ECO from the scripts of 132de6f and d73f430, and S30 ran at d73f430.
-T20's routed picture is runs/top20_routed.png. The top's whole sign-off
-run with `--record` on T20 (S30) fails three checks, so release 1.3 is not
-signed off and release 1.2 below stays the signed-off release:
+**Release 1.3.** Release 1.3 is release 1.1's RTL with the patches of ECO 1
+and ECO 2 (a mend of two faults around a core reset, below), and its top is
+laid out anew from the patched sources. The bank group is release 1.1's,
+rebuilt exactly (R21). The top, T20, was laid out from the sources of commit
+c443b26 and the global-route script of 132de6f; its routed ECO, with delay
+buffers and the port-register clock and far-load steps of commit f13751f,
+gives T21. Both levels give SIGNOFF PASS with `--record` (S27, S31) and
+`--release` (S28, S32); S31 and S32 ran at f13751f. Release 1.3 was built
+step by step in the working build, not by one `make signoff` from a clean
+clone (see Open). Figures come from S27, S31 and the own checks on R21 and
+T21; runs/release.rst, "Release 1.3", records what ran.
 
-| target | required | measured on T20 | run |
+| target | required | measured | run |
 |---|---|---|---|
-| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared; `--release` 29 checks | S27, S28 |
-| sign-off, top, four modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass (lock, equiv, bench, coverage, mutants, routing, DRC, LVS, power, ir, crossings among them), electrical, slack and clocks fail; setup +9.8 ps at SS, 100.37 mW | S30 |
-| slew | within the libraries' limits | fails: 18 pins over at SS (17 at TT, 19 at FF), worst 0.3283 ns at SS and 0.3351 ns at FF against 0.32, the far loads of one BUFx10 net with 48 loads | S30 |
-| hold, every mode | no negative slack | fails: -0.76 ps at FF in func, capture and mbist, `core_rst_n` to `u_reset_sync.stage1` (1 of 10,572 endpoints) | S30 |
-| clock skew at the ports | at most 55.55 ps | fails: 66.3 ps at SS (56.9 ps at TT) in func, capture and mbist, `cr_free[2]` the latest of 4 port registers over, of 1,544 | S30 |
-| ECO 2 bench | each new test fails on release 1.2 and passes after the mend | `+test=core_resets` fails on release 1.2's sources and passes on release 1.3's; all twelve runs pass with the bound checkers (`make assertions`) | own runs, doc/verification.rst "ECO 2 bench" |
-| mutants caught, all modules and control logic | 85% and 70% | 93.3% (28 of 30) and 95.0% (19 of 20, 2 more equivalent) | S30 |
-| scan shift, four-state, BIST on T20's netlist | pass | pass: 16 chains, longest 1,191 stages, 38,243 scan-out bits; 6,309 cycles with 0 unknown samples; the five planted-fault runs | own checks on T20 and R21 |
-| SLVT share, hold buffers | at most 32%, under 8% of cell area | 11.1%, 7.12% | own check on T20 |
-| static drop of the top | 1.6% | functional 1.503% VDD and 1.486% VSS, shift 0.380% and 0.375% | own check on T20 |
-| hand-off views | built and held to their databases | `make views`: 17 and 18 items pass | own check on T20 and R21 |
-| flat timing across both levels | no negative slack | fails: hold -0.8 ps at FF in func, the same `core_rst_n` path; the check stops there | own check on S30's and S27's parasitics |
+| sign-off, bank group, four modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks, lock compared | S27 |
+| sign-off, top, four modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks, lock compared | S31 |
+| release bars | `signoff run --release` passes | SIGNOFF PASS: bank group 29 checks, top 30 checks, with the lock and the recorded figures compared | S28, S32 |
+| core clock at SS, bank group | 1.111 ns, no negative slack in any mode | setup +10.7 ps (SS), hold +9.9 ps (FF) | S27 |
+| core clock at SS, top | 1.111 ns, no negative slack in any mode | setup +8.3 ps (SS), hold +5.8 ps (FF, func) and +5.2 ps (FF, shift), 96 slack items pass | S31 |
+| clock skew at the ports | at most 5% of the period, 55.55 ps | 45.9 ps at SS, 38.2 ps at TT, 33.9 ps at FF (0 of 1,544 port registers over) | S31 |
+| flat timing across both levels | no negative slack | func, capture, mbist: setup +8.4 ps, hold +24.3 ps (SS) and +5.8 ps (FF); shift: setup +60.9 ps, hold +20.5 ps (SS) and +5.8 ps (FF) | own check on S31's and S27's parasitics |
+| slew and capacitance | within the libraries' limits | no pin over at either level (top's worst slew 0.3149 ns against 0.32 at SS) | S27, S31 |
+| routing, DRC, LVS | no violations | 0 router violations; DRC and LVS (7 items, wells among them) pass at both levels | S27, S31 |
+| ECO 2 bench | each new test fails on release 1.2 and passes after the mend | `+test=core_resets` fails on release 1.2's sources and passes on release 1.3's; all twelve runs pass in sign-off's bench and with the bound checkers (`make assertions`) | S31, own runs, doc/verification.rst "ECO 2 bench" |
+| throughput, latency | 8 results and 10 registers a cycle, at most 5 and 4 cycles | 8.0, 10.0, 5, 0 | S31 (bench `+test=throughput`) |
+| mutants caught, all modules and control logic | 85% and 70% | bank group 100% and 95.0%; top 93.3% (28 of 30) and 95.0% (19 of 20, 2 more equivalent) | S27, S31 |
+| RTL lines and branches covered | 90% each | top 98.3% and 92.4%, bank group 100% and 100% | S31, S27 |
+| top's size | about 17,000 cells | 18,650 cells (synthesis of the patched RTL), 29,043 placed, 3,913.7 um2 | S31 |
+| SLVT share, hold buffers | at most 32%, under 8% of cell area | bank group 0%, 5.48%; top 11.0%, 7.21% | own checks on R21 and T21 |
+| static drop, functional | 0.8% bank group, 1.6% top, 2.4% summed (3% at 1.25 times) | sign-off 0.640% (bank group), 1.117% (top, 100.37 mW); own check bank group 0.749% and 0.619%, top 1.503% and 1.486%, sums 2.252% and 2.105% (2.814% and 2.631% at 1.25 times) | S27, S31, own checks on R21 and T21 |
+| static drop, shift | 0.8% and 1.6% | bank group 0.191% and 0.199%, top 0.380% and 0.375% | own checks on R21 and T21 |
+| scan shift, every chain | passes | 16 chains, longest 1,191 stages, 38,243 scan-out bits, 0 errors; bank group alone 7,582 bits | own checks on T21 and R21 |
+| four-state after each reset | no unknown control output | 6,309 cycles, 0 unknown samples | own check on T21 and R21 |
+| BIST, ten macros, planted faults | each fault found | the five runs of tests/cases/bist_planted_faults.txt pass | own check on T21 and R21 |
+| hand-off views | built and held to their databases | `make views`: 17 and 18 items pass | own check on R21 and T21 |
 
-The routed ECO of the top's flow mends misses with threshold swaps only,
-which keep every wire. The slew and hold misses need a resized driver or a
-delay buffer, which the same stage adds with `TOP_ECO_BUFFERS=1` at the cost
-of a detailed route of the changed nets, and the port skew needs the clock
-tree's leaf of `cr_free[2]` and its neighbours balanced. A run with
-`TOP_ECO_BUFFERS=1` in a scratch folder was killed for memory three minutes
-into its detailed route, while the sign-off run and a CI run went beside it.
-Those mends, and sign-off with `--record` and `--release` after them, are
-the next steps of release 1.3; no `--release` run was made on T20. runs/release.rst, "Release 1.3
-(in progress)", records what ran.
+T20's first routed ECO used threshold swaps only, and the top's first
+sign-off run on it (S30) failed on slew (18 far loads of one net), on hold
+(-0.76 ps at FF, `core_rst_n` to its synchronizer) and on port clock skew
+(66.3 ps, `cr_free[1]` to `[3]` behind a leaf buffer placed 100 um from its
+driver); the stage now buffers far loads, moves such a leaf to the nearest
+net of its depth, slows the leaves of early port registers by threshold
+swaps, and adds delay buffers by default.
 
 ## Earlier releases
 
@@ -171,19 +180,21 @@ Closed in the flow:
   (T20 had stopped on unplaced buffers), and the routed ECO also takes a
   faster flavor on a setup miss's path where hold allows (T20's one miss, a
   shift-mode path from bank group 3's `err_drop`, met by an SL capture
-  register) and on the driver of a load pin over its slew limit.
+  register) and on the driver of a load pin over its slew limit;
+- the routed ECO adds delay buffers by default, buffers the far loads of a
+  long net, moves a clock leaf placed far from its driver to the nearest net
+  of its depth, and slows the leaves of early port registers by threshold
+  swaps, so that the registers on port paths keep within sign-off's port
+  skew (T21: from 66.3 ps to 45.9 ps at SS, against 55.55).
 
 Open:
 
-- release 1.3's top, T20, fails sign-off (S30) on slew (18 load pins of one
-  BUFx10 net, up to 0.3283 ns at SS), on hold (-0.76 ps at FF on the
-  `core_rst_n` input to its synchronizer) and on the clock skew of its port
-  registers (66.3 ps against 55.55 ps). Threshold swaps mend none of them;
-  the routed ECO with delay buffers and resizing (`TOP_ECO_BUFFERS=1`) has
-  not run to its end on T20, and release 1.3 has no `--release` run yet;
 - release 1.3 was built step by step in the working build as the flow
-  scripts were mended (runs/release.rst, "Release 1.3 (in progress)"), not by
-  one `make signoff` from a clean clone;
+  scripts were mended (runs/release.rst, "Release 1.3"), not by one
+  `make signoff` from a clean clone: T20's layout, its routed ECO (T21) and
+  the sign-off runs and own checks ran as single stages and make targets.
+  A clean rebuild would lay the top out again, and since the top's placement
+  does not repeat itself (below), it need not give T20;
 - the top's placement stage does not repeat itself: its
   `optimize_mirroring` mirrored 5,934 instances in the release and 5,933 in
   a rerun from the same files (runs/release.rst, "Repeatability"). A clean

@@ -65,10 +65,12 @@ collect flow
 step floorplan_check make bg-check
 background bank_group_early signoff run signoff/wbx_bank_group.toml --early build/bank_group/3_place.odb -j 4 --out build/signoff/ci_bank_group_early
 background top_early signoff run signoff/squilla_wbx.toml --early build/top/synth.v -j 4 --out build/signoff/ci_top_early
+background link_waits make link-waits
 
 wait
 collect bank_group_early
 collect top_early
+collect link_waits
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

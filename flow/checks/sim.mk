@@ -81,3 +81,46 @@ $(SIM_NETLIST_DIR)/squilla_wbx_%.v: $(CURDIR)/build/top/%.odb scripts/bist_netli
 	env BIST_DATABASE=$< BIST_NETLIST=$@.tmp openroad -no_init -no_splash -threads 1 -exit \
 	  -log $(SIM_NETLIST_DIR)/squilla_wbx_$*.log scripts/bist_netlist.tcl
 	mv $@.tmp $@
+
+# WAIT STATES WHILE THE LINK COMES UP
+# tb/squilla_wbx_link_waits_tb.sv measures the interface's wait states of the first access after
+# hresetn and of the access right after STATUS bit 0 falls, on the top's RTL. link-waits runs it
+# as simulated; link-waits-chip with the synchronizers that take one edge more, in each of the 31
+# combinations and in LINK_WAITS_SEEDS runs that choose each change's extra edge at random, side
+# by side on LINK_WAITS_JOBS cores. link-waits-release-1.2 runs it on release 1.1's RTL with only
+# ECO 1's patch, release 1.2's RTL, where the hresetn row must fail: that release waited 8 to 11.
+LINK_WAITS_TB := tb/squilla_wbx_link_waits_tb.sv
+LINK_WAITS_SOURCES := $(SIM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv
+LINK_WAITS_SEEDS ?= 24
+LINK_WAITS_JOBS ?= 8
+LINK_WAITS_RELEASE_1_2 := build/link_waits/release_1.2
+
+.PHONY: link-waits link-waits-chip link-waits-release-1.2
+
+link-waits: $(SIM_RTL) $(LINK_WAITS_TB)
+	$(call sim_run,build/link_waits/sim,squilla_wbx_link_waits_tb,$(LINK_WAITS_SOURCES) $(SIM_RTL) $(LINK_WAITS_TB),,LINK WAITS PASS)
+
+link-waits-chip: $(SIM_RTL) $(LINK_WAITS_TB) scripts/link_waits_summary.py
+	rm -rf build/link_waits/chip
+	mkdir -p build/link_waits/chip
+	iverilog -g2012 -s squilla_wbx_link_waits_tb -o build/link_waits/chip/tb.vvp $(LINK_WAITS_SOURCES) $(SIM_RTL) \
+	  $(LINK_WAITS_TB) > build/link_waits/chip/compile.log 2>&1 || { cat build/link_waits/chip/compile.log; exit 1; }
+	{ seq 1 31 | sed 's/.*/mask_& +chip=&/'; seq 1 $(LINK_WAITS_SEEDS) | sed 's/.*/random_& +chip=31 +random=&/'; } | \
+	  xargs -P $(LINK_WAITS_JOBS) -L 1 sh -c 'name=$$1; shift; vvp -n build/link_waits/chip/tb.vvp "$$@" > build/link_waits/chip/$$name.log 2>&1' run
+	python3 scripts/link_waits_summary.py build/link_waits/chip 31 $(LINK_WAITS_SEEDS) | tee build/link_waits/chip/summary.txt
+
+$(LINK_WAITS_RELEASE_1_2)/.patched: eco/eco1/rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(LINK_WAITS_RELEASE_1_2)
+	mkdir -p $(LINK_WAITS_RELEASE_1_2)
+	cp -r rtl $(LINK_WAITS_RELEASE_1_2)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(LINK_WAITS_RELEASE_1_2) < eco/eco1/rtl.patch
+	touch $@
+
+link-waits-release-1.2: $(LINK_WAITS_RELEASE_1_2)/.patched $(LINK_WAITS_TB)
+	iverilog -g2012 -s squilla_wbx_link_waits_tb -o $(LINK_WAITS_RELEASE_1_2)/tb.vvp $(LINK_WAITS_SOURCES) \
+	  $(LINK_WAITS_RELEASE_1_2)/rtl/*.sv $(LINK_WAITS_TB) > $(LINK_WAITS_RELEASE_1_2)/compile.log 2>&1 \
+	  || { cat $(LINK_WAITS_RELEASE_1_2)/compile.log; exit 1; }
+	set -o pipefail; vvp -n $(LINK_WAITS_RELEASE_1_2)/tb.vvp | tee $(LINK_WAITS_RELEASE_1_2)/tb.log
+	grep -qx 'LINK WAITS FAIL: [0-9]* errors' $(LINK_WAITS_RELEASE_1_2)/tb.log
+	grep -q '^first access after hresetn: 8 to 11 wait states' $(LINK_WAITS_RELEASE_1_2)/tb.log
+	@echo "link-waits-release-1.2: the bench fails on release 1.2's RTL, whose first access after hresetn waits 8 to 11"

@@ -499,9 +499,11 @@ cases around a core reset now behave as the interface document says.
   bits, or done 0. Release 1.2 could show a failing run as done and passing.
 
 The AHB side now keeps its link to the core domain down for at least 4
-``hclk`` cycles, and the TAP for 3 ``tck`` cycles, so an access in the first
-cycle after ``hresetn`` waits 12 cycles in simulation, where release 1.2
-waited 8 to 11 ("Squilla-WBX interface", "Transfers").
+``hclk`` cycles, and the TAP for 3 ``tck`` cycles. An access to
+``ERR_FLAGS`` or a counter therefore waits longer while the link comes up,
+after ``hresetn`` and after ``STATUS`` bit 0 falls, than release 1.2 stated;
+the wait-state table of the interface ("Squilla-WBX interface",
+"Transfers") gives release 1.3's figures.
 
 For the chip: the top is laid out again from release 1.1's RTL with the
 patches of ECO 1 and ECO 2, with the same floorplan, ports, pins, macros

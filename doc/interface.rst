@@ -630,9 +630,13 @@ There is no time-out. An access to the core domain waits for the
 acknowledge, so it needs a running core clock. It also waits while the link
 to the core domain comes up, in the first cycles after ``hresetn`` and just
 after ``STATUS`` bit 0 falls, and while the acknowledge of the previous core
-access falls. The table gives the wait states with the clocks of this
-document. In simulation every synchronizer takes exactly two edges of its
-clock. In the chip a synchronizer can take one edge more.
+access falls. The AHB side holds link down for at least 4 ``hclk`` cycles,
+counted from the edge that raises it, or from the release of ``hresetn``
+where the reset raised it, so that the core side's answer has crossed before
+it falls; this hold sets the last three rows of the table. The table gives
+the wait states with the clocks of this document. In simulation every
+synchronizer takes exactly two edges of its clock. In the chip a
+synchronizer can take one edge more.
 
 .. list-table:: Wait states of an access to ``ERR_FLAGS`` or a counter
    :header-rows: 1
@@ -650,13 +654,20 @@ clock. In the chip a synchronizer can take one edge more.
    * - address phase in the data phase of another core access
      - 7
      - 11
-   * - address phase in the first cycle after ``hresetn`` rises
+   * - address phase in the first cycle after ``hresetn`` rises, no core
+       reset near
      - 12
      - 17
    * - address phase right after ``STATUS`` bit 0 has read 0 following a
-       core reset
-     - up to 9
-     - 14
+       core reset that found the link up, with no AHB reset before bit 0
+       read 0
+     - 7 or 8
+     - 13
+   * - the same, following a core reset that came while the link was still
+       coming up after an AHB reset or an earlier core reset, or with an
+       AHB reset before bit 0 read 0
+     - up to 11
+     - 16
 
 Every OKAY access to ``ERR_FLAGS`` or a counter waits 5 to 12 cycles in
 simulation, and at most 17 in the chip.

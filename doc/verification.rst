@@ -441,6 +441,14 @@ an error on a missing file, an unparsed report or an unknown value.
        load filter, a report whose list and count disagree); a small netlist
        whose submodule clock comes from a port, where no leaf pin can stand
        in for a hierarchical reference pin
+   * - ``link-waits``, ``link-waits-chip``
+     - Icarus on the top's RTL (release sources): the wait states of the
+       first access after ``hresetn`` and of the access right after
+       ``STATUS`` bit 0 falls, against the interface's table ("Transfers"),
+       in simulation and, with synchronizers that take one edge more, at
+       most in the chip (below). ``link-waits`` in CI.
+     - release 1.2's RTL (``link-waits-release-1.2``: 8 to 11 wait states
+       after ``hresetn``, 12 expected)
 
 The gate-level benches run without delays, and their cell models give flops
 10 ps from clock to output so that a zero-delay clock tree cannot race the
@@ -449,6 +457,56 @@ so the LVT and SLVT names are copies of them. The fault package faults every
 macro of a size, so the single-macro runs set a bit of one model's memory
 from the bench instead. In the chain-order check a swap of two flops an even
 distance apart is missed with a chance of one in four a load.
+
+Wait states while the link comes up
+-----------------------------------
+
+``squilla_wbx_link_waits_tb`` measures two kinds of row of the interface's
+wait-state table. Unlike the top-level bench it was written with the RTL
+read: it reads the AHB side's synchronized flag, and for the chip it takes
+over the first stage of the three synchronizers between AHB and the core
+domain (``u_ahb_regs.u_core_sync``, ``u_bist_control.u_ahb_sync``,
+``u_conflict_counters.u_request_sync``). No traffic runs, so every counter
+and ``ERR_FLAGS`` read 0, and the bench checks that each OKAY access returns
+0. The cases, with the clocks of the interface (``core_clk`` 1.111 ns,
+``hclk`` 2.0 ns, 0.37 ns offset):
+
+* ``hresetn`` of 1 to 8 cycles with the link up, from each of the five
+  phases of ``hclk`` against ``core_clk``, and an access in the first cycle
+  after it;
+* ``STATUS`` read back to back from a reset on; in the cycle after the first
+  read of bit 0 as 0 that follows a read of 1, an access. Three groups: a
+  core reset of 1 to 8 cycles that finds the link up (nine phases); a core
+  reset of 1, 2 or 4 cycles from 16 core cycles before to 12 after the
+  release of an ``hresetn`` of 1, 2, 4 or 6 cycles (five phases); a core
+  reset of 1 or 2 cycles 1 to 24 core cycles after the release of one of 1
+  or 4 cycles (nine phases). An access that ends with ERROR because the AHB
+  side sees a later reset's flag is counted and not measured, and an
+  ``hresetn`` case whose flag was seen only while ``hresetn`` was low has no
+  such access.
+
+``+chip=MASK`` lets each selected synchronizer bit (the AHB side's flag,
+link ready and acknowledge, the core side's link down and access request)
+take one more edge for every change of its input; ``link-waits-chip`` runs
+each of the 31 combinations and 24 runs in which each change of any of the
+five bits takes its extra edge or not at random. The model delays every
+change, also one far from the capturing edge, so it is no milder than the
+chip. The chip figures of the three rows are bounds argued from the RTL.
+From the edge at which link down falls, the link's answer and the access's
+request and acknowledge cross four synchronizers: 8 ``hclk`` edges to
+``hreadyout`` in simulation, at most 12 with one more edge each (with no
+acknowledge of an earlier access still falling). After ``hresetn``, link
+down falls 4 edges after the access's address phase (at most 5 in the
+chip). After ``STATUS`` bit 0 falls, link down falls at most 5 edges after
+it last rose (6 in the chip), and the access's address phase comes at least
+2 edges after that rise, or at least 5 where the core reset found the link
+up. That gives 12 (17), 11 (16) and 8 (13). The runs' figures are in the
+run records.
+
+Known weaknesses: the cases are those listed, at the document's clocks only
+and without traffic; the random runs sample the combinations of extra edges
+in 24 seeds and do not cover them all; the chip bounds are argued by hand
+from the RTL, not proven by a tool.
 
 The BIST runs come from the list ``tests/cases/bist_planted_faults.txt``,
 which ``bist-rtl`` and ``bist-netlist`` pass to the bench as ``+faults=``.
@@ -703,15 +761,16 @@ first:
 With the RTL patch
 ------------------
 
-ECO 2 keeps each side's link down for at least 4 ``hclk`` cycles, so the
-interface's wait-state table changed with it, and the older runs' bounds
-follow the new table: 12 wait states in the first cycle after ``hresetn``,
-for every reset length (8 to 11 before), up to 9 right after ``STATUS`` bit 0
-has read 0 (7 before), and at most 12 for any OKAY access (11 before). With
-release 1.2's bounds ``clear_resets`` failed on the mended RTL with "clear of
-CNT_DROP in the first cycle after a 1-cycle hresetn took 12 wait states, 8 to
-11 expected". With the new bounds all twelve runs pass under ``make
-assertions``, bound checkers included.
+ECO 2 keeps the AHB side's link down for at least 4 ``hclk`` cycles, which
+lengthens the wait states while the link comes up; the interface's table
+gives the figures, and ``link-waits`` (Own checks) measures them. The
+top-level bench checks the first access after ``hresetn`` against 12 for
+every reset length, the first clear after ``STATUS`` bit 0 falls against 9
+(the table's row for a core reset that found the link up says 7 or 8), and
+any OKAY access against 12. With release 1.2's bounds ``clear_resets``
+failed on the mended RTL with "clear of CNT_DROP in the first cycle after a
+1-cycle hresetn took 12 wait states, 8 to 11 expected". With the new bounds
+all twelve runs pass under ``make assertions``, bound checkers included.
 
 The wait states printed for the cases that the table leaves open were these.
 

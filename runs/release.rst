@@ -184,6 +184,64 @@ on S31's and S27's parasitics passes in every mode: func, capture and mbist
 setup +8.4 ps and hold +24.3 ps at SS, hold +5.8 ps at FF; shift setup +60.9
 ps, hold +20.5 ps at SS and +5.8 ps at FF.
 
+Wait states while the link comes up
+-----------------------------------
+
+Runs of the link-wait bench (verification notes, "Wait states while the link
+comes up") at commit 05cb994, on the release RTL (release 1.1's RTL with the
+patches of ECO 1 and ECO 2) unless named otherwise. None of them changes the
+layout: they measure the interface's wait-state table, whose rows for the
+first access after ``hresetn`` and for the access right after ``STATUS`` bit
+0 falls now give these figures.
+
+W1, ``make link-waits`` (one thread, 2 min 43 s)::
+
+    first access after hresetn: 12 to 12 wait states (most: hresetn of 1 cycles, phase 0, mask 0)
+    access right after STATUS bit 0 reads 0,        core reset alone: 72 cases, 7 to 8 wait states (most: core reset of 1 cycles, phase 0, mask 0)
+    access right after STATUS bit 0 reads 0, core reset near hresetn: 1389 cases, 7 to 11 wait states (most: hresetn of 1 cycles, core reset of 1 cycles 2 core cycles after its release, phase 1, mask 0)
+    access right after STATUS bit 0 reads 0,         two core resets: 864 cases, 6 to 10 wait states (most: core reset of 1 cycles, then one of 1 cycles 9 core cycles after its release, phase 0, mask 0)
+    accesses answered ERROR on the flag of a later reset, not measured: 160
+    hresetn cases whose flag was seen only while hresetn was low, not measured: 351
+    LINK WAITS PASS
+
+W2, ``make link-waits-chip LINK_WAITS_JOBS=13`` (55 runs, 13 min)::
+
+    all runs, hresetn: 12 to 16 wait states (most: hresetn of 4 cycles, phase 0, mask 30)
+    all runs, core reset alone: 7 to 12 wait states (most: core reset of 4 cycles, phase 1, mask 31)
+    all runs, core reset near hresetn: 7 to 15 wait states (most: hresetn of 6 cycles, core reset of 2 cycles 3 core cycles after its release, phase 1, mask 31)
+    all runs, two core resets: 6 to 14 wait states (most: core reset of 1 cycles, then one of 1 cycles 9 core cycles after its release, phase 3, mask 14)
+    LINK WAITS CHIP PASS: 55 of 55 runs pass
+
+W3, ``make link-waits-release-1.2``, release 1.2's RTL (release 1.1's RTL
+with ECO 1's patch only), where the bench must fail; 40 errors, all on the
+first access after ``hresetn`` (8 wait states after 4 to 8 cycles, 9, 10 and
+11 after 3, 2 and 1 cycles)::
+
+    first access after hresetn: 8 to 11 wait states (most: hresetn of 1 cycles, phase 0, mask 0)
+    access right after STATUS bit 0 reads 0,        core reset alone: 72 cases, 7 to 7 wait states (most: core reset of 1 cycles, phase 0, mask 0)
+    access right after STATUS bit 0 reads 0, core reset near hresetn: 1393 cases, 5 to 9 wait states (most: hresetn of 1 cycles, core reset of 1 cycles 3 core cycles after its release, phase 1, mask 0)
+    access right after STATUS bit 0 reads 0,         two core resets: 864 cases, 6 to 9 wait states (most: core reset of 1 cycles, then one of 1 cycles 10 core cycles after its release, phase 4, mask 0)
+    LINK WAITS FAIL: 40 errors
+
+Against release 1.2's stated figures (8 to 11 after ``hresetn``, up to 7
+right after ``STATUS`` bit 0 has read 0, 11 in the chip), release 1.3 waits
+12 after ``hresetn``, 8 after a core reset that found the link up, and up to
+11 where the core reset came close to another reset. Release 1.2's RTL
+itself waited up to 9 in those last cases. The first release 1.3 interface
+gave "up to 9" (14 in the chip) for the ``STATUS`` row, which W1 and W2 show
+to be short: the row now has two lines, 7 or 8 (13) and up to 11 (16).
+
+A trace of one 11-wait case (``hresetn`` of 1 cycle, a core reset of 1
+cycle 2 core cycles after the release), made with a copy of the bench that
+printed the link's signals every cycle and not kept, showed why: link down
+fell once the hold after the
+release had ended, one cycle before the AHB side saw the core reset's flag;
+the flag raised it again, so the hold started anew, and the access that
+followed ``STATUS`` bit 0's fall waited 3 edges for it. The core side's
+short link-ready pulse that answered the brief fall reached the AHB side
+while link down was held again, and was not taken for the link coming up,
+as ECO 2 intends.
+
 Release 1.2
 ===========
 

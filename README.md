@@ -54,6 +54,7 @@ T21; runs/release.rst, "Release 1.3", records what ran.
 | four-state after each reset | no unknown control output | 6,309 cycles, 0 unknown samples | own check on T21 and R21 |
 | BIST, ten macros, planted faults | each fault found | the five runs of tests/cases/bist_planted_faults.txt pass | own check on T21 and R21 |
 | hand-off views | built and held to their databases | `make views`: 17 and 18 items pass | own check on R21 and T21 |
+| wait states while the link comes up | the interface's table ("Transfers"); release 1.2 stated 8 to 11 and up to 7 | after `hresetn` 12 for every length and phase; after `STATUS` bit 0 falls 7 or 8 (link up) and up to 11 (close to another reset); with synchronizers one edge slower at most 16, 12 and 15 against the chip figures 17, 13 and 16. Missed against release 1.2's figures (below) | own checks W1 and W2 at 05cb994 on the release RTL |
 
 T20's first routed ECO used threshold swaps only, and the top's first
 sign-off run on it (S30) failed on slew (18 far loads of one net), on hold
@@ -187,6 +188,20 @@ Closed in the flow:
   swaps, so that the registers on port paths keep within sign-off's port
   skew (T21: from 66.3 ps to 45.9 ps at SS, against 55.55).
 
+Missed:
+
+- release 1.3 misses release 1.2's stated wait states while the link to the
+  core domain comes up. The first access after `hresetn` waits 12 wait
+  states in simulation, against release 1.2's 8 to 11 (17 in the chip
+  either way), because ECO 2 holds the link down for 4 `hclk` cycles after
+  the release. An access right after `STATUS` bit 0 has read 0 waits 7 or 8
+  after a core reset that found the link up, and up to 11 where the core
+  reset came close to an AHB reset or to another core reset, against
+  release 1.2's "up to 7" (11 in the chip; release 1.3: 13 and 16). Release
+  1.2's own RTL waited up to 9 in the second kind of case. The interface
+  ("Transfers") gives the figures that hold; the RTL is not changed. Runs
+  W1 to W3 (runs/release.rst, "Wait states while the link comes up").
+
 Open:
 
 - release 1.3 was built step by step in the working build as the flow
@@ -258,9 +273,9 @@ flight by a second core reset is never taken for the link coming up
 (specification, "Resets", links); each side's copy of a BIST result is no
 longer reset with the core, so a core reset just after a run ends cannot
 show it done with no fail bit. The counter checker now tests the cycle in
-which the core takes a request. The held link down makes an access in the
-first cycle after `hresetn` wait 12 cycles (8 to 11 before; interface,
-"Transfers"). doc/verification.rst, "ECO 2 bench", lists the tests and what
+which the core takes a request. The held link down lengthens the wait
+states while the link comes up, which release 1.3 lists as a miss (Closed
+and open). doc/verification.rst, "ECO 2 bench", lists the tests and what
 they printed on release 1.2's sources.
 
 **ECO 1 on release 1.1's databases, S20 (X4).** Before release 1.2, the ECO
@@ -311,7 +326,7 @@ packages. Only the ASAP7 kit is used, read in place.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: lock, the patched sources, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the bound checkers, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
+| `make test` | the CI run: lock, the patched sources, design, bench, coverage and mutants at the top, the bench of the partition where it stands, the four-state simulation, the bound checkers, the link-wait bench, the partition's flow through placement with its floorplan check, and early constraint checks of both levels |
 | `make signoff` | a release from a clean checkout: both levels to GDS (the top from the patched sources), then two lanes side by side: `signoff run --record` and `--release` (in `build/signoff_release/`) on both levels and flat timing; and the hand-off views with the scan, four-state, BIST, physical-target and static-drop checks. Each step's result and minutes go to `build/signoff_steps/summary.txt`. Release 1.2's took 257 minutes for 23 steps at commit 313155f, whose target also ran ECO 1's stage |
 | `make sources`, `make assertions` | release 1.1's RTL, bench and design description with the patches of `eco/eco1/` and `eco/eco2/` in build/sources/, and every bench run under Verilator with the bound checkers of `tb/wbx_counter_clear_checks.sv` |
 | `make bench` | `signoff run signoff/squilla_wbx.toml --only lock,design,bench` (twelve runs on the patched sources) |
@@ -319,10 +334,11 @@ packages. Only the ASAP7 kit is used, read in place.
 | `make bg-place`, `make bg-check` | bank group through placement, and its floorplan check |
 | `make bg-gds`, `make bg-views` | bank group to GDS, and its own views (LEF, Liberty and SPEF per corner, netlist) |
 | `make views`, `make check-views` | the hand-off views of both levels (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) in `build/views/`, and their check against the databases |
-| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | top level through the clock tree, its global route, detailed route, the routed ECO (threshold swaps; delay buffers only with `TOP_ECO_BUFFERS=1`), and final GDS |
+| `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-gds` | top level through the clock tree, its global route, detailed route, the routed ECO (threshold swaps, and delay buffers unless `TOP_ECO_BUFFERS=0`), and final GDS |
 | `make scan-sim-bank-group`, `make scan-sim-top` | scan shift simulation of the netlists |
 | `make four-state`, `make four-state-netlist`, `make bist-rtl`, `make bist-netlist` | four-state simulation after each reset on the RTL and on the final netlists, BIST of all ten macros with the planted faults of `tests/cases/bist_planted_faults.txt` |
 | `make targets-bank-group`, `make ir-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, and static drop of both workloads |
 | `make flat-timing` | flat timing of both levels' final netlists in every mode at SS and FF |
+| `make link-waits`, `make link-waits-chip`, `make link-waits-release-1.2` | the wait states while the link to the core domain comes up, on the release RTL against the interface's table: as simulated (in CI, about 3 minutes), with synchronizers that take one edge more (55 runs, `LINK_WAITS_JOBS` side by side), and on release 1.2's RTL, where it must fail |
 
 `build/` holds every result. It is made anew from committed files.

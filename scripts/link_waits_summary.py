@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Summary of the link-wait bench's chip runs (make link-waits-chip).
+"""Summary of several runs of the link-wait bench (make link-waits-chip, make link-waits-drift).
 
-Reads FOLDER/mask_1.log to mask_MASKS.log and random_1.log to random_SEEDS.log, each the log of
-tb/squilla_wbx_link_waits_tb.sv, and prints the least and most wait states of each row over all
-runs. Fails when a log is missing, has no pass line, or lacks one of the rows' summary lines.
+The first form reads FOLDER/mask_1.log to mask_MASKS.log and random_1.log to random_SEEDS.log; the
+second reads FOLDER/NAME.log for each NAME given. Each is a log of tb/squilla_wbx_link_waits_tb.sv.
+Prints the least and most wait states of each row of each run and over all runs, and ends with
+LINK WAITS LABEL PASS or FAIL (LABEL is CHIP in the first form). Fails when a log is missing, has
+no pass line, or lacks one of the rows' summary lines, or when no run is named.
 
-Usage: link_waits_summary.py FOLDER MASKS SEEDS
+Usage: link_waits_summary.py FOLDER MASKS SEEDS | link_waits_summary.py --label LABEL FOLDER NAME...
 """
 import re
 import sys
@@ -49,14 +51,24 @@ def read_run(path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    arguments = sys.argv[1:]
+    if len(arguments) >= 2 and arguments[0] == "--label":
+        label = arguments[1]
+        if len(arguments) < 3:
+            print(__doc__.strip().splitlines()[-1], file=sys.stderr)
+            return 2
+        folder = Path(arguments[2])
+        names = arguments[3:]
+    elif len(arguments) == 3 and not arguments[0].startswith("-"):
+        label = "CHIP"
+        folder = Path(arguments[0])
+        names = [f"mask_{mask}" for mask in range(1, int(arguments[1]) + 1)]
+        names += [f"random_{seed}" for seed in range(1, int(arguments[2]) + 1)]
+    else:
         print(__doc__.strip().splitlines()[-1], file=sys.stderr)
         return 2
-    folder = Path(sys.argv[1])
-    names = [f"mask_{mask}" for mask in range(1, int(sys.argv[2]) + 1)]
-    names += [f"random_{seed}" for seed in range(1, int(sys.argv[3]) + 1)]
     if not names:
-        print("LINK WAITS CHIP FAIL: no run named")
+        print(f"LINK WAITS {label} FAIL: no run named")
         return 1
     errors = []
     overall = {row: [None, None, ""] for row in ROWS}
@@ -78,7 +90,7 @@ def main():
             print(f"all runs, {row}: {least} to {most} wait states (most: {case})")
     for error in errors:
         print("ERROR " + error)
-    print(f"LINK WAITS CHIP {'PASS' if not errors else 'FAIL'}: {len(names) - len(errors)} of {len(names)} runs pass")
+    print(f"LINK WAITS {label} {'PASS' if not errors else 'FAIL'}: {len(names) - len(errors)} of {len(names)} runs pass")
     return 0 if not errors else 1
 
 

@@ -5,11 +5,11 @@
 // top's RTL with the document's clocks, and fails where a measured figure breaks the table:
 //   hresetn: an access to a counter or ERR_FLAGS whose address phase is in the first hclk cycle
 //            after hresetn rises, with the link up and no core reset near, for every reset length
-//            from 1 to 8 cycles, from each of the five phases of hclk against core_clk;
-//   STATUS:  an access whose address phase follows, in the very next cycle, the first STATUS read
-//            whose bit 0 is 0 after one that was 1 (STATUS read back to back from the reset on),
-//            in three groups of cases:
-//            alone   a core reset of 1 to 8 cycles, nine phases;
+//            from 1 to 8 cycles, from each of five starting phases;
+//   STATUS:  an access whose address phase follows the first STATUS read whose bit 0 is 0 after
+//            one that was 1 (STATUS read back to back from the reset on), by default in that
+//            read's data phase, in three groups of cases:
+//            alone   a core reset of 1 to 8 cycles, nine starting phases;
 //            hresetn a core reset of 1, 2 or 4 cycles that starts from 16 core cycles before to
 //                    12 after the release of an hresetn of 1, 2, 4 or 6 cycles, five phases
 //                    (a case whose flag was seen only while hresetn was low has no such read);
@@ -18,6 +18,9 @@
 //            An access that the AHB side answers with ERROR because it sees the flag of a later
 //            reset is not measured; STATUS is then read again until bit 0 falls once more.
 // No traffic runs, so every counter and ERR_FLAGS read 0, and each OKAY access must return 0.
+// A starting phase is the count of hclk cycles modulo 5, or of core cycles modulo 9, at which a
+// case starts. The clocks are 2.000 ns and 1.111 ns, so 5 hclk cycles are 1 ps longer than 9
+// core cycles and the edges' alignment drifts by 1 ps every 10 ns through the run.
 //
 // +chip=MASK models synchronizers that take one edge more, as the interface allows in the
 // chip: each set bit makes one synchronizer bit take one more edge for every change of its input,
@@ -26,18 +29,27 @@
 // +random=SEED, each change of a selected bit takes one edge more or not, at random. The bench
 // then checks the chip's figures. +verbose prints each measured access.
 //
+// +hclk_period_ps=N runs hclk at N ps instead of 2000; a period a few ps off 2000 makes the
+// alignment drift by that many ps every hclk cycle, so that each case starts at another one.
+// +gap=N puts N idle hclk cycles between the data phase of the STATUS read that shows bit 0 as 0
+// and the address phase of the measured access.
+//
 // Ends with LINK WAITS PASS, or LINK WAITS FAIL and the count of errors.
 module squilla_wbx_link_waits_tb;
 
   // RUN SETTINGS
-  localparam real CORE_HALF_PERIOD = 0.5555;
-  localparam real HCLK_HALF_PERIOD = 1.0;
+  // core_clk 1.111 ns as 555 ps high and 556 ps low, since delays round to whole picoseconds
+  localparam int CORE_PERIOD_PS = 1111;
+  localparam real CORE_HALF_PERIOD = 0.5555;  // for cycle counts only
+  localparam int HCLK_PERIOD_PS = 2000;
   localparam real HCLK_PHASE = 0.37;
   localparam int AHB_TIMEOUT = 64;
   localparam int POLL_LIMIT = 80;
 
   // The interface's figures: in simulation, and at most in the chip. The STATUS row's groups
-  // are alone, hresetn and pair (above).
+  // are alone, hresetn and pair (above). In simulation no OKAY access to a core register waits
+  // fewer than LEAST_WAITS.
+  localparam int LEAST_WAITS = 5;
   localparam int AFTER_HRESETN_WAITS = 12;
   localparam int AFTER_HRESETN_CHIP_WAITS = 17;
   localparam int ALONE = 0;
@@ -61,6 +73,9 @@ module squilla_wbx_link_waits_tb;
   bit verbose;  // +verbose: a line for each measured access
   bit random_slow;
   int seed;
+  int hclk_period_ps;
+  int gap;
+  real hclk_half_period;
 
   // Measured wait states of each row: least and most, and the case of the most
   int after_hresetn_least;
@@ -162,13 +177,20 @@ module squilla_wbx_link_waits_tb;
   // CLOCKS
   initial begin
     core_clk = 1'b0;
-    forever #(CORE_HALF_PERIOD) core_clk = ~core_clk;
+    forever begin
+      #((CORE_PERIOD_PS / 2) * 0.001) core_clk = ~core_clk;
+      #((CORE_PERIOD_PS - CORE_PERIOD_PS / 2) * 0.001) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     hclk = 1'b0;
     #(HCLK_PHASE);
-    forever #(HCLK_HALF_PERIOD) hclk = ~hclk;
+    // whole picoseconds: an odd period's two halves differ by 1 ps
+    forever begin
+      #((hclk_period_ps / 2) * 0.001) hclk = ~hclk;
+      #((hclk_period_ps - hclk_period_ps / 2) * 0.001) hclk = ~hclk;
+    end
   end
 
   always @(posedge core_clk)
@@ -372,6 +394,8 @@ module squilla_wbx_link_waits_tb;
     end
     if (waits > limit)
       fail($sformatf("%s: %0d wait states, at most %0d expected", what, waits, limit));
+    if (chip_mask == 0 && waits < LEAST_WAITS)
+      fail($sformatf("%s: %0d wait states, at least %0d expected", what, waits, LEAST_WAITS));
   endtask
 
   // An access in the first cycle after an hresetn of the given length
@@ -411,8 +435,12 @@ module squilla_wbx_link_waits_tb;
         seen_set = 1;
       else if (seen_set) begin
         address = next_core_register();
-        ahb_address_phase(address);
         flag_in_access = 0;
+        if (gap > 0) begin
+          ahb_idle();
+          repeat (gap) @(negedge hclk);
+        end
+        ahb_address_phase(address);
         @(negedge hclk);
         ahb_data_phase(data, error, waits);
         if (error && flag_in_access) begin
@@ -474,7 +502,7 @@ module squilla_wbx_link_waits_tb;
     what = $sformatf("hresetn of %0d cycles, core reset of %0d cycles %0d core cycles after its release, phase %0d, mask %0d",
                      hreset_length, core_length, offset, phase, chip_mask);
     // the release edge lies hreset_length hclk cycles after hresetn falls, 1.8 core cycles each
-    start = $rtoi($floor(hreset_length * 2.0 * HCLK_HALF_PERIOD / (2.0 * CORE_HALF_PERIOD))) + offset;
+    start = $rtoi($floor(hreset_length * 2.0 * hclk_half_period / (2.0 * CORE_HALF_PERIOD))) + offset;
     fork
       begin
         if (start > 0)
@@ -554,6 +582,17 @@ module squilla_wbx_link_waits_tb;
     cut_cases = 0;
     unseen_cases = 0;
     verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("hclk_period_ps=%d", hclk_period_ps))
+      hclk_period_ps = HCLK_PERIOD_PS;
+    if (hclk_period_ps < 1500 || hclk_period_ps > 2500)
+      fail($sformatf("bench: +hclk_period_ps=%0d is outside 1500 to 2500", hclk_period_ps));
+    hclk_half_period = hclk_period_ps / 2000.0;
+    if (!$value$plusargs("gap=%d", gap))
+      gap = 0;
+    if (gap < 0 || gap > 4)
+      fail($sformatf("bench: +gap=%0d is outside 0 to 4", gap));
+    $display("hclk period %0d ps, core_clk period %0d ps, %0d idle cycles before the access after STATUS", hclk_period_ps,
+             CORE_PERIOD_PS, gap);
     random_slow = $value$plusargs("random=%d", seed);
     if (!$value$plusargs("chip=%d", chip_mask))
       chip_mask = 0;

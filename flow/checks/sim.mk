@@ -89,13 +89,19 @@ $(SIM_NETLIST_DIR)/squilla_wbx_%.v: $(CURDIR)/build/top/%.odb scripts/bist_netli
 # combinations and in LINK_WAITS_SEEDS runs that choose each change's extra edge at random, side
 # by side on LINK_WAITS_JOBS cores. link-waits-release-1.2 runs it on release 1.1's RTL with only
 # ECO 1's patch, release 1.2's RTL, where the hresetn row must fail: that release waited 8 to 11.
+# link-waits-drift runs it with hclk periods a few ps off 2000 (LINK_WAITS_PERIODS), so that the
+# edges' alignment drifts between cases, with the access in the data phase of the STATUS read and
+# one idle cycle after it, as simulated and with chip runs of random extra edges.
 LINK_WAITS_TB := tb/squilla_wbx_link_waits_tb.sv
 LINK_WAITS_SOURCES := $(SIM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv
 LINK_WAITS_SEEDS ?= 24
 LINK_WAITS_JOBS ?= 8
 LINK_WAITS_RELEASE_1_2 := build/link_waits/release_1.2
+LINK_WAITS_PERIODS ?= 2000 1997 2003 2011
+LINK_WAITS_DRIFT_RUNS := $(foreach p,$(LINK_WAITS_PERIODS),$(foreach g,0 1,sim_$(p)_gap$(g))) \
+  $(foreach p,$(filter-out 2000,$(LINK_WAITS_PERIODS)),$(foreach g,0 1,chip_$(p)_gap$(g)))
 
-.PHONY: link-waits link-waits-chip link-waits-release-1.2
+.PHONY: link-waits link-waits-chip link-waits-drift link-waits-release-1.2
 
 link-waits: $(SIM_RTL) $(LINK_WAITS_TB)
 	$(call sim_run,build/link_waits/sim,squilla_wbx_link_waits_tb,$(LINK_WAITS_SOURCES) $(SIM_RTL) $(LINK_WAITS_TB),,LINK WAITS PASS)
@@ -107,7 +113,20 @@ link-waits-chip: $(SIM_RTL) $(LINK_WAITS_TB) scripts/link_waits_summary.py
 	  $(LINK_WAITS_TB) > build/link_waits/chip/compile.log 2>&1 || { cat build/link_waits/chip/compile.log; exit 1; }
 	{ seq 1 31 | sed 's/.*/mask_& +chip=&/'; seq 1 $(LINK_WAITS_SEEDS) | sed 's/.*/random_& +chip=31 +random=&/'; } | \
 	  xargs -P $(LINK_WAITS_JOBS) -L 1 sh -c 'name=$$1; shift; vvp -n build/link_waits/chip/tb.vvp "$$@" > build/link_waits/chip/$$name.log 2>&1' run
-	python3 scripts/link_waits_summary.py build/link_waits/chip 31 $(LINK_WAITS_SEEDS) | tee build/link_waits/chip/summary.txt
+	set -o pipefail; python3 scripts/link_waits_summary.py build/link_waits/chip 31 $(LINK_WAITS_SEEDS) | \
+	  tee build/link_waits/chip/summary.txt
+
+# a run's name gives its settings: sim_PERIOD_gapN, or chip_PERIOD_gapN with +chip=31 +random=PERIOD
+link-waits-drift: $(SIM_RTL) $(LINK_WAITS_TB) scripts/link_waits_summary.py
+	rm -rf build/link_waits/drift
+	mkdir -p build/link_waits/drift
+	iverilog -g2012 -s squilla_wbx_link_waits_tb -o build/link_waits/drift/tb.vvp $(LINK_WAITS_SOURCES) $(SIM_RTL) \
+	  $(LINK_WAITS_TB) > build/link_waits/drift/compile.log 2>&1 || { cat build/link_waits/drift/compile.log; exit 1; }
+	printf '%s\n' $(LINK_WAITS_DRIFT_RUNS) | \
+	  sed -E 's/^sim_([0-9]+)_gap([0-9]+)$$/& +hclk_period_ps=\1 +gap=\2/; s/^chip_([0-9]+)_gap([0-9]+)$$/& +hclk_period_ps=\1 +gap=\2 +chip=31 +random=\1/' | \
+	  xargs -P $(LINK_WAITS_JOBS) -L 1 sh -c 'name=$$1; shift; vvp -n build/link_waits/drift/tb.vvp "$$@" > build/link_waits/drift/$$name.log 2>&1' run
+	set -o pipefail; python3 scripts/link_waits_summary.py --label DRIFT build/link_waits/drift $(LINK_WAITS_DRIFT_RUNS) | \
+	  tee build/link_waits/drift/summary.txt
 
 $(LINK_WAITS_RELEASE_1_2)/.patched: eco/eco1/rtl.patch $(wildcard rtl/*.sv)
 	rm -rf $(LINK_WAITS_RELEASE_1_2)

@@ -661,7 +661,7 @@ synchronizer can take one edge more.
    * - address phase right after ``STATUS`` bit 0 has read 0 following a
        core reset that found the link up, with no AHB reset before bit 0
        read 0
-     - 7 or 8
+     - up to 8
      - 13
    * - the same, following a core reset that came while the link was still
        coming up after an AHB reset or an earlier core reset, or with an

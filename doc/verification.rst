@@ -441,22 +441,28 @@ an error on a missing file, an unparsed report or an unknown value.
        load filter, a report whose list and count disagree); a small netlist
        whose submodule clock comes from a port, where no leaf pin can stand
        in for a hierarchical reference pin
-   * - ``link-waits``, ``link-waits-chip``
+   * - ``link-waits``, ``link-waits-chip``, ``link-waits-drift``
      - Icarus on the top's RTL (release sources): the wait states of the
        first access after ``hresetn`` and of the access right after
        ``STATUS`` bit 0 falls, against the interface's table ("Transfers"),
        in simulation and, with synchronizers that take one edge more, at
-       most in the chip (below). ``link-waits`` in CI.
+       most in the chip, also with ``hclk`` periods a few ps off 2 ns
+       (below). ``link-waits`` in CI.
      - release 1.2's RTL (``link-waits-release-1.2``: 8 to 11 wait states
        after ``hresetn``, 12 expected)
 
-The gate-level benches run without delays, and their cell models give flops
-10 ps from clock to output so that a zero-delay clock tree cannot race the
-data. Hold within a segment is left to timing. The kit ships RVT models only,
-so the LVT and SLVT names are copies of them. The fault package faults every
-macro of a size, so the single-macro runs set a bit of one model's memory
-from the bench instead. In the chain-order check a swap of two flops an even
-distance apart is missed with a chance of one in four a load.
+The gate-level benches run without delays, and their cell models give flops 10
+ps from clock to output so that a zero-delay clock tree cannot race the data.
+The top-level bench (a half period of 1.111 / 2 ns), the four-state bench and
+the BIST bench (0.5555 ns) run at a precision of 1 ps, where that half period
+rounds to 556 ps, in Icarus and in Verilator alike: their core clock runs at
+1.112 ns, and the phases of ``hclk`` that their cases name drift by 8 ps every
+10 ns. They are left so; the link-wait bench runs the core clock at 1.111 ns.
+Hold within a segment is left to timing. The kit ships RVT models only, so the
+LVT and SLVT names are copies of them. The fault package faults every macro of
+a size, so the single-macro runs set a bit of one model's memory from the
+bench instead. In the chain-order check a swap of two flops an even distance
+apart is missed with a chance of one in four a load.
 
 Wait states while the link comes up
 -----------------------------------
@@ -469,21 +475,25 @@ domain (``u_ahb_regs.u_core_sync``, ``u_bist_control.u_ahb_sync``,
 ``u_conflict_counters.u_request_sync``). No traffic runs, so every counter
 and ``ERR_FLAGS`` read 0, and the bench checks that each OKAY access returns
 0. The cases, with the clocks of the interface (``core_clk`` 1.111 ns,
-``hclk`` 2.0 ns, 0.37 ns offset):
+``hclk`` 2.0 ns, 0.37 ns offset; 5 ``hclk`` cycles are 1 ps longer than 9
+core cycles, so the edges' alignment drifts by 1 ps every 10 ns; a case's
+phase is the count of cycles modulo 5 or 9 at which it starts):
 
 * ``hresetn`` of 1 to 8 cycles with the link up, from each of the five
   phases of ``hclk`` against ``core_clk``, and an access in the first cycle
   after it;
-* ``STATUS`` read back to back from a reset on; in the cycle after the first
-  read of bit 0 as 0 that follows a read of 1, an access. Three groups: a
-  core reset of 1 to 8 cycles that finds the link up (nine phases); a core
-  reset of 1, 2 or 4 cycles from 16 core cycles before to 12 after the
-  release of an ``hresetn`` of 1, 2, 4 or 6 cycles (five phases); a core
-  reset of 1 or 2 cycles 1 to 24 core cycles after the release of one of 1
-  or 4 cycles (nine phases). An access that ends with ERROR because the AHB
-  side sees a later reset's flag is counted and not measured, and an
-  ``hresetn`` case whose flag was seen only while ``hresetn`` was low has no
-  such access.
+* ``STATUS`` read back to back from a reset on; after the first read of bit
+  0 as 0 that follows a read of 1, an access whose address phase is in that
+  read's data phase, or with ``+gap=N`` N idle cycles after it. Three
+  groups: a core reset of 1 to 8 cycles that finds the link up (nine
+  phases); a core reset of 1, 2 or 4 cycles from 16 core cycles before to 12
+  after the release of an ``hresetn`` of 1, 2, 4 or 6 cycles (five phases);
+  a core reset of 1 or 2 cycles 1 to 24 core cycles after the release of one
+  of 1 or 4 cycles (nine phases). In simulation the bench also checks that
+  no OKAY access waits fewer than 5, the least that the interface gives. An
+  access that ends with ERROR because the AHB side sees a later reset's flag
+  is counted and not measured, and an ``hresetn`` case whose flag was seen
+  only while ``hresetn`` was low has no such access.
 
 ``+chip=MASK`` lets each selected synchronizer bit (the AHB side's flag,
 link ready and acknowledge, the core side's link down and access request)
@@ -503,10 +513,17 @@ it last rose (6 in the chip), and the access's address phase comes at least
 up. That gives 12 (17), 11 (16) and 8 (13). The runs' figures are in the
 run records.
 
-Known weaknesses: the cases are those listed, at the document's clocks only
-and without traffic; the random runs sample the combinations of extra edges
-in 24 seeds and do not cover them all; the chip bounds are argued by hand
-from the RTL, not proven by a tool.
+``link-waits-drift`` runs the bench with ``hclk`` at 2000, 1997, 2003 and
+2011 ps (``+hclk_period_ps``), so that each case starts at another alignment
+of the edges, with the access in the ``STATUS`` read's data phase and one
+cycle after it (``+gap=1``), as simulated and, for the three periods off
+2000, with the chip model's random extra edges on all five bits: 14 runs.
+
+Known weaknesses: the cases are those listed, at the document's clocks and
+at ``hclk`` periods up to 11 ps longer or 3 ps shorter, and without traffic;
+the alignments are sampled by the drift, not swept one by one; the random
+runs sample the combinations of extra edges in 24 seeds and do not cover them
+all; the chip bounds are argued by hand from the RTL, not proven by a tool.
 
 The BIST runs come from the list ``tests/cases/bist_planted_faults.txt``,
 which ``bist-rtl`` and ``bist-netlist`` pass to the bench as ``+faults=``.
@@ -766,7 +783,7 @@ lengthens the wait states while the link comes up; the interface's table
 gives the figures, and ``link-waits`` (Own checks) measures them. The
 top-level bench checks the first access after ``hresetn`` against 12 for
 every reset length, the first clear after ``STATUS`` bit 0 falls against 9
-(the table's row for a core reset that found the link up says 7 or 8), and
+(the table's row for a core reset that found the link up says up to 8), and
 any OKAY access against 12. With release 1.2's bounds ``clear_resets``
 failed on the mended RTL with "clear of CNT_DROP in the first cycle after a
 1-cycle hresetn took 12 wait states, 8 to 11 expected". With the new bounds

@@ -229,7 +229,9 @@ right after ``STATUS`` bit 0 has read 0, 11 in the chip), release 1.3 waits
 11 where the core reset came close to another reset. Release 1.2's RTL
 itself waited up to 9 in those last cases. The first release 1.3 interface
 gave "up to 9" (14 in the chip) for the ``STATUS`` row, which W1 and W2 show
-to be short: the row now has two lines, 7 or 8 (13) and up to 11 (16).
+to be short. The row was split in two, with W1's 7 or 8 (13) for a core reset
+that found the link up and up to 11 (16) for one close to another reset; the
+first line now gives up to 8 (W4 to W8 below).
 
 A trace of one 11-wait case (``hresetn`` of 1 cycle, a core reset of 1
 cycle 2 core cycles after the release), made with a copy of the bench that
@@ -241,6 +243,87 @@ followed ``STATUS`` bit 0's fall waited 3 edges for it. The core side's
 short link-ready pulse that answered the brief fall reached the AHB side
 while link down was held again, and was not taken for the link coming up,
 as ECO 2 intends.
+
+Runs W4 to W8 are at commit 8d07c3d. Up to that commit the bench ran
+``core_clk`` at 1.112 ns, not 1.111: its half period of 0.5555 ns rounds to
+556 ps at the bench's 1 ps precision, so 9 core cycles took 10.008 ns against
+5 ``hclk`` cycles of 10 ns, and W1 to W3 met the edges at alignments that
+drifted by 8 ps every 10 ns, not at nine fixed ones. From 8d07c3d the core
+clock is 555 ps high and 556 ps low, and the alignment drifts by 1 ps every
+10 ns. The commit also adds ``+hclk_period_ps`` (so that every case starts
+at another alignment), ``+gap=N`` (the access N idle cycles after the
+``STATUS`` read that shows bit 0 as 0, rather than in its data phase) and a
+check that no OKAY access waits fewer than 5 in simulation.
+
+W4, ``make link-waits`` (one thread, about 3 min)::
+
+    first access after hresetn: 12 to 12 wait states (most: hresetn of 1 cycles, phase 0, mask 0)
+    access right after STATUS bit 0 reads 0,        core reset alone: 72 cases, 7 to 8 wait states (most: core reset of 1 cycles, phase 0, mask 0)
+    access right after STATUS bit 0 reads 0, core reset near hresetn: 1391 cases, 7 to 11 wait states (most: hresetn of 1 cycles, core reset of 1 cycles 2 core cycles after its release, phase 4, mask 0)
+    access right after STATUS bit 0 reads 0,         two core resets: 864 cases, 6 to 10 wait states (most: core reset of 1 cycles, then one of 1 cycles 9 core cycles after its release, phase 1, mask 0)
+    LINK WAITS PASS
+
+W5, ``make link-waits-drift`` (14 runs, 8 side by side, 7 min; ``hclk``
+2000, 1997, 2003 and 2011 ps; ``gap0`` the access in the ``STATUS`` read's
+data phase, ``gap1`` one idle cycle after it; ``chip`` runs with
+``+chip=31 +random=PERIOD``)::
+
+    sim_2000_gap0: hresetn 12 to 12; core reset alone 7 to 8; core reset near hresetn 7 to 11; two core resets 6 to 10
+    sim_2000_gap1: hresetn 12 to 12; core reset alone 6 to 7; core reset near hresetn 6 to 10; two core resets 5 to 9
+    sim_1997_gap0: hresetn 12 to 12; core reset alone 7 to 8; core reset near hresetn 7 to 11; two core resets 6 to 10
+    sim_1997_gap1: hresetn 12 to 12; core reset alone 6 to 7; core reset near hresetn 6 to 10; two core resets 5 to 9
+    sim_2003_gap0: hresetn 12 to 12; core reset alone 7 to 8; core reset near hresetn 7 to 11; two core resets 6 to 10
+    sim_2003_gap1: hresetn 12 to 12; core reset alone 6 to 7; core reset near hresetn 6 to 10; two core resets 5 to 9
+    sim_2011_gap0: hresetn 12 to 12; core reset alone 7 to 8; core reset near hresetn 7 to 11; two core resets 6 to 10
+    sim_2011_gap1: hresetn 12 to 12; core reset alone 6 to 7; core reset near hresetn 6 to 10; two core resets 5 to 9
+    chip_1997_gap0: hresetn 12 to 15; core reset alone 7 to 11; core reset near hresetn 7 to 14; two core resets 7 to 14
+    chip_1997_gap1: hresetn 12 to 15; core reset alone 6 to 10; core reset near hresetn 6 to 13; two core resets 5 to 14
+    chip_2003_gap0: hresetn 12 to 15; core reset alone 7 to 11; core reset near hresetn 7 to 15; two core resets 6 to 14
+    chip_2003_gap1: hresetn 12 to 15; core reset alone 6 to 10; core reset near hresetn 6 to 14; two core resets 5 to 13
+    chip_2011_gap0: hresetn 12 to 16; core reset alone 7 to 11; core reset near hresetn 7 to 16; two core resets 7 to 14
+    chip_2011_gap1: hresetn 12 to 16; core reset alone 6 to 10; core reset near hresetn 6 to 15; two core resets 6 to 15
+    LINK WAITS DRIFT PASS: 14 of 14 runs pass
+
+W6, ``make link-waits-chip LINK_WAITS_JOBS=12`` (55 runs, 17 min)::
+
+    all runs, hresetn: 12 to 16 wait states (most: hresetn of 1 cycles, phase 2, mask 14)
+    all runs, core reset alone: 7 to 12 wait states (most: core reset of 4 cycles, phase 1, mask 31)
+    all runs, core reset near hresetn: 7 to 15 wait states (most: hresetn of 2 cycles, core reset of 1 cycles 4 core cycles after its release, phase 2, mask 31)
+    all runs, two core resets: 6 to 15 wait states (most: core reset of 4 cycles, then one of 1 cycles 6 core cycles after its release, phase 8, mask 30)
+    LINK WAITS CHIP PASS: 55 of 55 runs pass
+
+W7, ``make link-waits-release-1.2`` (one thread, 4 min): as W3, 40 errors,
+all on the first access after ``hresetn`` (8 after 4 to 8 cycles, 9, 10 and
+11 after 3, 2 and 1 cycles); a core reset alone 7, near ``hresetn`` 5 to 9,
+two core resets 6 to 9.
+
+W8, the new lower bound seen to fail: a copy of the bench with the least
+set to 6 instead of 5 (made with ``sed`` in
+``build/link_waits/least``, not kept), run with ``+gap=1``, ended ``LINK
+WAITS FAIL: 48 errors``, each a case of two core resets 8 or 9 core cycles
+apart that waited 5, "at least 6 expected".
+
+With the access in the data phase of the ``STATUS`` read that shows bit 0 as
+0, a core reset that found the link up waited 7 or 8 at every ``hclk``
+period; with the access one idle cycle later, 6 or 7. The row of the
+interface's table gives "up to 8" (13 in the chip), which holds for both;
+the least of any OKAY access is the 5 of the sentence under the table, which
+W5 reached with two core resets and the access a cycle after the read. The
+chip model stayed within 13 for that row (at most 12 in W6, 11 in W5) and
+reached 16, the chip figure, close to an ``hresetn`` (W5, 2011 ps).
+
+No run waited 6 for a core reset alone with the access in the read's data
+phase. Two runs of W5's settings with ``+verbose`` (2003 and 2011 ps, gap 0,
+logs not kept) gave per reset length: 1 to 5 cycles 8, 6 cycles 7 or 8 (7 in 4
+of 9 cases at 2003 ps, 5 of 9 at 2011 ps), 7 and 8 cycles 7. From the RTL:
+after a reset of 7 or 8 cycles the 4-cycle hold has ended when ``STATUS`` bit
+0 falls, so link down falls at the edge that takes the address phase of the
+first ``STATUS`` read that shows 0, one edge before the access's address
+phase. From there each crossing into the core domain and the core's answer
+take three core edges, 2.2 to 3.3 ns, which at these clocks always end between
+the same two ``hclk`` edges, and each crossing back takes two ``hclk`` edges,
+so the access waits 7 at every alignment. A shorter reset can leave the hold
+running past bit 0's fall, and then the access waits 8.
 
 Release 1.2
 ===========

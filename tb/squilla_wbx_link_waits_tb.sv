@@ -32,7 +32,9 @@
 // +hclk_period_ps=N runs hclk at N ps instead of 2000; a period a few ps off 2000 makes the
 // alignment drift by that many ps every hclk cycle, so that each case starts at another one.
 // +gap=N puts N idle hclk cycles between the data phase of the STATUS read that shows bit 0 as 0
-// and the address phase of the measured access.
+// and the address phase of the measured access. With 2 or more, a later core reset's flag can come
+// and go within the gap unseen by STATUS; such an access follows a reset that no read showed, so
+// it is counted apart and checked against the least and most of any OKAY access only.
 //
 // Ends with LINK WAITS PASS, or LINK WAITS FAIL and the count of errors.
 module squilla_wbx_link_waits_tb;
@@ -50,6 +52,8 @@ module squilla_wbx_link_waits_tb;
   // are alone, hresetn and pair (above). In simulation no OKAY access to a core register waits
   // fewer than LEAST_WAITS.
   localparam int LEAST_WAITS = 5;
+  localparam int ANY_WAITS = 12;
+  localparam int ANY_CHIP_WAITS = 17;
   localparam int AFTER_HRESETN_WAITS = 12;
   localparam int AFTER_HRESETN_CHIP_WAITS = 17;
   localparam int ALONE = 0;
@@ -86,8 +90,10 @@ module squilla_wbx_link_waits_tb;
   string after_flag_most_case [3];
   int after_flag_cases [3];
   int cut_cases;
+  int hidden_cases;  // accesses after a flag that came and went between the STATUS read and them
+  int hidden_most;
   int unseen_cases;  // hresetn cases whose flag fell before the first STATUS read
-  bit flag_in_access;  // the AHB side saw the core-reset flag since the address phase
+  bit flag_in_access;  // the AHB side saw the core-reset flag since the STATUS read that showed 0
 
 
   // PORTS
@@ -398,6 +404,22 @@ module squilla_wbx_link_waits_tb;
       fail($sformatf("%s: %0d wait states, at least %0d expected", what, waits, LEAST_WAITS));
   endtask
 
+  // An access after a core-reset flag that came and went after the last STATUS read
+  task automatic note_hidden(string what, int waits);
+    int limit;
+    limit = chip_mask == 0 ? ANY_WAITS : ANY_CHIP_WAITS;
+    hidden_cases++;
+    if (waits > hidden_most)
+      hidden_most = waits;
+    if (verbose)
+      $display("%s: %0d wait states after a flag that STATUS did not show", what, waits);
+    if (waits > limit)
+      fail($sformatf("%s: %0d wait states after a flag that STATUS did not show, at most %0d expected", what, waits,
+                     limit));
+    if (chip_mask == 0 && waits < LEAST_WAITS)
+      fail($sformatf("%s: %0d wait states, at least %0d expected", what, waits, LEAST_WAITS));
+  endtask
+
   // An access in the first cycle after an hresetn of the given length
   task automatic after_hresetn(int length, int phase);
     int waits;
@@ -453,7 +475,10 @@ module squilla_wbx_link_waits_tb;
           if (error || data !== 32'd0)
             fail($sformatf("%s: read of 0x%03h gave 0x%08h with %s after %0d wait states, OKAY with 0 expected", what,
                            address, data, error ? "ERROR" : "OKAY", waits));
-          note_after_flag(group, what, waits);
+          if (flag_in_access)
+            note_hidden(what, waits);
+          else
+            note_after_flag(group, what, waits);
           return;
         end
       end
@@ -580,6 +605,8 @@ module squilla_wbx_link_waits_tb;
       after_flag_cases[group] = 0;
     end
     cut_cases = 0;
+    hidden_cases = 0;
+    hidden_most = -1;
     unseen_cases = 0;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("hclk_period_ps=%d", hclk_period_ps))
@@ -641,6 +668,8 @@ module squilla_wbx_link_waits_tb;
         fail("bench: a group of the STATUS row was never measured");
     end
     $display("accesses answered ERROR on the flag of a later reset, not measured: %0d", cut_cases);
+    $display("accesses after a later reset's flag that STATUS did not show: %0d, at most %0d wait states", hidden_cases,
+             hidden_most);
     $display("hresetn cases whose flag was seen only while hresetn was low, not measured: %0d", unseen_cases);
     if (after_hresetn_most < 0)
       fail("bench: the hresetn row was never measured");

@@ -91,15 +91,15 @@ $(SIM_NETLIST_DIR)/squilla_wbx_%.v: $(CURDIR)/build/top/%.odb scripts/bist_netli
 # ECO 1's patch, release 1.2's RTL, where the hresetn row must fail: that release waited 8 to 11.
 # link-waits-drift runs it with hclk periods a few ps off 2000 (LINK_WAITS_PERIODS), so that the
 # edges' alignment drifts between cases, with the access in the data phase of the STATUS read and
-# one idle cycle after it, as simulated and with chip runs of random extra edges.
+# one and two idle cycles after it, as simulated and with chip runs of random extra edges.
 LINK_WAITS_TB := tb/squilla_wbx_link_waits_tb.sv
 LINK_WAITS_SOURCES := $(SIM_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv
 LINK_WAITS_SEEDS ?= 24
 LINK_WAITS_JOBS ?= 8
 LINK_WAITS_RELEASE_1_2 := build/link_waits/release_1.2
 LINK_WAITS_PERIODS ?= 2000 1997 2003 2011
-LINK_WAITS_DRIFT_RUNS := $(foreach p,$(LINK_WAITS_PERIODS),$(foreach g,0 1,sim_$(p)_gap$(g))) \
-  $(foreach p,$(filter-out 2000,$(LINK_WAITS_PERIODS)),$(foreach g,0 1,chip_$(p)_gap$(g)))
+LINK_WAITS_DRIFT_RUNS := $(foreach p,$(LINK_WAITS_PERIODS),$(foreach g,0 1 2,sim_$(p)_gap$(g))) \
+  $(foreach p,$(filter-out 2000,$(LINK_WAITS_PERIODS)),$(foreach g,0 1 2,chip_$(p)_gap$(g)))
 
 .PHONY: link-waits link-waits-chip link-waits-drift link-waits-release-1.2
 

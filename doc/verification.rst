@@ -516,8 +516,13 @@ run records.
 ``link-waits-drift`` runs the bench with ``hclk`` at 2000, 1997, 2003 and
 2011 ps (``+hclk_period_ps``), so that each case starts at another alignment
 of the edges, with the access in the ``STATUS`` read's data phase and one
-cycle after it (``+gap=1``), as simulated and, for the three periods off
-2000, with the chip model's random extra edges on all five bits: 14 runs.
+and two idle cycles after it (``+gap=1``, ``+gap=2``), as simulated and, for
+the three periods off 2000, with the chip model's random extra edges on all
+five bits: 21 runs. With a gap, the flag of a later core reset can come and
+go between the read and the access, unseen by ``STATUS``; the access then
+follows a reset that no read showed, which no row of the table describes, so
+the bench counts it apart and checks it against the least and most of any
+OKAY access (5 to 12, 17 in the chip).
 
 Known weaknesses: the cases are those listed, at the document's clocks and
 at ``hclk`` periods up to 11 ps longer or 3 ps shorter, and without traffic;

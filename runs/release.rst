@@ -325,6 +325,61 @@ the same two ``hclk`` edges, and each crossing back takes two ``hclk`` edges,
 so the access waits 7 at every alignment. A shorter reset can leave the hold
 running past bit 0's fall, and then the access waits 8.
 
+W9, a probe at commit 0676927, not a make target: the bench as built by
+``link-waits-drift`` run alone with ``+hclk_period_ps=2003 +gap=2
++verbose`` (log in ``/tmp``, not kept). It ended ``LINK WAITS FAIL: 18
+errors``, each a case of two core resets (1 and 1, or 4 and 1 cycles, the
+second 6 to 10 core cycles after the first's release) that waited 12, "at
+most 11 expected". A trace of one of them (a copy of the bench that printed
+the AHB side's link signals each cycle, not kept) showed the second reset's
+flag seen for one cycle in the gap, after the ``STATUS`` read that showed
+bit 0 as 0 and before the access's address phase: link down rose again at
+that address phase, so the access waited as the first access after
+``hresetn`` does. Such an access follows a reset that no read showed, which
+no row of the table describes; the under-table figure, 12 at most for any
+OKAY access, holds. Commit 17dd510 makes the bench count these accesses
+apart and check them against 5 to 12 (17 in the chip), and adds ``+gap=2``
+to ``link-waits-drift``. The same can happen at ``+gap=1``, where W5 measured
+such accesses in their groups; W10 counts them apart, at most 8 in
+simulation and 15 with the chip model.
+
+W10, ``make link-waits-drift`` at commit 17dd510 (21 runs, 8 side by side,
+11 min). The runs with ``gap0`` and ``gap1`` gave W5's figures, except that
+``chip_1997_gap1`` and ``chip_2011_gap1`` now give two core resets 5 to 13
+and 6 to 13 (14 and 15 in W5, now counted apart). The runs with ``gap2``
+and the totals::
+
+    sim_2000_gap2: hresetn 12 to 12; core reset alone 5 to 6; core reset near hresetn 5 to 9; two core resets 5 to 8
+    sim_1997_gap2: hresetn 12 to 12; core reset alone 5 to 6; core reset near hresetn 5 to 9; two core resets 5 to 8
+    sim_2003_gap2: hresetn 12 to 12; core reset alone 5 to 6; core reset near hresetn 5 to 9; two core resets 5 to 8
+    sim_2011_gap2: hresetn 12 to 12; core reset alone 5 to 6; core reset near hresetn 5 to 9; two core resets 5 to 8
+    chip_1997_gap2: hresetn 12 to 15; core reset alone 5 to 9; core reset near hresetn 5 to 12; two core resets 5 to 12
+    chip_2003_gap2: hresetn 12 to 15; core reset alone 5 to 9; core reset near hresetn 5 to 13; two core resets 5 to 11
+    chip_2011_gap2: hresetn 12 to 16; core reset alone 5 to 9; core reset near hresetn 5 to 14; two core resets 5 to 11
+    all runs, hresetn: 12 to 16 wait states (most: hresetn of 2 cycles, phase 2, mask 31)
+    all runs, core reset alone: 5 to 11 wait states (most: core reset of 2 cycles, phase 1, mask 31)
+    all runs, core reset near hresetn: 5 to 16 wait states (most: hresetn of 1 cycles, core reset of 1 cycles 4 core cycles after its release, phase 2, mask 31)
+    all runs, two core resets: 5 to 14 wait states (most: core reset of 1 cycles, then one of 1 cycles 13 core cycles after its release, phase 0, mask 31)
+    LINK WAITS DRIFT PASS: 21 of 21 runs pass
+
+Accesses after a later reset's flag that no ``STATUS`` read showed, per run
+(count, and most wait states)::
+
+    sim_1997_gap1: 8, at most 8 wait states
+    sim_1997_gap2: 66, at most 12 wait states
+    sim_2000_gap1: 12, at most 8 wait states
+    sim_2000_gap2: 71, at most 12 wait states
+    sim_2003_gap1: 15, at most 8 wait states
+    sim_2003_gap2: 82, at most 12 wait states
+    sim_2011_gap1: 12, at most 8 wait states
+    sim_2011_gap2: 65, at most 12 wait states
+    chip_1997_gap1: 3, at most 14 wait states
+    chip_1997_gap2: 24, at most 14 wait states
+    chip_2003_gap1: 1, at most 8 wait states
+    chip_2003_gap2: 18, at most 16 wait states
+    chip_2011_gap1: 3, at most 15 wait states
+    chip_2011_gap2: 27, at most 16 wait states
+
 Release 1.2
 ===========
 

@@ -32,7 +32,7 @@
 // +hclk_period_ps=N runs hclk at N ps instead of 2000; a period a few ps off 2000 makes the
 // alignment drift by that many ps every hclk cycle, so that each case starts at another one.
 // +gap=N puts N idle hclk cycles between the data phase of the STATUS read that shows bit 0 as 0
-// and the address phase of the measured access. With 2 or more, a later core reset's flag can come
+// and the address phase of the measured access. With 1 or more, a later core reset's flag can come
 // and go within the gap unseen by STATUS; such an access follows a reset that no read showed, so
 // it is counted apart and checked against the least and most of any OKAY access only.
 //

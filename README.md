@@ -54,7 +54,7 @@ T21; runs/release.rst, "Release 1.3", records what ran.
 | four-state after each reset | no unknown control output | 6,309 cycles, 0 unknown samples | own check on T21 and R21 |
 | BIST, ten macros, planted faults | each fault found | the five runs of tests/cases/bist_planted_faults.txt pass | own check on T21 and R21 |
 | hand-off views | built and held to their databases | `make views`: 17 and 18 items pass | own check on R21 and T21 |
-| wait states while the link comes up | the interface's table ("Transfers"); release 1.2 stated 8 to 11 and up to 7 | after `hresetn` 12 for every length, phase and `hclk` period tried; after `STATUS` bit 0 falls up to 8 (link up: 7 or 8 with the access in the read's data phase, 6 or 7 a cycle later) and up to 11 (close to another reset); with synchronizers one edge slower at most 16, 12 and 16 against the chip figures 17, 13 and 16. Missed against release 1.2's figures (below) | own checks W4 to W6 at 8d07c3d on the release RTL |
+| wait states while the link comes up | the interface's table ("Transfers"); release 1.2 stated 8 to 11 and up to 7 | after `hresetn` 12 for every length, phase and `hclk` period tried; after `STATUS` bit 0 falls up to 8 (link up: 7 or 8 with the access in the read's data phase, 6 or 7 a cycle later) and up to 11 (close to another reset); after a reset's flag that came and went between the read and the access, up to 12, within the 5 to 12 of any OKAY access; with synchronizers one edge slower at most 16, 12 and 16 against the chip figures 17, 13 and 16. Missed against release 1.2's figures (below) | own checks W4 and W6 at 8d07c3d, W10 at 17dd510, on the release RTL |
 
 T20's first routed ECO used threshold swaps only, and the top's first
 sign-off run on it (S30) failed on slew (18 far loads of one net), on hold
@@ -200,7 +200,7 @@ Missed:
   release 1.2's "up to 7" (11 in the chip; release 1.3: 13 and 16). Release
   1.2's own RTL waited up to 9 in the second kind of case. The interface
   ("Transfers") gives the figures that hold; the RTL is not changed. Runs
-  W1 to W8 (runs/release.rst, "Wait states while the link comes up").
+  W1 to W10 (runs/release.rst, "Wait states while the link comes up").
 
 Open:
 
@@ -339,6 +339,6 @@ packages. Only the ASAP7 kit is used, read in place.
 | `make four-state`, `make four-state-netlist`, `make bist-rtl`, `make bist-netlist` | four-state simulation after each reset on the RTL and on the final netlists, BIST of all ten macros with the planted faults of `tests/cases/bist_planted_faults.txt` |
 | `make targets-bank-group`, `make ir-bank-group` (and `-top`) | utilization, SLVT share, hold buffers, and static drop of both workloads |
 | `make flat-timing` | flat timing of both levels' final netlists in every mode at SS and FF |
-| `make link-waits`, `make link-waits-chip`, `make link-waits-drift`, `make link-waits-release-1.2` | the wait states while the link to the core domain comes up, on the release RTL against the interface's table: as simulated (in CI, about 3 minutes), with synchronizers that take one edge more (55 runs, `LINK_WAITS_JOBS` side by side), with `hclk` periods a few ps off 2 ns and the access also a cycle after the `STATUS` read (14 runs), and on release 1.2's RTL, where it must fail |
+| `make link-waits`, `make link-waits-chip`, `make link-waits-drift`, `make link-waits-release-1.2` | the wait states while the link to the core domain comes up, on the release RTL against the interface's table: as simulated (in CI, about 3 minutes), with synchronizers that take one edge more (55 runs, `LINK_WAITS_JOBS` side by side), with `hclk` periods a few ps off 2 ns and the access also one and two cycles after the `STATUS` read (21 runs), and on release 1.2's RTL, where it must fail |
 
 `build/` holds every result. It is made anew from committed files.
